@@ -70,6 +70,7 @@ module pampanga_rsc
   assign scan_out = '0;
 
   // INPUT PORT AND FIFO
+  logic        table_ready;
   logic        xing_clear;
   logic        word_valid;
   logic [63:0] word_data;
@@ -103,6 +104,7 @@ module pampanga_rsc
     .word_bad        (word_bad),
     .word_index      (word_index),
     .slot_free       (slot_free),
+    .table_ready     (table_ready),
     .smp_in_reset    (smp_in_reset),
     .dropped_pairs   (dropped_pairs),
     .protocol_errors (protocol_errors)
@@ -141,7 +143,6 @@ module pampanga_rsc
   );
 
   // SEGMENT BUFFER
-  logic        table_ready;
   logic        bad_pair;
   logic [3:0]  occupied;
   logic        pair_valid;
