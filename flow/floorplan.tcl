@@ -1,0 +1,351 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# NETLIST
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $slow_lib
+read_liberty $sram_lib
+read_verilog $::env(NETLIST)
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORE SIZE
+# Utilization counts standard cells and macros over the core.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.45
+set aspect 4.5
+set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
+
+# The segment row needs six macros, four gaps, the corridor and two end channels.
+set sram_master [[plan_macro u_segbuf.u_ref0] getMaster]
+set macro_width [expr {double([$sram_master getWidth]) / $dbu}]
+set macro_height [expr {double([$sram_master getHeight]) / $dbu}]
+set macro_gap 60.0
+set corridor 700.0
+set end_channel_least 60.0
+set site_width 0.46
+set row_length [expr {6 * $macro_width + 4 * $macro_gap + $corridor + 8 * $site_width}]
+if {$core_width < $row_length + 2 * $end_channel_least} {
+  puts "core widened from [format %.1f $core_width] um to hold the segment row"
+  set core_width [expr {$row_length + 2 * $end_channel_least}]
+}
+
+set row_height 2.72
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set margin_x [expr {22 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_width [expr {$core_x1 + $margin_x}]
+set die_height [expr {$core_y1 + $margin_y}]
+
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+make_tracks
+set_wires
+
+# SEGMENT ROW
+# Mirrored about x so that port 0 faces the north channel and the detector's write bus.
+# A top edge 0.8 um above a multiple of 6.9 um routed best on this kit.
+set north_channel 70.0
+set end_channel [expr {($core_width - $row_length) / 2}]
+set row_top [expr {floor(($core_y1 - $north_channel - 0.8) / 6.9) * 6.9 + 0.8}]
+set row_y [expr {$row_top - $macro_height}]
+
+proc snap_x {x} {
+  return [expr {$::core_x0 + ceil(($x - $::core_x0) / $::site_width - 1e-6) * $::site_width}]
+}
+
+set x [expr {$core_x0 + $end_channel}]
+foreach name {u_segbuf.u_ref0 u_segbuf.u_ref1 u_segbuf.u_ref2} {
+  set x [snap_x $x]
+  place_macro -macro_name [[plan_macro $name] getName] -location [list $x $row_y] -orientation MX -exact
+  set x [expr {$x + $macro_width + $macro_gap}]
+}
+set west_end [expr {$x - $macro_gap}]
+
+set x [snap_x [expr {$west_end + $corridor}]]
+foreach name {u_segbuf.u_meas0 u_segbuf.u_meas1 u_segbuf.u_meas2} {
+  set x [snap_x $x]
+  place_macro -macro_name [[plan_macro $name] getName] -location [list $x $row_y] -orientation MX -exact
+  set x [expr {$x + $macro_width + $macro_gap}]
+}
+
+# TABLE MACROS
+# Mirrored too, so port 1 (dout1, clk1, addr1[1:0]) faces the channel along the south edge.
+set south_channel 40.0
+set table_top [expr {ceil(($core_y0 + $south_channel + $macro_height - 0.8) / 6.9) * 6.9 + 0.8}]
+set table_y [expr {$table_top - $macro_height}]
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+
+place_macro -macro_name [[plan_macro u_peak.u_table0] getName] \
+  -location [list [snap_x [expr {$centre_x - $corridor / 2 - $macro_width}]] $table_y] -orientation MX -exact
+place_macro -macro_name [[plan_macro u_peak.u_table1] getName] \
+  -location [list [snap_x [expr {$centre_x + $corridor / 2}]] $table_y] -orientation MX -exact
+
+if {$row_y - $table_top < 2 * $south_channel} {
+  error "only [expr {$row_y - $table_top}] um between the table macros and the segment row"
+}
+
+# CHANNEL BLOCKAGES
+# Soft blockages keep global placement out of the channels, where the macro pins need
+# the routing, and still let the legalizer and the address drivers use them.
+proc soft_blockage {x0 y0 x1 y1} {
+  set dbu $::dbu
+  set blockage [odb::dbBlockage_create $::block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
+proc macro_box {name} {
+  set box [[plan_macro $name] getBBox]
+  return [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$edge / double($::dbu)}}]
+}
+
+foreach group {{u_segbuf.u_ref0 u_segbuf.u_ref1 u_segbuf.u_ref2} {u_segbuf.u_meas0 u_segbuf.u_meas1 u_segbuf.u_meas2}} {
+  set boxes [lmap name $group {macro_box $name}]
+  soft_blockage [lindex $boxes 0 0] $row_top [lindex $boxes end 2] $core_y1
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    soft_blockage [lindex $left 2] $row_y [lindex $right 0] $row_top
+  }
+}
+soft_blockage $core_x0 $row_y [lindex [macro_box u_segbuf.u_ref0] 0] $core_y1
+soft_blockage [lindex [macro_box u_segbuf.u_meas2] 2] $row_y $core_x1 $core_y1
+
+foreach name {u_peak.u_table0 u_peak.u_table1} {
+  set box [macro_box $name]
+  soft_blockage [lindex $box 0] $core_y0 [lindex $box 2] [lindex $box 1]
+}
+
+# TAPS
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 1.38 -halo_width_y 1.36
+
+# ADDRESS DRIVERS
+# Each address pin allows 40 ps of transition, so its inverter in rsc_sram_512x32 sits
+# against the pin, outside the macro face that holds it, and is fixed there.
+set taken [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient]]
+}
+
+proc free_spot {x y width} {
+  foreach row $::rows {
+    lassign $row row_x0 row_y row_x1 orient
+    if {$row_y == $y && $x >= $row_x0 && $x + $width <= $row_x1} {
+      if {[dict exists $::taken $y]} {
+        foreach span [dict get $::taken $y] {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            return ""
+          }
+        }
+      }
+      return $orient
+    }
+  }
+  return ""
+}
+
+set site [expr {round($site_width * $dbu)}]
+set pitch [expr {round($row_height * $dbu)}]
+set base_x [expr {round($core_x0 * $dbu)}]
+set base_y [expr {round($core_y0 * $dbu)}]
+set driver_count 0
+foreach inst [$block getInsts] {
+  # The netlist reader keeps a backslash before brackets inside escaped names.
+  if {![regexp {[./]gen_addr\\?\[[0-9]+\\?\][./]u_addr[01]_inv$} [$inst getName]]} {
+    continue
+  }
+  set pin ""
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set pin $load
+    }
+  }
+  if {$pin eq ""} {
+    error "[$inst getName] drives no macro pin"
+  }
+  set macro [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+
+  # Face that holds the pin
+  set faces [list \
+    [expr {$pin_y - [$macro yMin]}] bottom [expr {[$macro yMax] - $pin_y}] top \
+    [expr {$pin_x - [$macro xMin]}] left [expr {[$macro xMax] - $pin_x}] right]
+  set face [lindex [lsort -integer -stride 2 -index 0 $faces] 1]
+  switch $face {
+    top {
+      set x [expr {$pin_x - $width / 2}]
+      set y [expr {[$macro yMax] + $pitch - 1}]
+    }
+    bottom {
+      set x [expr {$pin_x - $width / 2}]
+      set y [expr {[$macro yMin] - $pitch}]
+    }
+    left {
+      set x [expr {[$macro xMin] - $width - 4 * $site}]
+      set y $pin_y
+    }
+    right {
+      set x [expr {[$macro xMax] + 4 * $site}]
+      set y $pin_y
+    }
+  }
+  set x [expr {$base_x + (($x - $base_x) / $site) * $site}]
+  set y [expr {$base_y + (($y - $base_y) / $pitch) * $pitch}]
+
+  set placed 0
+  foreach away {0 1 2} {
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+      switch $face {
+        top {
+          set try_x [expr {$x + $step * $site * 4}]
+          set try_y [expr {$y + $away * $pitch}]
+        }
+        bottom {
+          set try_x [expr {$x + $step * $site * 4}]
+          set try_y [expr {$y - $away * $pitch}]
+        }
+        left {
+          set try_x [expr {$x - $away * ($width + $site)}]
+          set try_y [expr {$y + $step * $pitch}]
+        }
+        right {
+          set try_x [expr {$x + $away * ($width + $site)}]
+          set try_y [expr {$y + $step * $pitch}]
+        }
+      }
+      set orient [free_spot $try_x $try_y $width]
+      if {$orient ne ""} {
+        $inst setOrient $orient
+        $inst setLocation $try_x $try_y
+        $inst setPlacementStatus FIRM
+        dict lappend taken $try_y [list $try_x [expr {$try_x + $width}]]
+        set placed 1
+        break
+      }
+    }
+    if {$placed} {
+      break
+    }
+  }
+  if {!$placed} {
+    error "no room beside [[$pin getInst] getName] for [$inst getName]"
+  }
+  $inst setDoNotTouch 1
+  [$pin getNet] setDoNotTouch 1
+  incr driver_count
+}
+puts "address drivers placed: $driver_count"
+
+# CROSSING REGISTERS
+# The result and register ports hold both ends of the CK_CORE to CK_HOST crossing. A fence
+# at the south centre, between the table macros, keeps the two clock trees' leaves together.
+set members {}
+set member_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp [plan_pattern u_result] [$inst getName]] || [regexp [plan_pattern u_regs] [$inst getName]]} {
+    lappend members $inst
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set fence_area [expr {max($member_area / 0.5, 10000.0)}]
+set fence_width [expr {min(sqrt(2 * $fence_area), $corridor - 100)}]
+set fence_height [expr {$fence_area / $fence_width}]
+set fence_x0 [expr {$centre_x - $fence_width / 2}]
+set fence_y0 [expr {$core_y0 + 20}]
+
+set region [odb::dbRegion_create $block crossing]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+  [expr {round(($fence_x0 + $fence_width) * $dbu)}] [expr {round(($fence_y0 + $fence_height) * $dbu)}]
+set group [odb::dbGroup_create $region crossing]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "crossing fence: %d cells in %.0f x %.0f um" [llength $members] $fence_width $fence_height]
+
+# PINS
+# The input port and CK_SMP face the range-transform engine on the north edge, and the
+# host side, the core clocks and the test ports face the host subsystem on the south edge.
+set north_ports {}
+set south_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(in_.*|CK_SMP|RST_SMP_N|scan_(in|out)\[0\])$} $name]} {
+    lappend north_ports $name
+  } elseif {[regexp {^(res_.*|reg_.*|CK_CORE|CK_HOST|RST_CORE_N|RST_HOST_N|scan_(in|out)\[[1-7]\]|scan_en|test_mode)$} $name]} {
+    lappend south_ports $name
+  } else {
+    error "port $name has no edge in the floorplan"
+  }
+}
+
+place_pin -pin_name CK_SMP -layer met2 -location [list $centre_x $die_height] -force_to_die_boundary
+place_pin -pin_name RST_SMP_N -layer met2 -location [list [expr {$centre_x + 10}] $die_height] -force_to_die_boundary
+place_pin -pin_name {scan_in[0]} -layer met2 -location [list [expr {$centre_x - 300}] $die_height] -force_to_die_boundary
+place_pin -pin_name {scan_out[0]} -layer met2 -location [list [expr {$centre_x + 300}] $die_height] -force_to_die_boundary
+
+place_pin -pin_name CK_CORE -layer met2 -location [list $centre_x 0] -force_to_die_boundary
+place_pin -pin_name CK_HOST -layer met2 -location [list [expr {$centre_x + 10}] 0] -force_to_die_boundary
+place_pin -pin_name RST_CORE_N -layer met2 -location [list [expr {$centre_x - 10}] 0] -force_to_die_boundary
+place_pin -pin_name RST_HOST_N -layer met2 -location [list [expr {$centre_x + 20}] 0] -force_to_die_boundary
+place_pin -pin_name {scan_in[1]} -layer met2 -location [list [expr {$centre_x - 40}] 0] -force_to_die_boundary
+place_pin -pin_name {scan_out[1]} -layer met2 -location [list [expr {$centre_x + 40}] 0] -force_to_die_boundary
+place_pin -pin_name scan_en -layer met2 -location [list [expr {$centre_x - 20}] 0] -force_to_die_boundary
+place_pin -pin_name test_mode -layer met2 -location [list [expr {$centre_x - 30}] 0] -force_to_die_boundary
+
+# Chains 2 to 7 each cover one sixth of the strip, entered and left under their band.
+set band_width [expr {$core_width / 6}]
+for {set chain 2} {$chain <= 7} {incr chain} {
+  set band_x0 [expr {$core_x0 + ($chain - 2) * $band_width}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer met2 \
+    -location [list [expr {$band_x0 + $band_width / 4}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer met2 \
+    -location [list [expr {$band_x0 + 3 * $band_width / 4}] 0] -force_to_die_boundary
+}
+
+set input_span "top:[expr {round($centre_x - $corridor / 2 + 20)}]-[expr {round($centre_x + $corridor / 2 - 20)}]"
+set host_span "bottom:[expr {round($centre_x - $corridor / 2 + 20)}]-[expr {round($centre_x + $corridor / 2 - 20)}]"
+set_io_pin_constraint -pin_names [lsearch -all -inline -regexp $north_ports {^in_}] -region $input_span
+set_io_pin_constraint -pin_names [lsearch -all -inline -regexp $south_ports {^re[sg]_}] -region $host_span
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
+
+# SCAN FLOPS
+swap_scan_flops
+
+save_stage 2_1_floorplan
