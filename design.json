@@ -12,6 +12,11 @@
     "rtl/rsc_segment_buffer.sv",
     "rtl/rsc_mac_lane.sv",
     "rtl/rsc_lag_correlator.sv",
+    "rtl/rsc_normalizer.sv",
+    "rtl/rsc_pair_context.sv",
+    "rtl/rsc_peak_tracker.sv",
+    "rtl/rsc_pipelined_multiplier.sv",
+    "rtl/rsc_serial_divider.sv",
     "rtl/rsc_peak_unit.sv",
     "rtl/rsc_result_port.sv",
     "rtl/rsc_register_port.sv",
@@ -19,29 +24,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "CK_CORE", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "CK_HOST", "period_ns": 26.667, "target_ns": 26.667},
-    {"port": "CK_SMP", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "CK_CORE",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "CK_HOST",
+      "period_ns": 26.667,
+      "target_ns": 26.667
+    },
+    {
+      "port": "CK_SMP",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "RST_CORE_N", "active": "low", "sync": false},
+  "reset": {
+    "port": "RST_CORE_N",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "RST_HOST_N", "active": "low", "sync": false},
-    {"port": "RST_SMP_N", "active": "low", "sync": false}
+    {
+      "port": "RST_HOST_N",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "RST_SMP_N",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_pampanga_rsc",
-    "files": ["tb/rsc_model_pkg.sv", "tb/tb_pampanga_rsc.sv"],
+    "files": [
+      "tb/rsc_model_pkg.sv",
+      "tb/tb_pampanga_rsc.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rsc_model_pkg.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": null, "sdc": ["constraints/pampanga_rsc.func.sdc", "constraints/pampanga_rsc.shift.sdc"]},
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/pampanga_rsc.func.sdc",
+      "constraints/pampanga_rsc.shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
