@@ -2,7 +2,7 @@
 package rsc_pkg;
 
   // SIZING
-  localparam int LANES = 16;                        // 12 to 16
+  localparam int LANES = 14;                        // 12 to 16, set from the first cell count
   localparam int LAGS = 64;
   localparam int PASSES = (LAGS + LANES - 1) / LANES;
   localparam int BINS = 256;
