@@ -80,8 +80,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/pampanga_rsc.func.sdc",
-      "constraints/pampanga_rsc.shift.sdc"
+      "constraints/pampanga_rsc.func.sdc"
     ]
   },
   "goal": null,

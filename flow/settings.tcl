@@ -37,6 +37,7 @@ proc open_stage {database} {
 proc save_stage {name} {
   write_db $::out/$name.odb
   write_def $::out/$name.def
+  write_verilog $::out/$name.v
 }
 
 # PLAN NAMES
