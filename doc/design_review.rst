@@ -1,0 +1,189 @@
+==========================
+Pampanga-RSC design review
+==========================
+
+Before design work the plan of the block was checked case by case, with areas and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. Each row below is a fault shown with a
+concrete failing case, and the fix is now part of *Pampanga-RSC specification*. DR-14
+to DR-18 were found on a second reading of the plan, after the first fixes.
+
+The last column names the testbench runs (workload, idle, same_index, reset_smp,
+reset_core, reset_host, errors, registers, extremes) and the flow runs that cover each
+case. A run that does not exist yet is marked "not run yet".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-01
+     - A CK_SMP reset with seven pairs queued clears one end of the freed-slot count
+       while the other holds 13, so the credit manager sees too many free slots and
+       the ring overflows. The FIFO pointers jump by two bits and stale words can be
+       read. A core reset alone can add three credits.
+     - high
+     - Both ends of each crossing are cleared on a reset of either domain (see
+       DR-14). The credit manager counts the credits held upstream, reset by
+       ``RST_SMP_N`` only, and grants only for free slots that no held credit covers.
+     - reset_smp, reset_core, with the assertion that credits held, pairs in flight
+       and occupied slots never exceed twelve
+   * - DR-02
+     - A core reset during the first 100 bins of a reference leaves the other 156
+       stored as a short reference with stale words, and its credit is granted
+       twice. A credit or a result can also pass in the synchronizer window after a
+       reset asserts.
+     - high
+     - A pair is dropped whole once its first beat is dropped. Every credit granted
+       is counted in the held count, which a core reset keeps. The result queue sits
+       on the CK_HOST side and is reset only with CK_HOST.
+     - reset_core with reset edges inside a pair, reset_host with edges inside a
+       result handshake
+   * - DR-03
+     - Two consecutive pairs of one index, with the entry at 0 and true shifts of
+       +30 and then +40. The second pair reads the table before the first has
+       written it, centres on 0 and reports +31 at the window end instead of +40.
+     - high
+     - On an index match with the pair ahead, the peak unit waits for its final
+       maximum and forwards the centre.
+     - same_index, with back-to-back pairs and a step of more than 32 bins
+   * - DR-04
+     - Under sustained load a freed slot is refilled about 21 cycles later, while its
+       old pair still needs its index and energies for about 45 cycles. The old pair
+       is reported under the new index with quality 0xFFFF.
+     - high
+     - The index and both energies are copied into the correlator and peak unit
+       when the pair starts.
+     - workload, with an upstream that answers each credit at once, every result
+       and table entry checked against the model
+   * - DR-05
+     - The macros' address and mask pins allow 40 ps of transition. At ss a buf_8 to
+       buf_16 gives 43 to 46 ps and a delay cell 152 ps, so slew repair and hold
+       buffers at the pin fail the electrical check.
+     - high
+     - ``wmask0`` is tied high. Each address pin has its own ``clkinv_8`` placed
+       against it, with hold delay upstream. A pin that still misses is listed with
+       its figure.
+     - sign-off electrical check at ss on the placed database. On the routed
+       database not run yet.
+   * - DR-06
+     - A dark segment ties every lag, so lag -32 wins, the quality 0/0 reads 0xFFFF,
+       and the table moves by -32 with each dark frame.
+     - medium
+     - A dark pair gives quality 0 and shift ``64 * c``, and it leaves the table as
+       it was.
+     - extremes, with a zero reference, a zero measurement and both
+   * - DR-07
+     - A 258-bin reference in slot 7 writes word 128, which wraps onto slot 4 while
+       it may be read. A 200-bin spectrum leaves 28 stale words and lets C(L)
+       squared exceed the energy product.
+     - medium
+     - The input port counts bins and never writes past bin 255. A pair whose
+       ``in_last`` is not on beat 256 is bad. It frees its slot, returns its credit,
+       gives no result and is counted.
+     - errors, with 200, 257 and 258 bins in slots 3 and 7
+   * - DR-08
+     - After a core reset the host writes entry 1,000 and the table clear zeroes it
+       about 500 cycles later. A host write and a lookup of one word in one cycle
+       are undefined in silicon.
+     - medium
+     - Port 0 serves write-back, host access and clear in that order. A lookup of the
+       word written in the same cycle is held one cycle. The host's table access is
+       acknowledged only after the clear. The interface states each outcome.
+     - registers, with host access during the clear, a host write swept over
+       plus or minus 3 cycles around a lookup with the macro's warning as an error,
+       and a host write against a write-back
+   * - DR-09
+     - The mirrored table macros put port 1 against the south core boundary, where
+       ``dout1`` may drive only 27.6 fF. The macros at the row ends have side pins
+       facing the boundary, and ``addr1[8:7]`` land in the north channel.
+     - medium
+     - A 40 um channel below the table macros, row-end channels of at least 60 um,
+       and the floorplan rule written face by face.
+     - placement with the floorplan check. Global-route overflow and the ``dout1``
+       capacitance check not run yet.
+   * - DR-10
+     - With 12 to 15 lanes the passes cover 65 to 75 lags, so a peak at +35 is
+       reported although the 64-lag window ends at +31.
+     - medium
+     - The peak unit ignores lanes beyond k = 63 and takes k = 63 as the window end.
+     - extremes, with a +35 step at 12 and 15 lanes
+   * - DR-11
+     - With ``scan_en`` held constant in both modes its buffer tree is never timed,
+       and an inserted enable that keeps one value in every mode fails the
+       constrained check.
+     - medium
+     - ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds only
+       ``test_mode`` at 1 and times ``scan_en`` at 25 MHz. No reset pin is held.
+     - early sign-off check in both modes. The routed run's checks in ``shift``
+       not run yet.
+   * - DR-12
+     - A CK_HOST root delay of ``dlygate4sd3`` cells matched at tt leaves 0.72 ns
+       between the trees at ss, since such cells slow by 1.99 from tt to ss against
+       about 1.54 for the trunk's clock buffers.
+     - medium
+     - The root delay is built from the trunk's own clock buffers, and the match is
+       checked at ss, tt and ff.
+     - clock script at each corner after the tree, not run yet
+   * - DR-13
+     - The dropped-pair and error counts of the CK_SMP input side had no path to the
+       host.
+     - low
+     - They cross to CK_CORE as Gray counts and are read there as DROPPED_PAIRS and
+       PROTOCOL_ERRORS.
+     - errors and registers, reading the counters after each case
+   * - DR-14
+     - A foreign reset that clears a crossing end asynchronously corrupts the
+       running domain. A credit can be counted without its pulse or the reverse, and
+       the FIFO read end can be cleared under a running detector.
+     - high
+     - The foreign reset passes a synchronizer, and the running end is cleared
+       synchronously once the crossing is blocked. The core end leaves its clear
+       only after the CK_SMP end has left its own.
+     - reset_smp and reset_core, each reset alone in mid-traffic with an access in
+       the first cycle after it
+   * - DR-15
+     - The forwarded centre disagrees with the table after a dark pair, whose tied
+       lags would forward c - 31 while the table keeps c. It also disagrees at a
+       window end, where a tie would forward L + 1 while the table's d64 = 0 gives L.
+     - medium
+     - A dark pair forwards its own c, and a maximum at k = 0 or k = 63 forwards L.
+       d64 is truncated toward zero, so only a tie gives d64 = 32 and L + 1.
+     - same_index, with a dark pair ahead and with maxima at both window ends
+   * - DR-16
+     - A pair that is arriving during a core reset carries on afterwards and is
+       stored as good with a cut reference.
+     - high
+     - The input side drops the arriving pair through its last measurement beat and
+       counts it.
+     - reset_core, with reset edges in the reference and in the measurement
+   * - DR-17
+     - After a CK_SMP reset alone the credit manager grants twelve credits although
+       complete pairs still wait in the ring, so new pairs overwrite them.
+     - high
+     - After every clear of the crossing the segment buffer announces each free
+       slot, and the manager grants only for announced slots.
+     - reset_smp, with the ring partly full
+   * - DR-18
+     - Consecutive pairs of one index take more than ``256 * PASSES + 64`` cycles,
+       because the wait for the forwarded centre comes on top of the preload.
+     - medium
+     - The preload starts straight from the forwarded centre, so the next first
+       product comes at most 64 cycles after the last product.
+     - same_index, sustained on one index with the segment cycles measured
+   * - none
+     - Normalizing each lag by the energy of its overlap before the maximum was
+       proposed.
+     - none
+     - Not adopted. The segment energies are the same for every lag, so the maximum
+       does not move. The centred window and the clamp at plus or minus 96 bound the
+       change of overlap.
+     - workload, every result checked against the model
+
+The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
+root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns. That could not be
+shown either way, and the first clock tree run decides it (not run yet).

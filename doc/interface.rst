@@ -1,0 +1,545 @@
+======================
+Pampanga-RSC interface
+======================
+
+The block has an input port on CK_SMP at its north edge, and a result port and a
+register port on CK_HOST at its south edge. This document gives every port, the
+protocol of each, the register map, what a reset of each domain does, and the
+outcome wherever two requests meet on one address or resource. The arithmetic that
+produces a result is given in *Pampanga-RSC specification*, section "Arithmetic".
+
+Ports
+=====
+
+A budget is the delay outside the block, from the clock edge at the pin. Every input
+is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF. In the
+``shift`` mode every port has 10 ns each way at 25 MHz.
+
+.. list-table:: Input port, north edge
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget
+   * - ``in_bin``
+     - 32
+     - in
+     - CK_SMP
+     - input 4.0 ns, minimum 0.3 ns
+   * - ``in_valid``
+     - 1
+     - in
+     - CK_SMP
+     - input 4.0 ns, minimum 0.3 ns
+   * - ``in_last``
+     - 1
+     - in
+     - CK_SMP
+     - input 4.0 ns, minimum 0.3 ns
+   * - ``in_type``
+     - 1
+     - in
+     - CK_SMP
+     - input 4.0 ns, minimum 0.3 ns
+   * - ``in_index``
+     - 10
+     - in
+     - CK_SMP
+     - input 4.0 ns, minimum 0.3 ns
+   * - ``in_credit``
+     - 1
+     - out
+     - CK_SMP
+     - output 4.0 ns, hold 0.5 ns
+
+.. list-table:: Result port, south edge
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget
+   * - ``res_shift``
+     - 16
+     - out
+     - CK_HOST
+     - output 12.0 ns, hold 0.5 ns
+   * - ``res_quality``
+     - 16
+     - out
+     - CK_HOST
+     - output 12.0 ns, hold 0.5 ns
+   * - ``res_index``
+     - 10
+     - out
+     - CK_HOST
+     - output 12.0 ns, hold 0.5 ns
+   * - ``res_valid``
+     - 1
+     - out
+     - CK_HOST
+     - output 12.0 ns, hold 0.5 ns
+   * - ``res_ready``
+     - 1
+     - in
+     - CK_HOST
+     - input 10.7 ns, minimum 0.0 ns
+
+.. list-table:: Register port, south edge
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget
+   * - ``reg_req``
+     - 1
+     - in
+     - CK_HOST
+     - input 10.7 ns, minimum 0.0 ns
+   * - ``reg_write``
+     - 1
+     - in
+     - CK_HOST
+     - input 10.7 ns, minimum 0.0 ns
+   * - ``reg_addr``
+     - 8
+     - in
+     - CK_HOST
+     - input 10.7 ns, minimum 0.0 ns
+   * - ``reg_wdata``
+     - 32
+     - in
+     - CK_HOST
+     - input 10.7 ns, minimum 0.0 ns
+   * - ``reg_ack``
+     - 1
+     - out
+     - CK_HOST
+     - output 12.0 ns, hold 0.5 ns
+   * - ``reg_rdata``
+     - 32
+     - out
+     - CK_HOST
+     - output 12.0 ns, hold 0.5 ns
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Use
+   * - ``CK_CORE``
+     - 1
+     - in
+     - south
+     - 13.333 ns, 40 ns in shift
+   * - ``CK_HOST``
+     - 1
+     - in
+     - south
+     - 26.667 ns, CK_CORE divided by two with rising edges aligned, 40 ns in shift
+   * - ``CK_SMP``
+     - 1
+     - in
+     - north
+     - 10.0 ns, asynchronous, 40 ns in shift
+   * - ``RST_CORE_N``, ``RST_HOST_N``
+     - 1
+     - in
+     - south
+     - asserted low, asynchronous, minimum pulse 213 ns
+   * - ``RST_SMP_N``
+     - 1
+     - in
+     - north
+     - asserted low, asynchronous, minimum pulse 213 ns
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     - 0 in ``func``, timed in ``shift``
+   * - ``test_mode``
+     - 1
+     - in
+     - south
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - 1
+     - in, out
+     - north
+     - chain 0, CK_SMP
+   * - ``scan_in[7:1]``, ``scan_out[7:1]``
+     - 7
+     - in, out
+     - south
+     - chain 1 on CK_HOST, chains 2 to 7 on CK_CORE
+
+Input port
+==========
+
+Pairs and beats
+---------------
+
+A pair is a reference spectrum (``in_type`` 0) followed by a measurement spectrum
+(``in_type`` 1) of the same ``in_index``. Each spectrum has 256 beats, and
+``in_last`` is high on its 256th beat. A beat is a CK_SMP cycle with ``in_valid``
+high, and the other inputs are ignored when ``in_valid`` is low, so beats may have
+gaps. ``in_type`` and ``in_index`` are read on the first beat of each spectrum only.
+``in_bin`` holds I in [31:16] and Q in [15:0], both signed.
+
+Credits
+-------
+
+- Each CK_SMP cycle in which ``in_credit`` is high gives the upstream one credit,
+  which it may use from the next cycle.
+- The first beat of a pair's reference spends one credit.
+- After ``RST_SMP_N`` the upstream holds no credit and must clear its own count with
+  the same reset. A core reset leaves the credits held upstream valid.
+- The block grants at most one credit for each free slot that no held credit
+  covers, so at most twelve pairs are ever outstanding. Credits held upstream, pairs
+  in flight and occupied slots add up to at most twelve at every cycle.
+- The credit of a pair comes back as a new grant once its slot is free again, that
+  is after the correlator's last read of it, or at once for a bad pair.
+
+Checks on each pair
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 40 18
+
+   * - Case
+     - Outcome
+     - Counted in
+   * - first reference beat with a credit held, input side not cleared
+     - pair taken
+     - none
+   * - first reference beat with no credit held, or while the input side is
+       cleared (a reset of either domain)
+     - pair dropped through the second ``in_last`` counted from its first beat
+     - DROPPED_PAIRS
+   * - pair being received when the input side is cleared
+     - dropped through the last beat of its measurement
+     - DROPPED_PAIRS
+   * - beat with ``in_type`` 1 where the first beat of a reference is expected
+     - that spectrum discarded through its ``in_last``
+     - PROTOCOL_ERRORS
+   * - ``in_last`` before beat 256, or missing on beat 256, in either spectrum
+     - pair ended bad, beats discarded through the ``in_last`` that ends that spectrum
+     - BAD_PAIRS
+   * - first measurement beat with ``in_type`` 0 or with another ``in_index``
+     - pair ended bad, that spectrum discarded through its ``in_last``
+     - BAD_PAIRS
+
+Beats past the 256th are never written. After a bad pair, a dropped pair or a
+protocol error the port expects the first beat of a new reference. A bad pair gives
+no result, and its slot is freed and announced, which returns its credit. Each of
+these counts also sets its bit in EVENTS.
+
+Note that a reference cut short, or one that runs past 256 beats, ends its pair as
+bad at its own ``in_last``. The measurement that the upstream sends next is then
+counted as a protocol error. In the same way a second reference where a measurement
+is expected ends the pair ahead as bad and is itself discarded without taking a
+credit, and the measurement after it counts as a protocol error. The upstream has spent a credit on it that the credit manager still counts
+as held, so the upstream has one credit fewer until the next ``RST_SMP_N``.
+
+Result port
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Content
+   * - ``res_shift``
+     - shift of the peak, signed, 6 fraction bits. For a dark pair ``64 * c``.
+   * - ``res_quality``
+     - quality, unsigned Q0.16. For a dark pair 0.
+   * - ``res_index``
+     - segment index of the pair
+
+A result moves at a CK_HOST edge at which ``res_valid`` and ``res_ready`` are both
+high. Once ``res_valid`` is high, it and the three fields hold until that edge, unless
+CK_HOST is reset. The
+fields come from the head of a queue of four results on the CK_HOST side. Results
+leave in the order in which their pairs were taken, and bad or dropped pairs leave
+none. While the queue is full the results wait in the core, and the correlator waits
+before a new pair rather than lose one. ``res_ready`` may stay high.
+
+Register port
+=============
+
+Protocol
+--------
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
+holds all four until a CK_HOST cycle in which ``reg_ack`` is high. ``reg_ack`` is
+high for one cycle for each access, and ``reg_rdata`` carries the read data in that
+cycle and is 0 in every other cycle. The access ends at that edge, and ``reg_req``
+may stay high for the next access. The number of cycles to ``reg_ack`` is not fixed,
+and a testbench waits for it.
+
+Register map
+------------
+
+``reg_addr`` is a byte address, and only the addresses listed decode. Any other
+address reads 0, ignores a write and is acknowledged. Bits not listed read 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 10 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - R
+     - 0x5253_43NN
+     - NN is ``LANES``, 0x5253_4310 at 16 lanes
+   * - 0x04
+     - CONTROL
+     - RW
+     - 0x0000_0003
+     - [0] enable, [1] centre_previous
+   * - 0x08
+     - STATUS
+     - R
+     - 0x0000_0000
+     - state of the block, below
+   * - 0x0C
+     - EVENTS
+     - R/W1C
+     - 0x0000_0000
+     - [0] bad pair, [1] dropped pair, [2] protocol error, [3] dark pair
+   * - 0x10
+     - RESULTS
+     - R
+     - 0
+     - results handed to the result port since the core reset, 16 bits
+   * - 0x14
+     - BAD_PAIRS
+     - R
+     - 0
+     - bad pairs since the core reset, 16 bits
+   * - 0x18
+     - DARK_PAIRS
+     - R
+     - 0
+     - dark pairs since the core reset, 16 bits
+   * - 0x1C
+     - DROPPED_PAIRS
+     - R
+     - 0
+     - dropped pairs since ``RST_SMP_N``, 16 bits
+   * - 0x20
+     - PROTOCOL_ERRORS
+     - R
+     - 0
+     - protocol errors since ``RST_SMP_N``, 16 bits
+   * - 0x24
+     - TABLE_INDEX
+     - RW
+     - 0
+     - [9:0] table entry that TABLE_DATA reaches
+   * - 0x28
+     - TABLE_DATA
+     - RW
+     - 0 after the clear
+     - table entry TABLE_INDEX, shift in [31:16] and quality in [15:0]
+
+The reset column gives the values once every reset and the table clear have ended.
+The five counters wrap at 2^16. DROPPED_PAIRS and PROTOCOL_ERRORS are counted on
+the input side and reach the register port as Gray counts, so they lag the input
+side by a few CK_CORE cycles.
+
+.. list-table:: CONTROL
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - enable
+     - 1 lets the correlator take pairs. 0 holds complete pairs in the ring, and a
+       pair under way finishes. The input side keeps filling free slots.
+   * - 1
+     - centre_previous
+     - 1 centres each window on the table entry of the pair's index. 0 centres
+       every window on lag 0.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bits
+     - Meaning
+   * - 0
+     - 1 while the core domain is in reset
+   * - 1
+     - 1 while the CK_SMP domain is in reset, as seen by the core
+   * - 2
+     - 1 from a core reset until its table clear has ended (``table_ready`` low)
+   * - 3
+     - 1 while the correlator holds a pair
+   * - 7:4
+     - occupied slots, 0 to 12 (filling, full or being read)
+   * - 10:8
+     - results in the result queue, 0 to 4
+
+EVENTS bits are sticky. Each is set by its event and cleared by writing 1 to it, and
+writing 0 leaves it as it is. Bits 0 and 3 are set with BAD_PAIRS and DARK_PAIRS.
+Bits 1 and 2 are set in each CK_CORE cycle in which DROPPED_PAIRS or PROTOCOL_ERRORS,
+as seen by the core, steps on, except for the first value taken over after a core
+reset.
+
+A TABLE_DATA access reads or writes the entry TABLE_INDEX through table port 0. It
+is acknowledged only once the core is out of reset and its table clear has ended.
+
+Resets
+======
+
+Each reset pin must stay low for at least 16 CK_CORE cycles (213 ns), with all three
+clocks running. Assertion takes effect at once, and release passes through two flops
+of the domain's own clock. At power-up all three must be asserted together, and
+they may be released in any order. While the logic behind a port is in reset
+the port takes no transfer.
+
+.. list-table:: Ports during a reset
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Port
+     - Behaviour
+   * - ``in_credit``
+     - low while the input side is in reset or cleared, until the free slots are
+       announced again
+   * - input beats
+     - ignored while the input side is in reset, dropped and counted while it is
+       cleared by a core reset
+   * - ``res_valid``
+     - low while CK_HOST is in reset
+   * - ``reg_ack``
+     - low while CK_HOST is in reset
+   * - TABLE_DATA access
+     - not acknowledged while the core is in reset or its table clear runs
+
+RST_SMP_N alone
+---------------
+
+- Beats are ignored while the input side is in reset, and ``in_credit`` stays low.
+  After the reset the port expects the first beat of a reference, so any rest of an
+  interrupted pair that the upstream still sends falls under the checks above.
+- The pair that was arriving is discarded with no result, and no counter counts it.
+  A pair whose last beat came 32 or more CK_CORE cycles before ``RST_SMP_N`` fell is
+  complete and kept. For a later last beat either outcome is correct.
+- Complete pairs are kept, and their results come out in order. The correlator, the
+  peak unit, the table and the host side carry on.
+- Once both ends of the crossing have left their clear, the upstream, which now holds
+  no credit, receives one credit for each free slot, then one for each slot freed
+  later.
+- DROPPED_PAIRS and PROTOCOL_ERRORS restart from 0. The core-domain counters and
+  EVENTS keep their values.
+
+RST_CORE_N alone
+----------------
+
+- The ring and the FIFO are emptied. Complete pairs, the pair in the correlator and
+  the peak unit, and a result not yet in the result queue are discarded without a
+  counter. A result whose handover is under way reaches the queue whole or not at
+  all.
+- Results already in the result queue stay and are delivered.
+- The pair that is arriving is dropped through the last beat of its measurement and
+  counted in DROPPED_PAIRS, and so is each pair whose first beat arrives while the
+  input side is cleared. The input side sees the reset within three CK_SMP cycles
+  of the pin falling, and a credit granted in those cycles stays valid.
+- Credits held upstream stay valid. After the table clear the credit manager
+  grants one credit for each announced free slot, less the pairs taken since the
+  clear and the credits it counts as held upstream.
+- The table is written to 0 in 512 CK_CORE cycles after the reset ends, and STATUS[2]
+  is high until then. A TABLE_DATA access waits until the clear has ended, so a
+  write requested during the reset or the clear is kept, and one acknowledged before
+  the reset is lost.
+- The register port keeps answering, and STATUS[0] is high.
+- RESULTS, BAD_PAIRS, DARK_PAIRS and EVENTS return to 0. DROPPED_PAIRS and
+  PROTOCOL_ERRORS read 0 during the reset and show the input side's counts again by
+  the end of the table clear. CONTROL and TABLE_INDEX keep their values.
+
+Note that a pair dropped while the input side is cleared had spent a credit, which
+the credit manager still counts as held. A pair taken with an older credit after the
+input side leaves its clear, but before the table clear ends, uses a slot that is
+not announced. Either case leaves the upstream with one credit fewer until the next
+``RST_SMP_N``.
+
+RST_HOST_N alone
+----------------
+
+- CONTROL returns to 0x0000_0003 and TABLE_INDEX to 0.
+- The result queue is emptied and the results in it are lost. They were counted in
+  RESULTS when they were handed over.
+- ``res_valid`` and ``reg_ack`` stay low. Results made meanwhile wait in the core and
+  come out in order after the reset, and the correlator waits before a new pair
+  rather than lose one.
+- The input side, the ring, the correlator, the table and the core-domain counters
+  carry on unchanged.
+- A TABLE_DATA write that was under way is either done whole or not done.
+- A request held across the end of the reset is acknowledged once the port has left
+  reset, two CK_HOST cycles after ``RST_HOST_N`` rises or later.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - table port 0, write-back and host access in one cycle
+     - Port 0 serves the write-back, then the host access, then the clear. The host
+       access goes one cycle later. A host write of the same entry therefore leaves
+       the host's value, and a host read returns the written-back value.
+   * - table port 0, host access and the clear
+     - They never meet, since the host access waits until the clear has ended.
+   * - table port 0, write-back and the clear
+     - They never meet, since no pair starts before the clear has ended.
+   * - table port 1 lookup of the word that port 0 writes in the same cycle
+     - The lookup is held one cycle and returns the new value.
+   * - host write and lookup of one entry in nearby cycles
+     - The order is free. The lookup returns the old or the new value, never a
+       mixture.
+   * - host write and a forwarded centre
+     - A pair that follows one of the same index takes its centre from that pair
+       and does not read the table. A host write of the entry counts as after it.
+   * - segment macro ports 0 and 1
+     - They never meet on one address, since the detector writes only free slots
+       and the correlator reads only full ones.
+   * - EVENTS bit set and cleared in one cycle
+     - The event wins and the bit stays set.
+   * - counter read while it counts
+     - The read returns the value held just before one CK_HOST edge between
+       ``reg_req`` and ``reg_ack``. It lies between the counts at the request and
+       at the acknowledge, and an increment at that edge shows in the next read.
+   * - CONTROL write and a pair that starts
+     - The order is free. The new value takes effect from a pair boundary.
+   * - result offered while CK_HOST is in reset
+     - ``res_valid`` stays low, and the result waits in the core and comes out after
+       the reset.
+   * - credit grant and first reference beat in one CK_SMP cycle
+     - Both count. The beat can use only a credit granted in an earlier cycle.

@@ -1,0 +1,628 @@
+==========================
+Pampanga-RSC specification
+==========================
+
+Pampanga-RSC is the Rayleigh-signature correlator of the OFDR shape-sensing
+interrogator. For every fiber segment the upstream range-transform engine sends a
+reference spectrum and then a measurement spectrum, each of 256 complex bins. We
+keep the amplitudes of twelve such pairs in a ring, correlate each measurement
+against its reference over 64 lags centred on the shift that the same segment gave
+last time, and report the peak to 1/64 bin together with a quality figure. A table
+of 1,024 entries holds the last shift and quality of every segment index.
+
+The block is one flat level, ``pampanga_rsc``, on sky130hd. It runs at 75 MHz
+(``CK_CORE``) at the slow corner ``ss_100C_1v60`` and holds about 35,000 cells and
+eight 512x32 SRAM macros. The ports and registers, with every outcome seen at them,
+are given in *Pampanga-RSC interface*.
+
+Units and pipeline
+==================
+
+Data flows from the north edge, where the upstream engine sits, to the south edge,
+where the host subsystem sits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 30 10
+
+   * - Unit
+     - Module, instance
+     - Clock
+     - Content
+     - Cells
+   * - Input port
+     - ``rsc_input_port``, ``u_input``
+     - CK_SMP
+     - input register, pair checks, packing of two bins a word, credit manager
+     - 700
+   * - Crossing FIFO
+     - ``rsc_async_fifo``, ``u_input.u_fifo``
+     - CK_SMP to CK_CORE
+     - 8 words of two bins with tags, Gray pointers
+     - 1,300
+   * - Detector
+     - ``rsc_detector``, ``u_detector``
+     - CK_CORE
+     - two amplitude lanes, spectrum energy
+     - 4,500
+   * - Segment buffer
+     - ``rsc_segment_buffer``, ``u_segbuf``
+     - CK_CORE
+     - six macros, slot table, capture registers, read streams
+     - 2,500
+   * - Lag correlator
+     - ``rsc_lag_correlator``, ``u_correlator``, lanes ``rsc_mac_lane``
+     - CK_CORE
+     - ``LANES`` multiply-accumulate lanes, reference delay lines
+     - 17,000
+   * - Peak unit
+     - ``rsc_peak_unit``, ``u_peak``
+     - CK_CORE
+     - maximum, parabola, quality, shift table in two macros
+     - 3,500
+   * - Result port
+     - ``rsc_result_port``, ``u_result``
+     - CK_CORE, CK_HOST
+     - handover and a result queue of four
+     - 1,000
+   * - Register port
+     - ``rsc_register_port``, ``u_regs``
+     - CK_HOST
+     - control, status, counters, table access
+     - 1,500
+   * - Wrappers
+     - ``rsc_sram_512x32``, ``rsc_clock_gate``, ``rsc_sync``, ``rsc_reset_sync``
+       (``u_rst_core``, ``u_rst_host``, ``u_rst_smp``)
+     -
+     -
+     - 500
+
+The cell counts are estimates at 16 lanes and add up to about 32,500. First synthesis
+fixes the figure. ``LANES`` in ``rsc_pkg`` is 16 until synthesis counts the cells, and
+it may then be set anywhere from 12 to 16 to come nearest 35,000 cells. The package
+derives ``PASSES = ceil(64 / LANES)`` from it.
+
+The upstream engine may send one bin every CK_SMP cycle, which is 100 M bins/s
+against 75 M CK_CORE cycles/s. The input port therefore packs two consecutive bins
+of one spectrum into each FIFO word, so the FIFO is written at 50 MHz at most and
+read at up to 75 MHz. Eight words cover the pointer round trip through the
+synchronizers with a wide margin. The detector takes one word a cycle, without
+back-pressure, and forms two amplitudes in parallel. Two amplitudes fill one 32-bit
+macro word.
+
+Data formats
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Format
+   * - Input bin ``in_bin``
+     - I in [31:16], Q in [15:0], both signed two's complement
+   * - FIFO word (78 bits)
+     - bins 2w and 2w+1 in [31:0] and [63:32], with the tags ``type``, ``first``
+       (first word of a spectrum), ``last`` (last word of a good spectrum), ``bad``
+       (marker that ends a bad pair, data ignored) and the 10-bit ``index``
+   * - Amplitude word
+     - even bin's amplitude in [15:0], odd bin's in [31:16], unsigned
+   * - Energy
+     - 40 bits unsigned, one for each spectrum, kept with its slot
+   * - Lag sum C(L)
+     - 40 bits unsigned
+   * - Shift
+     - 16 bits signed with 6 fraction bits (units of 1/64 bin)
+   * - Quality
+     - 16 bits unsigned, Q0.16
+   * - Table entry
+     - shift in [31:16], quality in [15:0]
+
+Arithmetic
+==========
+
+Every result is defined bit for bit by the rules below, and the testbench's
+reference model follows them exactly.
+
+Amplitude and energy
+--------------------
+
+::
+
+    a = floor(sqrt(I*I + Q*Q))                 16 bits, at most 46,340
+    E = sum over the 256 bins of a*a           40 bits
+
+The square root runs two result bits a stage. The detector forms ``a*a`` as
+``I*I + Q*Q`` less the remainder of the root, so E is the exact sum of squared
+amplitudes. This keeps C(L) squared at or below E_ref times E_meas, by the
+Cauchy-Schwarz inequality, and the quality at or below one before the mantissas
+are cut.
+
+Correlation window
+------------------
+
+::
+
+    C(L) = sum over i = 0..255 of m(i) * r(i + L),   r(j) = 0 outside 0..255
+    c    = clamp(floor((s + 32) / 64), -96, +96)
+    L    = c - 32 + k,   k = 0..63
+
+Here m and r are the measurement and reference amplitudes and s is the 16-bit
+signed shift held in the table entry of the pair's index. The centre c is 0 for
+every pair while ``CONTROL.centre_previous`` is 0. The floor in c rounds the shift
+half up to a whole bin.
+
+Exactly 64 lags count at every lane count. Lane l of pass p accumulates window
+position ``k = p * LANES + l``. With 12 to 15 lanes the last pass has lanes beyond
+k = 63, and the peak unit ignores them.
+
+Maximum and parabola
+--------------------
+
+The maximum is the largest C over k = 0 to 63, and a tie goes to the lowest k. With
+L the lag of the maximum:
+
+::
+
+    num = C(L-1) - C(L+1)
+    den = 2 * (C(L-1) - 2*C(L) + C(L+1))              signed
+    d64 = 0                           if k = 0, k = 63 or den = 0
+    d64 = trunc(64 * num / den)       otherwise, truncated toward zero
+    shift = 64 * L + d64
+
+Because a tie goes to the lower lag, ``a = C(L) - C(L-1)`` is strictly positive and
+``b = C(L) - C(L+1)`` is at least zero inside the window. Then
+``64 * num / den = 32 * (a - b) / (a + b)``, which lies in (-32, 32] and is exactly 32
+only when C(L+1) = C(L). After truncation d64 lies in -31 to +32. Note that den
+cannot be zero at an interior maximum, and its rule only guards the divider. L lies
+in -128 to +127, so the shift fits 16 bits.
+
+Quality
+-------
+
+Quality is C(L)^2 / (E_ref E_meas) in Q0.16, computed from 16-bit mantissas with one
+16 x 16 multiplier and a serial divider. With C = C(L), R = E_ref and M = E_meas:
+
+::
+
+    n(X)  = max(0, bitlength(X) - 16)          bitlength(0) = 0
+    X'    = X >> n(X)
+    e     = 16 + 2*n(C) - n(R) - n(M)
+    q     = min(65535, floor(C'*C' * 2^e / (R' * M')))
+
+The quotient is taken exactly before the floor, and e may be negative. The cut
+mantissas can push the ratio above one, which the saturation at 65535 absorbs.
+
+Dark and bad pairs
+------------------
+
+A pair is dark when E_ref or E_meas is zero. A dark pair gives the result
+``shift = 64 * c`` and quality 0, it does not write the table, and it is counted in
+DARK_PAIRS. A dark segment therefore never moves the window.
+
+A bad pair is one that broke the input rules of *Pampanga-RSC interface*, section
+"Input port". The input port ends it with a marker word. Its slot is freed and
+announced, so its credit comes back, it gives no result and it is counted in
+BAD_PAIRS.
+
+Every other pair writes ``{shift, quality}`` to the table entry of its index and
+gives a result with shift, quality and index.
+
+Centre of a pair that follows one of the same index
+---------------------------------------------------
+
+Every pair is centred as if every earlier pair had written its table entry before
+the lookup, a dark pair writing none. An older pair writes back within about 50
+cycles of the start of the pair ahead, and the lookup must not come before that. A
+lookup in the last pass of the pair ahead meets this at every lane count, so only
+the pair directly ahead can be missing from the table. When that pair has the same
+index, the peak unit waits for its final maximum and forwards a centre instead of
+reading the table:
+
+- the pair ahead's own c if it was dark,
+- L if its maximum is at k = 0 or k = 63,
+- L + 1 if C(L+1) = C(L),
+- L otherwise,
+
+clamped to plus or minus 96.
+
+These rules give exactly what the table would give. With ``s = 64 L + d64``, the
+centre ``floor((s + 32) / 64)`` is L + 1 when d64 = 32 and L for every d64 from -31
+to 31. From the parabola above, d64 = 32 exactly when C(L+1) = C(L), and a window
+end gives d64 = 0. A dark pair leaves the table as it was, and its own c came from
+that entry or from the same forwarding. The one exception is a change of
+``centre_previous`` from 0 to 1 between a dark pair and the next pair of its index,
+which is then centred on 0.
+
+Correlator schedule
+===================
+
+A pass runs 256 cycles. In each cycle one measurement amplitude is broadcast to all
+lanes, and the reference moves one place along a delay line of ``LANES`` taps. The
+multiply takes two pipeline stages and the accumulate one, as a one-cycle loop of 40
+bits. At the end of a pass every accumulator moves to its lane's shadow register,
+and the next pass's first product loads the accumulator. The shadows drain in lag
+order to the peak unit during the next pass.
+
+A second reference delay line is loaded during the last cycles of each pass, so
+passes and ordinary pairs follow each other with no bubble. The preload and the
+next pair's first measurement words are read in the free cycles of the read
+streams, since each stream delivers two amplitudes a word and reads only every
+second cycle.
+
+When a pair starts, its index and both energies are copied from the slot table into
+the correlator and the peak unit. The slot is freed as soon as its last word has
+been read, and a new pair may overwrite it while the old one is still in the peak
+unit.
+
+Memories
+========
+
+All eight macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um),
+each behind ``rsc_sram_512x32`` as ``u_macro``. Port 0 is read-write and port 1 is
+read-only. ``wmask0`` is tied high, since every write is a whole word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 20 20
+
+   * - Instances
+     - Content
+     - Port 0
+     - Port 1
+   * - ``u_segbuf.u_ref0`` to ``u_ref2``
+     - reference amplitudes
+     - detector writes
+     - correlator reads
+   * - ``u_segbuf.u_meas0`` to ``u_meas2``
+     - measurement amplitudes
+     - detector writes
+     - correlator reads
+   * - ``u_peak.u_table0``, ``u_table1``
+     - table entries with index bit 0 equal to 0 and 1
+     - write-back, host access, clear
+     - lookup of the centre
+
+Slot s (0 to 11) holds one pair, its reference in ``u_ref(s div 4)`` and its
+measurement in ``u_meas(s div 4)``, at word address ``128 * (s mod 4) + w`` for
+w = 0 to 127. Word w holds bins 2w and 2w + 1. The detector writes only free slots
+and the correlator reads only full ones, so the two ports of a segment macro never
+meet on one address. The input port counts bins, so no write goes past word 127 of
+a slot.
+
+Table entry i is word ``i[9:1]`` of ``u_table0`` when i[0] is 0 and of ``u_table1``
+when i[0] is 1. After a core reset the peak unit writes zero to all 1,024 entries,
+both macros at once, in 512 cycles. ``table_ready`` rises after that, and no pair
+starts before it. The ports of the table macros can meet on one word, and
+*Pampanga-RSC interface*, section "Requests that meet", gives every outcome.
+
+A read stream takes three cycles from request to data (``READ_LATENCY``). The macro
+gives its data after the falling edge, a register beside the macro captures it at
+the next rising edge with no select in front of it, and the 3:1 macro select runs in
+the following cycle on the way to the correlator.
+
+Latency and throughput
+======================
+
+The step figures below are estimates from the plan of the pipeline. The testbench
+measures the real ones.
+
+.. list-table:: Latency from a pair's last beat to ``res_valid``, buffers empty
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - CK_CORE cycles
+   * - input register and packing (two CK_SMP cycles)
+     - 2
+   * - FIFO write, pointer synchronizer, read
+     - 4
+   * - detector
+     - 12
+   * - macro write and pair completion
+     - 2
+   * - table lookup and first reference preload
+     - 14
+   * - passes, with the drain of the last one
+     - 256 * PASSES + 20
+   * - parabola and quality dividers, in parallel
+     - 24
+   * - table write, result handover, CK_HOST output register
+     - 6
+   * - total
+     - 256 * PASSES + 84
+
+At 16 lanes PASSES is 4 and the total is 1,108 cycles. The requirement is 1,200 at
+16 lanes, which leaves 176 cycles beyond the passes for an estimated 84, a margin of
+92 cycles.
+
+Under sustained load a pair occupies the correlator for ``256 * PASSES`` cycles and
+the next ordinary pair follows without a bubble. The specification's bound for
+every pair is ``256 * PASSES + 64`` cycles, which is 1,088 at 16 lanes, 1,344 at 13
+to 15 and 1,600 at 12. The input side is not the limit, since a pair arrives in 512
+CK_SMP cycles, about 384 CK_CORE cycles.
+
+A pair that follows one of the same index must wait for the forwarded centre. Its
+first product comes at most 64 cycles after the last product of the pair ahead,
+because the reference preload starts straight from the forwarded centre.
+
+.. list-table:: Gap from the last product to the next pair's first product, same index
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - CK_CORE cycles
+   * - accumulate of the last product, move to the shadows
+     - 2
+   * - drain of the last pass (at most 16 lags, at 16 lanes)
+     - 16
+   * - final maximum with its neighbours
+     - 2
+   * - forwarded centre, with the clamp
+     - 2
+   * - preload of ``LANES / 2`` reference words, one a cycle, and the read latency
+     - 11
+   * - two multiply stages to the first product
+     - 2
+   * - total, estimate
+     - 35
+
+Fewer lanes shorten both the drain and the preload, so 16 lanes is the worst case.
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Clock
+     - Period
+     - Source
+   * - ``CK_CORE``
+     - 13.333 ns
+     - chip clock unit, 75 MHz
+   * - ``CK_HOST``
+     - 26.667 ns
+     - the same source divided by two outside the block, rising edges aligned with
+       CK_CORE at the ports
+   * - ``CK_SMP``
+     - 10.0 ns
+     - upstream engine's ADC clock, asynchronous to the others
+
+All three run at 40 ns in scan shift. The reset pins ``RST_CORE_N``, ``RST_HOST_N``
+and ``RST_SMP_N`` are asserted low and asynchronous. Each passes through its own
+``rsc_reset_sync``, which asserts at once and releases after two flops of its
+domain, to give ``rst_core_n``, ``rst_host_n`` and ``rst_smp_n``. A local reset of
+another domain is used only as the data input of an ``rsc_sync`` of the running
+domain, so no running logic is ever cleared asynchronously by a foreign reset.
+
+Input crossing and its clear
+----------------------------
+
+Data crosses from CK_SMP to CK_CORE only through ``u_input.u_fifo``. The slots that
+the core frees return as a Gray-coded count of ``slot_free`` pulses, and the input
+side's dropped-pair and protocol-error counts cross to CK_CORE as Gray counts. No
+pointer or count steps by more than one bit.
+
+Each end of the crossing has a clear level:
+
+::
+
+    smp_clear  = !rst_smp_n | core_reset_seen_smp
+    xing_clear = !rst_core_n | smp_reset_seen_core | smp_clear_seen_core
+
+``core_reset_seen_smp`` is ``!rst_core_n`` through a two-flop ``rsc_sync`` on CK_SMP.
+``smp_reset_seen_core`` and ``smp_clear_seen_core`` are ``!rst_smp_n`` and
+``smp_clear`` through ``rsc_sync`` on CK_CORE. Each synchronizer resets to "in
+reset" with its own domain. Each end is cleared synchronously while its level is
+high, and asynchronously only by its own domain's reset.
+
+- While ``smp_clear`` is high, the input side holds the FIFO write pointer and the
+  counts A (slots announced) and T (pairs taken) at zero and grants no credit. The
+  pair that is arriving is dropped up to its last measurement beat and counted, and
+  every pair whose first beat arrives is dropped whole. The count C of credits held
+  upstream is reset by ``rst_smp_n`` only.
+- While ``xing_clear`` is high, the core end holds the FIFO read pointer and the
+  pointer synchronizers clear, the detector drops the words in its pipeline, and
+  the segment buffer discards the pair it is filling and marks every free slot as
+  not announced. Complete pairs are kept.
+- ``xing_clear`` falls only after ``smp_clear`` has fallen, because it waits for
+  ``smp_clear_seen_core``. This orders the two ends, so the core end never runs
+  against a write end that is still clearing.
+- Once ``xing_clear`` is low and ``table_ready`` is high, the segment buffer
+  announces each free slot that is not yet announced with one ``slot_free`` pulse, at
+  most one a cycle. A slot freed later, by the correlator's last read or by a bad
+  pair, is announced the same way.
+
+The credit manager grants one credit, a one-cycle pulse on ``in_credit`` from a
+register, whenever ``A - T - C`` is positive, and then adds one to C. A pair's first
+reference beat that finds C positive and ``smp_clear`` low is taken, which
+subtracts one from C and adds one to T. The invariant is that credits held
+upstream, pairs in flight and occupied slots add up to at most twelve.
+
+Core and host crossing
+----------------------
+
+CK_HOST is CK_CORE divided by two with rising edges aligned, so we time the paths
+between them as synchronous, with no synchronizer and no multicycle path. A value
+that crosses is held until the other side acknowledges it, because CK_HOST samples
+only every second CK_CORE edge. The result handover is a four-phase
+request/acknowledge between CK_CORE and CK_HOST registers. The host's table access
+holds ``tbl_req`` until the ``tbl_ack`` pulse. The configuration flops are CK_HOST
+registers read by the core, and the core's status and counters are read directly by
+the register port.
+
+Floorplan
+=========
+
+The block is a strip with an aspect ratio of 4.5:1 between the upstream engine to
+the north and the host subsystem to the south. Utilization counts standard cells
+and macros over the core area, and it starts at 45%.
+
+.. list-table:: Sizes, estimates until first synthesis
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - standard cells, about 35,000
+     - 0.41 mm2
+   * - eight macros of 683.1 x 416.5 um
+     - 2.28 mm2
+   * - core area at 45% utilization
+     - 5.97 mm2
+   * - core, 4.5:1
+     - 5,183 x 1,152 um
+   * - die, with about 10 um between core and die on each side
+     - 5,203 x 1,174 um
+
+First synthesis fixes the cell area, and the floorplan recomputes the core and die
+by the same rule, on rows and sites of the cell library.
+
+Macro placement
+---------------
+
+- The six segment macros form one row along the north side, below a 70 um north
+  channel. From west to east they are ``u_ref0``, ``u_ref1``, ``u_ref2``, a corridor
+  of 700 um, ``u_meas0``, ``u_meas1`` and ``u_meas2``, with 60 um between the
+  macros of each group.
+- The row is 5,039 um long, which leaves about 72 um at each end of a 5,183 um core.
+  The macros have pins on both side faces, so the row ends need at least 60 um.
+- Every segment macro is mirrored (MX), so port 0 faces the north channel, where the
+  write bus runs from the detector, and port 1 faces south toward the correlator.
+  Port 1's ``addr1[8:7]`` sit on the face that now looks north and are reached
+  through the gaps.
+- The corridor holds the input port, FIFO and detector at its north end, under the
+  input pins and CK_SMP.
+- The correlator sits south of the corridor in the middle of the strip. The far
+  segment macros are about 2.2 mm from it, so their capture registers sit beside
+  them.
+- ``u_table0`` and ``u_table1`` sit near the south edge on either side of the
+  correlator, mirrored (MX) so that port 0 faces north. A 40 um channel below them
+  serves port 1 (``dout1``, ``clk1``, ``addr1[1:0]``), whose outputs may drive only
+  27.6 fF. The peak unit, result port and register port lie between the two table
+  macros, north of the south pins.
+- The north channel and the macro row take 487 um of the 1,152 um core height, and
+  the table macros with their channel take 457 um at the south edge. That leaves
+  about 209 um between the two rows of macros and 666 um of height for the
+  correlator in the middle of the strip.
+
+Pins and layers
+---------------
+
+- The north edge carries the input port, ``in_credit``, ``CK_SMP``, ``RST_SMP_N``,
+  ``scan_in[0]`` and ``scan_out[0]``, 50 pins over the corridor.
+- The south edge carries the result and register ports, ``CK_CORE``, ``CK_HOST``,
+  ``RST_CORE_N``, ``RST_HOST_N``, ``scan_en``, ``test_mode``, ``scan_in[7:1]`` and
+  ``scan_out[7:1]``, 139 pins between the table macros.
+- Signals route on met1 to met4. The grid has met1 rails and met4 straps, and met5
+  straps that stand for the chip grid. The chip grid reaches the block at its west
+  and east edges, so each met5 strap is fed at both ends. Each macro's met4 supply
+  pins join the met5 straps above it.
+- Static IR drop stays within 3% on each rail, with each macro drawing 5 mW.
+
+Clock trees
+===========
+
+- CK_CORE enters at the south edge and feeds a trunk along the strip, with taps
+  under the macro row, for at most 3.5 ns of insertion and 0.6 ns of skew. The far
+  west macro is about 3.6 mm of path from a south-centre root, which puts its
+  insertion close to the limit. The trunk has a designed route and its own wire
+  settings, and the first clock tree run decides.
+- CK_HOST has few sinks, near the south centre. A delay at its root brings its
+  insertion within 0.4 ns of CK_CORE's at the crossing registers, which sit
+  together. The delay is built from the same clock buffers as the CK_CORE trunk,
+  not from delay cells, so it scales like the trunk at ss, tt and ff.
+- CK_SMP stays local to the north end of the corridor, within 3.0 ns of insertion
+  and 0.6 ns of skew.
+
+Scan
+====
+
+- The design has full scan, with eight chains that never change clock. Chain 0 is
+  CK_SMP on ``scan_in[0]`` and ``scan_out[0]`` at the north edge. Chain 1 is CK_HOST.
+  Chains 2 to 7 are CK_CORE, one for each band of the strip from west to east,
+  stitched by location. No lockup latch is needed, and no chain ends on the first stage of a
+  synchronizer.
+- Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells inside ``rsc_clock_gate``, one
+  for each group of lanes, one for the detector and one for each slot's energy
+  registers. ``scan_en`` drives their scan enable.
+- In the functional mode ``func``, case analysis holds ``scan_en`` and ``test_mode``
+  at 0. In ``shift`` it holds only ``test_mode`` at 1, and ``scan_en`` stays a timed
+  25 MHz input, so its buffer tree is checked. No reset pin is held constant in
+  either mode.
+- ``test_mode`` takes the reset synchronizers out of the path, so the tester drives
+  the reset pins directly.
+
+Timing budgets
+==============
+
+Setup and hold are met in both modes at ss and ff with 5% OCV, and hold also at tt.
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps.
+
+.. list-table:: Segment macro read, CK_CORE, estimate
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - falling edge
+     - 6.667
+   * - clock to ``dout1``, typical model 0.53 ns with 10% derate
+     - 0.58
+   * - data valid at the macro pins
+     - 7.25
+   * - next rising edge less 0.40 uncertainty and 0.30 margin
+     - 12.63
+   * - left for wire, OCV and the capture register's setup
+     - about 5
+
+- Transport from a far capture register through the 3:1 select to the correlator
+  has a full period. After uncertainty and OCV about 12.3 ns remain, and about
+  2.2 mm of buffered wire is estimated at under 3 ns.
+- The SRAM macros have a typical Liberty model only. We time their pins at every
+  corner from it with a 10% derate and a margin of 0.3 ns for setup and 0.15 ns for
+  hold. Every figure that rests on this model is an estimate.
+- Each address pin allows 40 ps of transition, which no buffer meets at ss, so the
+  wrapper drives each pin from its own ``sky130_fd_sc_hd__clkinv_8``, placed against
+  the pin. Hold delay for the address and write pins at ff goes upstream of these
+  inverters. A pin that still misses 40 ps in a placed run is listed in the
+  sign-off configuration with its figure.
+- A CK_CORE to CK_HOST path, and the reverse, gets one CK_CORE period for setup and
+  the common edge for hold. With the two trees within 0.4 ns, hold needs few buffers
+  there.
+- Hold buffers and delay cells stay under 8% of the standard-cell area. The flow
+  reports their area by cause as crossing, macro, scan and other.
+
+Normalization per lag
+=====================
+
+We considered normalizing each lag by the energy of its overlap before taking the
+maximum, and did not adopt it. We normalize by the two spectrum energies, which are
+the same for every lag of the window, so the maximum does not move and the quality
+is the normalized peak. The window is centred on the previous shift, which keeps the
+true peak near its middle, and the clamp at plus or minus 96 bounds how much the
+overlap changes across the window. Per-lag normalization would also need an overlap
+energy and a division for each of the 64 lags.
+
+Decisions
+=========
+
+These points were settled beyond the first plan of the block.
+
+- A crossing end is cleared by a foreign reset only synchronously, in its own
+  domain, after the reset has passed a synchronizer. The core end leaves its clear
+  only after the CK_SMP end has left its own.
+- After every clear of the crossing, the segment buffer announces each free slot
+  again, so the credit manager grants one credit for each free slot that no held
+  credit covers.
+- A pair that is arriving when the core is reset is dropped up to its last
+  measurement beat and counted, so it never passes as good with a cut reference.
+- A pair that follows one of the same index takes its centre by forwarding, by the
+  rules in "Centre of a pair that follows one of the same index", including a dark
+  pair ahead and a maximum at either end of the window. d64 is truncated toward
+  zero.
+- A dark pair gives shift ``64 * c`` and quality 0, and it does not write the table.
+- A pair that follows one of the same index starts its preload straight from the
+  forwarded centre, so it stays within ``256 * PASSES + 64`` cycles.
