@@ -68,7 +68,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=same_index",
+      "+test=reset_smp",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=errors",
+      "+test=registers",
+      "+test=table_race",
+      "+test=extremes"
     ]
   },
   "spec": "doc/specification.rst",
