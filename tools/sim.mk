@@ -19,6 +19,8 @@ bench-%: $(SRAM_MODEL)
 	@mkdir -p $(BUILD)/sim
 	poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --seed $(SEED) \
 	  $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) \
-	  $(RTL) $(BENCH) --top $(BENCH_TOP) +test=$* +period_ns=13.333 > $(BUILD)/sim/$*.log 2>&1 || { tail -n 20 $(BUILD)/sim/$*.log; exit 1; }
-	@tail -n 1 $(BUILD)/sim/$*.log | grep -qx "BENCH PASS" || { tail -n 20 $(BUILD)/sim/$*.log; exit 1; }
+	  $(RTL) $(BENCH) --top $(BENCH_TOP) +test=$* +period_ns=13.333 > $(BUILD)/sim/$*.log 2> $(BUILD)/sim/$*.err \
+	  || { tail -n 20 $(BUILD)/sim/$*.log $(BUILD)/sim/$*.err; exit 1; }
+	@! grep -q "BENCH FAIL" $(BUILD)/sim/$*.log && tail -n 1 $(BUILD)/sim/$*.log | grep -qx "BENCH PASS" \
+	  || { tail -n 20 $(BUILD)/sim/$*.log; exit 1; }
 	@echo "bench $*: BENCH PASS"
