@@ -41,7 +41,7 @@ floorplan_check_bad: $(FLOW_OUT)/3_place.odb
 	mkdir -p $(BUILD)/flow_bad
 	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r'(- u_segbuf[./]u_ref1[./]u_macro \S+ \+ \w+ \( -?\d+ -?\d+ \)) FS', r'\1 N', t); assert n==1; open(sys.argv[2],'w').write(t)" \
 	  $(FLOW_OUT)/3_place.def $(BUILD)/flow_bad/3_place.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/flow_bad/3_place.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(BUILD)/flow_bad/3_place.def --flow flow
 
 signoff:
 	$(SIGNOFF)
