@@ -29,6 +29,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/eqcheck.mk
+include tools/checks.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)

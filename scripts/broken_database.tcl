@@ -1,0 +1,70 @@
+read_db $::env(DATABASE)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set fault $::env(FAULT)
+
+proc place_beside {inst anchor} {
+  lassign [$anchor getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Puts a new cell between a net and one of its input pins.
+proc insert_before {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$inst findITerm A] connect $net
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  $output connect $new_net
+  place_beside $inst [$iterm getInst]
+  return $inst
+}
+
+# HOLD CELLS
+# Delay cells with the hold repair's names in front of scan data pins, far past the share.
+if {$fault eq "hold-cells"} {
+  set master [$db findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+  set count 0
+  foreach inst [$block getInsts] {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL"} {
+      continue
+    }
+    insert_before $scan_data $master hold9[format %05d $count]
+    incr count
+    if {$count >= $::env(COUNT)} {
+      break
+    }
+  }
+  puts "$count delay cells added before scan data pins"
+}
+
+# CLOCK DELAY
+# A chain of small clock buffers in front of one CK_CORE register, well past the skew limit.
+if {$fault eq "clock-delay"} {
+  set master [$db findMaster sky130_fd_sc_hd__clkbuf_1]
+  set target ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_correlator[./]} [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+      set target $inst
+      break
+    }
+  }
+  if {$target eq ""} {
+    error "no CK_CORE register found under u_correlator"
+  }
+  set clock_pin [$target findITerm CLK]
+  for {set k 0} {$k < $::env(COUNT)} {incr k} {
+    insert_before $clock_pin $master skew_delay_$k
+  }
+  puts "$::env(COUNT) clock buffers added before [$target getName]"
+}
+
+write_db $::env(OUT)

@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] clock_network.tcl]
+
+# LIMITS
+set insertion_limit [dict create CK_CORE 3.5 CK_HOST 3.5 CK_SMP 3.0]
+set skew_limit 0.6
+set crossing_limit 0.4
+
+set corner $::env(CORNER)
+set failures 0
+
+proc verdict {line pass} {
+  if {$pass} {
+    puts "$line PASS"
+  } else {
+    puts "$line FAIL"
+    incr ::failures
+  }
+}
+
+# SINK LATENCY
+# Latency is the late arrival of the active clock edge at a register's clock pin, from the clock's
+# edge at its port. Falling-edge flops of the kit name their clock pin CLK_N.
+proc pin_latency {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {/CLK_N$} $name]} {
+    set clock [lindex [get_property $pin clocks] 0]
+    set fall [lindex [get_property $clock waveform] 1]
+    return [expr {[get_property $pin arrival_max_fall] - $fall}]
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc register_latency {registers name} {
+  set latencies {}
+  foreach pin [dict get $registers $name] {
+    lappend latencies [pin_latency $pin]
+  }
+  return [tcl::mathfunc::max {*}$latencies]
+}
+
+proc run {} {
+  # DESIGN
+  set kit $::env(PDK_ROOT)/sky130A/libs.ref
+  read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$::corner.lib
+  read_liberty $::env(SRAM_LIB)
+  read_db $::env(DATABASE)
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    puts "clock $::corner parasitics from [file tail $::env(SPEF)] REPORTED"
+  } else {
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock -layer met3
+    estimate_parasitics -placement
+    puts "clock $::corner parasitics estimated from placement REPORTED"
+  }
+
+  # INSERTION AND SKEW
+  set trees 1
+  foreach clock {CK_CORE CK_HOST CK_SMP} {
+    set tree [clock_tree $clock]
+    set sinks [dict get $tree sinks]
+    set unbuffered [dict get $tree unbuffered]
+    set buffers [llength [dict get $tree cells]]
+    set label "clock $clock $::corner"
+    if {$sinks == 0 || $unbuffered > 0} {
+      verdict "$label tree none, $unbuffered of $sinks sinks on unbuffered nets, $buffers buffers" 0
+      verdict "$label insertion unmeasured, no clock tree" 0
+      verdict "$label skew unmeasured, no clock tree" 0
+      set trees 0
+      continue
+    }
+    verdict "$label tree built, $sinks sinks, $buffers buffers" 1
+
+    set latencies {}
+    dict for {name pins} [clock_registers $clock] {
+      foreach pin $pins {
+        lappend latencies [list [pin_latency $pin] [get_full_name $pin]]
+      }
+    }
+    set latencies [lsort -real -index 0 $latencies]
+    lassign [lindex $latencies end] latest latest_pin
+    lassign [lindex $latencies 0] earliest earliest_pin
+    puts "$label latest sink $latest_pin earliest sink $earliest_pin REPORTED"
+    set limit [dict get $::insertion_limit $clock]
+    verdict [format "%s insertion %.2f ns limit %.2f" $label $latest $limit] [expr {$latest <= $limit}]
+    set skew [expr {$latest - $earliest}]
+    verdict [format "%s skew %.2f ns limit %.2f" $label $skew $::skew_limit] [expr {$skew <= $::skew_limit}]
+  }
+
+  # CK_CORE AND CK_HOST AT THE CROSSING
+  set label "clock crossing $::corner"
+  if {!$trees} {
+    verdict "$label unmeasured, no clock tree" 0
+    return
+  }
+  set crossing [crossing_registers CK_CORE CK_HOST]
+  set means {}
+  foreach clock {CK_CORE CK_HOST} {
+    set names [dict get $crossing $clock]
+    if {[llength $names] == 0} {
+      verdict "$label no $clock register on a CK_CORE to CK_HOST path" 0
+      return
+    }
+    set registers [clock_registers $clock]
+    set total 0.0
+    foreach name $names {
+      set total [expr {$total + [register_latency $registers $name]}]
+    }
+    lappend means [expr {$total / [llength $names]}] [llength $names]
+  }
+  lassign $means core core_count host host_count
+  set difference [expr {abs($core - $host)}]
+  verdict [format "%s CK_CORE %.2f ns over %d registers CK_HOST %.2f ns over %d registers difference %.2f ns limit %.2f" \
+    $label $core $core_count $host $host_count $difference $::crossing_limit] [expr {$difference <= $::crossing_limit}]
+}
+
+if {[catch run message]} {
+  puts "clock $corner check could not run: $message FAIL"
+  exit 1
+}
+if {$failures > 0} {
+  exit 1
+}
