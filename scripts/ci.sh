@@ -29,7 +29,7 @@ expect_failure() {
 }
 
 # FUNCTION
-step function signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design,bench,coverage,mutants,goals --out build/ci/function
 
 # SYNTHESIS TO GLOBAL PLACEMENT
 step synthesis make synth
