@@ -94,11 +94,8 @@ module rsc_result_port (
   // head in entry 0
   assign kept = pop ? (valid >> 1) : valid;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      load[i] = push && !kept[i] && (i == 0 || kept[i - 1]);
-    end
-  end
+  // first free entry
+  assign load = {DEPTH{push}} & ~kept & {kept[DEPTH-2:0], 1'b1};
 
   always_ff @(posedge clk_host or negedge rst_host_n) begin
     if (!rst_host_n) begin
