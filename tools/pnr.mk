@@ -39,4 +39,4 @@ $(FLOW_OUT)/3_place.png: $(FLOW_OUT)/3_place.odb flow/picture.tcl
 
 # FLOORPLAN CHECK
 floorplan_check: $(FLOW_OUT)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/3_place.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/3_place.def --flow flow
