@@ -42,7 +42,9 @@ floorplan_check_bad: $(FLOW_OUT)/3_place.odb
 	mkdir -p $(BUILD)/flow_bad
 	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r'(- u_segbuf[./]u_ref1[./]u_macro \S+ \+ \w+ \( -?\d+ -?\d+ \)) FS', r'\1 N', t); assert n==1; open(sys.argv[2],'w').write(t)" \
 	  $(FLOW_OUT)/3_place.def $(BUILD)/flow_bad/3_place.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/flow_bad/3_place.def --flow flow
+	! python3 scripts/check_floorplan.py --def $(BUILD)/flow_bad/3_place.def --flow flow > $(BUILD)/flow_bad/check.log 2>&1
+	grep -q "FAIL: u_segbuf.u_ref1 has orientation N" $(BUILD)/flow_bad/check.log
+	@echo "floorplan check refused the turned macro"
 
 signoff:
 	$(SIGNOFF)

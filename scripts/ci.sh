@@ -24,10 +24,6 @@ step() {
   fi
 }
 
-expect_failure() {
-  ! "$@"
-}
-
 # FUNCTION
 step function signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design,bench,coverage,mutants,goals --out build/ci/function
 
@@ -39,7 +35,16 @@ step early make early
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make floorplan_check
-step floorplan_bad_input expect_failure make floorplan_check_bad
+step floorplan_bad_input make floorplan_check_bad
+
+# OWN CHECKS ON THE PLACED NETLIST
+placed="CHECK_NETLIST=build/flow/3_place.v CHECK_DEF=build/flow/3_place.def CHECK_FLOORPLAN_DEF=build/flow/2_1_floorplan.def"
+step scan_shift make $placed check-scan
+step scan_shift_bad_input make $placed check-scan-bad
+step reset_unknowns make $placed check-xprop
+step reset_unknowns_bad_input make $placed check-xprop-bad
+step utilization make $placed check-utilization
+step utilization_bad_input make $placed check-utilization-bad
 
 echo
 echo "ci: $passed passed, $failed failed"
