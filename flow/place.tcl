@@ -14,6 +14,35 @@ if {[info exists ::env(PLACE_TIMING_DRIVEN)] && $::env(PLACE_TIMING_DRIVEN) == 0
 # SCAN CHAINS
 stitch_scan_chains
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first. The ports under case analysis in this mode are
+# left out by buffer_ports, and get theirs by name, since they switch in shift.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] \
+    -buffer_name port_$port -net_name port_$port
+}
+
+# ADDRESS DRIVER INPUTS
+# The inverter against each SRAM address pin passes on much of the edge that it receives, and the
+# address nets run up to 2 mm. A buffer beside each inverter gives it a sharp edge. The inverter is
+# under dont_touch, which is lifted for the insertion alone.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {[./]gen_addr\\?\[[0-9]+\\?\][./]u_addr[01]_inv$} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $inst setDoNotTouch 0
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [sta::find_pin "[$inst getName]/A"] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name address_edge -net_name address_edge
+  $inst setDoNotTouch 1
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match address_edge* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
