@@ -9,8 +9,18 @@ def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
 # MACROS
+# The kit's LEF states no antenna values; the flow's run-time copy gives each input pin a gate area,
+# so that antenna repair covers the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The macro's Liberty allows 40 ps of transition on its address pins, which no kit cell meets at the
+# slow corner. Each pin has its own clkinv_8 against it, whose load the SDC holds to 13 fF; that gives
+# about 56 ps at ss and stays under 40 ps at tt and ff.
+[[timing.macro_pin]]
+name = ["u_segbuf.u_*.u_macro/addr0*", "u_segbuf.u_*.u_macro/addr1*", "u_peak.u_table*.u_macro/addr0*", "u_peak.u_table*.u_macro/addr1*"]
+reason = "address pin limit of 40 ps that no kit cell meets at ss; driven by a clkinv_8 against the pin"
 
 # MODES
 [[mode]]
@@ -38,6 +48,9 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains by the layout flow"
 
 # POWER
+# The chip grid feeds the block at both ends of every met5 strap, on the west and east die edges.
 [power]
 mode = "func"
 workload = "test=workload"
+sources.VDD = [["met5", 2.0, 51.7], ["met5", 5181.7, 51.7], ["met5", 2.0, 106.1], ["met5", 5181.7, 106.1], ["met5", 2.0, 160.5], ["met5", 5181.7, 160.5], ["met5", 2.0, 214.9], ["met5", 5181.7, 214.9], ["met5", 2.0, 269.3], ["met5", 5181.7, 269.3], ["met5", 2.0, 323.7], ["met5", 5181.7, 323.7], ["met5", 2.0, 378.1], ["met5", 5181.7, 378.1], ["met5", 2.0, 432.5], ["met5", 5181.7, 432.5], ["met5", 2.0, 486.9], ["met5", 5181.7, 486.9], ["met5", 2.0, 541.3], ["met5", 5181.7, 541.3], ["met5", 2.0, 595.7], ["met5", 5181.7, 595.7], ["met5", 2.0, 650.1], ["met5", 5181.7, 650.1], ["met5", 2.0, 704.5], ["met5", 5181.7, 704.5], ["met5", 2.0, 758.9], ["met5", 5181.7, 758.9], ["met5", 2.0, 813.3], ["met5", 5181.7, 813.3], ["met5", 2.0, 867.7], ["met5", 5181.7, 867.7], ["met5", 2.0, 922.1], ["met5", 5181.7, 922.1], ["met5", 2.0, 976.5], ["met5", 5181.7, 976.5], ["met5", 2.0, 1030.9], ["met5", 5181.7, 1030.9], ["met5", 2.0, 1085.3], ["met5", 5181.7, 1085.3], ["met5", 2.0, 1139.7], ["met5", 5181.7, 1139.7]]
+sources.VSS = [["met5", 2.0, 24.5], ["met5", 5181.7, 24.5], ["met5", 2.0, 78.9], ["met5", 5181.7, 78.9], ["met5", 2.0, 133.3], ["met5", 5181.7, 133.3], ["met5", 2.0, 187.7], ["met5", 5181.7, 187.7], ["met5", 2.0, 242.1], ["met5", 5181.7, 242.1], ["met5", 2.0, 296.5], ["met5", 5181.7, 296.5], ["met5", 2.0, 350.9], ["met5", 5181.7, 350.9], ["met5", 2.0, 405.3], ["met5", 5181.7, 405.3], ["met5", 2.0, 459.7], ["met5", 5181.7, 459.7], ["met5", 2.0, 514.1], ["met5", 5181.7, 514.1], ["met5", 2.0, 568.5], ["met5", 5181.7, 568.5], ["met5", 2.0, 622.9], ["met5", 5181.7, 622.9], ["met5", 2.0, 677.3], ["met5", 5181.7, 677.3], ["met5", 2.0, 731.7], ["met5", 5181.7, 731.7], ["met5", 2.0, 786.1], ["met5", 5181.7, 786.1], ["met5", 2.0, 840.5], ["met5", 5181.7, 840.5], ["met5", 2.0, 894.9], ["met5", 5181.7, 894.9], ["met5", 2.0, 949.3], ["met5", 5181.7, 949.3], ["met5", 2.0, 1003.7], ["met5", 5181.7, 1003.7], ["met5", 2.0, 1058.1], ["met5", 5181.7, 1058.1], ["met5", 2.0, 1112.5], ["met5", 5181.7, 1112.5]]
