@@ -10,11 +10,11 @@ BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.
 SDC_FUNC := constraints/$(TOP).func.sdc
 SDC_SHIFT := constraints/$(TOP).shift.sdc
 
-.PHONY: all help synth floorplan place signoff early ci bench floorplan_check_bad
+.PHONY: all help synth floorplan place signoff handoff early ci bench floorplan_check_bad
 all: place
 
 help:
-	@echo "make synth | floorplan | place | bench | early | ci | signoff"
+	@echo "make synth | place | gds | handoff | bench | early | ci | signoff"
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -46,8 +46,31 @@ floorplan_check_bad: $(FLOW_OUT)/3_place.odb
 	grep -q "FAIL: u_segbuf.u_ref1 has orientation N" $(BUILD)/flow_bad/check.log
 	@echo "floorplan check refused the turned macro"
 
-signoff:
-	$(SIGNOFF)
+# The whole sign-off: the command on the final layout, then the project's own checks on it.
+FINAL_CHECKS := CHECK_NETLIST=$(FLOW_OUT)/6_final.v CHECK_DATABASE=$(FLOW_OUT)/6_final.odb \
+  CHECK_DEF=$(FLOW_OUT)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOW_OUT)/2_1_floorplan.def
+
+signoff: $(FLOW_OUT)/6_final.gds views
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) checks || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(FLOW_OUT)/6_final.gds views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_OUT)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(FLOW_OUT)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(FLOW_OUT)/$(TOP).lef $(HANDOFF)/$(TOP).lef
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  cp $(FLOW_OUT)/$(TOP)_$$corner.lib $(HANDOFF)/; \
+	  cp $(FLOW_OUT)/6_final_$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef; \
+	done
+	cp $(SDC_FUNC) $(SDC_SHIFT) constraints/$(TOP).common.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)
 
 # CONTINUOUS INTEGRATION
 ci:
