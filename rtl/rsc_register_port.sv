@@ -262,7 +262,8 @@ module rsc_register_port #(
   assign cfg_centre_previous = centre_seen_xing;
 
   // STATUS COPIES
-  logic counts_primed;
+  logic [2:0] settle_count;                       // CK_CORE cycles since the core reset, to 5
+  logic       counts_primed;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -272,7 +273,6 @@ module rsc_register_port #(
       input_reset_xing <= 1'b1;
       dropped_xing <= '0;
       protocol_xing <= '0;
-      counts_primed <= 1'b0;
     end else begin
       ready_xing <= table_ready;
       occupied_xing <= occupied;
@@ -280,7 +280,18 @@ module rsc_register_port #(
       input_reset_xing <= smp_in_reset;
       dropped_xing <= dropped_pairs;
       protocol_xing <= protocol_errors;
-      counts_primed <= 1'b1;
+    end
+  end
+
+  // The input side's counts keep their value across a core reset and reach these copies through
+  // three registers after it, so a change counts as an event only once they have settled.
+  assign counts_primed = settle_count == 3'd5;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      settle_count <= '0;
+    end else if (!counts_primed) begin
+      settle_count <= settle_count + 3'd1;
     end
   end
 
@@ -304,8 +315,6 @@ module rsc_register_port #(
   end
 
   // EVENTS
-  // The input side's counts keep their value across a core reset, so their first copy after it
-  // is not taken as a change.
   logic [3:0] event_now;
   logic [3:0] events_clear;
 
