@@ -6,11 +6,15 @@ Before design work the plan of the block was checked case by case, with areas an
 counts against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each row below is a fault shown with a
 concrete failing case, and the fix is now part of *Pampanga-RSC specification*. DR-14
-to DR-18 were found on a second reading of the plan, after the first fixes.
+to DR-18 were found on a second reading of the plan, after the first fixes. DR-19
+arose with the RTL of the result and register ports.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
-reset_core, reset_host, errors, registers, extremes) and the flow runs that cover each
-case. A run that does not exist yet is marked "not run yet".
+reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
+(R01 to R08 in ``runs/``) that cover each case. Every bench run checks each result
+bit for bit against the reference model, and ends by checking the counters and that
+every credit has come back. What has not been run is named as such. The full
+sign-off of the final database and the static IR-drop analysis have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +34,9 @@ case. A run that does not exist yet is marked "not run yet".
      - Both ends of each crossing are cleared on a reset of either domain (see
        DR-14). The credit manager counts the credits held upstream, reset by
        ``RST_SMP_N`` only, and grants only for free slots that no held credit covers.
-     - reset_smp, reset_core, with the assertion that credits held, pairs in flight
-       and occupied slots never exceed twelve
+     - reset_smp and reset_core, each with a reset in mid-traffic. The bench fails
+       when the upstream holds more than twelve credits and checks the exact credit
+       count once the block is idle. The occupied slots are not visible to it.
    * - DR-02
      - A core reset during the first 100 bins of a reference leaves the other 156
        stored as a short reference with stale words, and its credit is granted
@@ -41,8 +46,8 @@ case. A run that does not exist yet is marked "not run yet".
      - A pair is dropped whole once its first beat is dropped. Every credit granted
        is counted in the held count, which a core reset keeps. The result queue sits
        on the CK_HOST side and is reset only with CK_HOST.
-     - reset_core with reset edges inside a pair, reset_host with edges inside a
-       result handshake
+     - reset_core, with the reset inside a measurement and a result handshake under
+       way, and reset_host, with the reset just after a handshake
    * - DR-03
      - Two consecutive pairs of one index, with the entry at 0 and true shifts of
        +30 and then +40. The second pair reads the table before the first has
@@ -50,7 +55,8 @@ case. A run that does not exist yet is marked "not run yet".
      - high
      - On an index match with the pair ahead, the peak unit waits for its final
        maximum and forwards the centre.
-     - same_index, with back-to-back pairs and a step of more than 32 bins
+     - same_index, with back-to-back pairs on one index and steps of 40 and -35
+       bins
    * - DR-04
      - Under sustained load a freed slot is refilled about 21 cycles later, while its
        old pair still needs its index and energies for about 45 cycles. The old pair
@@ -58,8 +64,8 @@ case. A run that does not exist yet is marked "not run yet".
      - high
      - The index and both energies are copied into the correlator and peak unit
        when the pair starts.
-     - workload, with an upstream that answers each credit at once, every result
-       and table entry checked against the model
+     - workload, with an upstream that sends on every credit at once and 12 pairs
+       over random and repeated indices
    * - DR-05
      - The macros' address and mask pins allow 40 ps of transition. At ss a buf_8 to
        buf_16 gives 43 to 46 ps and a delay cell 152 ps, so slew repair and hold
@@ -68,8 +74,9 @@ case. A run that does not exist yet is marked "not run yet".
      - ``wmask0`` is tied high. Each address pin has its own ``clkinv_8`` placed
        against it, with hold delay upstream. A pin that still misses is listed with
        its figure.
-     - sign-off electrical check at ss on the placed database. On the routed
-       database not run yet.
+     - sign-off electrical check on the routed database, R07 (0.266 ns) and R08
+       (56 ps at ss, under 40 ps at tt and ff, listed with its figure). The check
+       with the listing, and the full sign-off, not run.
    * - DR-06
      - A dark segment ties every lag, so lag -32 wins, the quality 0/0 reads 0xFFFF,
        and the table moves by -32 with each dark frame.
@@ -85,7 +92,8 @@ case. A run that does not exist yet is marked "not run yet".
      - The input port counts bins and never writes past bin 255. A pair whose
        ``in_last`` is not on beat 256 is bad. It frees its slot, returns its credit,
        gives no result and is counted.
-     - errors, with 200, 257 and 258 bins in slots 3 and 7
+     - errors, with 200, 257 and 258 bins in references and measurements, three of
+       them in slots 3, 7 and 11
    * - DR-08
      - After a core reset the host writes entry 1,000 and the table clear zeroes it
        about 500 cycles later. A host write and a lookup of one word in one cycle
@@ -94,9 +102,10 @@ case. A run that does not exist yet is marked "not run yet".
      - Port 0 serves write-back, host access and clear in that order. A lookup of the
        word written in the same cycle is held one cycle. The host's table access is
        acknowledged only after the clear. The interface states each outcome.
-     - registers, with host access during the clear, a host write swept over
-       plus or minus 3 cycles around a lookup with the macro's warning as an error,
-       and a host write against a write-back
+     - registers, with a host write during the clear after a core reset.
+       table_race, with a host write swept across the lookup in steps of 8 and then
+       2 cycles, and a host write near the write-back. The macro model's warning on
+       one word read and written at once is printed, not counted as a failure.
    * - DR-09
      - The mirrored table macros put port 1 against the south core boundary, where
        ``dout1`` may drive only 27.6 fF. The macros at the row ends have side pins
@@ -104,14 +113,17 @@ case. A run that does not exist yet is marked "not run yet".
      - medium
      - A 40 um channel below the table macros, row-end channels of at least 60 um,
        and the floorplan rule written face by face.
-     - placement with the floorplan check. Global-route overflow and the ``dout1``
-       capacitance check not run yet.
+     - R02 and CI, placement with the floorplan check. R05 to R08, global routing
+       without overflow. R08, sign-off's capacitance check, whose worst macro output
+       is a ``dout1`` at 23.7 fF (tt) against 27.6 fF.
    * - DR-10
      - With 12 to 15 lanes the passes cover 65 to 75 lags, so a peak at +35 is
        reported although the 64-lag window ends at +31.
      - medium
      - The peak unit ignores lanes beyond k = 63 and takes k = 63 as the window end.
-     - extremes, with a +35 step at 12 and 15 lanes
+     - extremes at 14 lanes, with steps of +33, +35 and +37, where the last pass
+       has six lanes beyond k = 63. Not run at 12 or 15 lanes, since the bench runs
+       at the design's own lane count.
    * - DR-11
      - With ``scan_en`` held constant in both modes its buffer tree is never timed,
        and an inserted enable that keeps one value in every mode fails the
@@ -119,8 +131,9 @@ case. A run that does not exist yet is marked "not run yet".
      - medium
      - ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds only
        ``test_mode`` at 1 and times ``scan_en`` at 25 MHz. No reset pin is held.
-     - early sign-off check in both modes. The routed run's checks in ``shift``
-       not run yet.
+     - R03, early sign-off in both modes. R07, which found hold misses in
+       ``shift`` on the routed database, and R08, where slack passes in both modes.
+       The constrained check on the routed database not run.
    * - DR-12
      - A CK_HOST root delay of ``dlygate4sd3`` cells matched at tt leaves 0.72 ns
        between the trees at ss, since such cells slow by 1.99 from tt to ss against
@@ -128,7 +141,8 @@ case. A run that does not exist yet is marked "not run yet".
      - medium
      - The root delay is built from the trunk's own clock buffers, and the match is
        checked at ss, tt and ff.
-     - clock script at each corner after the tree, not run yet
+     - the flow's clock report at each corner after routing: R06 (0.579 ns at ss,
+       failed), R07 (0.192 ns) and R08 (0.009, 0.008 and 0.011 ns at ss, tt, ff)
    * - DR-13
      - The dropped-pair and error counts of the CK_SMP input side had no path to the
        host.
@@ -144,8 +158,8 @@ case. A run that does not exist yet is marked "not run yet".
      - The foreign reset passes a synchronizer, and the running end is cleared
        synchronously once the crossing is blocked. The core end leaves its clear
        only after the CK_SMP end has left its own.
-     - reset_smp and reset_core, each reset alone in mid-traffic with an access in
-       the first cycle after it
+     - reset_smp, reset_core and reset_host, each reset alone in mid-traffic with
+       an access in the first cycle after it
    * - DR-15
      - The forwarded centre disagrees with the table after a dark pair, whose tied
        lags would forward c - 31 while the table keeps c. It also disagrees at a
@@ -153,14 +167,16 @@ case. A run that does not exist yet is marked "not run yet".
      - medium
      - A dark pair forwards its own c, and a maximum at k = 0 or k = 63 forwards L.
        d64 is truncated toward zero, so only a tie gives d64 = 32 and L + 1.
-     - same_index, with a dark pair ahead and with maxima at both window ends
+     - same_index, with a dark pair ahead and with steps that put maxima at both
+       window ends
    * - DR-16
      - A pair that is arriving during a core reset carries on afterwards and is
        stored as good with a cut reference.
      - high
      - The input side drops the arriving pair through its last measurement beat and
        counts it.
-     - reset_core, with reset edges in the reference and in the measurement
+     - reset_core, with the reset inside a measurement and a pair that arrives
+       during the table clear. A reset inside a reference not run.
    * - DR-17
      - After a CK_SMP reset alone the credit manager grants twelve credits although
        complete pairs still wait in the ring, so new pairs overwrite them.
@@ -174,7 +190,8 @@ case. A run that does not exist yet is marked "not run yet".
      - medium
      - The preload starts straight from the forwarded centre, so the next first
        product comes at most 64 cycles after the last product.
-     - same_index, sustained on one index with the segment cycles measured
+     - same_index, sustained on one index, 1,308 cycles a segment against the
+       bound of 1,344 (the bench's same_index run at commit f9452a2)
    * - none
      - Normalizing each lag by the energy of its overlap before the maximum was
        proposed.
@@ -183,7 +200,18 @@ case. A run that does not exist yet is marked "not run yet".
        does not move. The centred window and the clamp at plus or minus 96 bound the
        change of overlap.
      - workload, every result checked against the model
+   * - DR-19
+     - An asynchronous reset of one of CK_CORE and CK_HOST clears flops that the
+       other domain samples on its synchronous paths, between that domain's edges.
+       Several flops that sample one such level can then see different values, and
+       a handshake can lose or repeat a transfer.
+     - high
+     - Each handshake level from the other domain is sampled by one flop, so all its
+       readers see one value.
+     - reset_host and reset_core, functionally only. Metastability is not simulated.
 
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
-root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns. That could not be
-shown either way, and the first clock tree run decides it (not run yet).
+root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock
+tree run was to decide it. The designed trunk failed to balance (R04), and the tree
+builder's own tree leaves the latest CK_CORE registers at 3.595 ns at ss (R08). Both
+points stay open.

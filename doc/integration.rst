@@ -4,10 +4,13 @@ Pampanga-RSC integration notes
 
 Pampanga-RSC is a flat hard block, a strip of 4.5:1 that sits between the
 range-transform engine to the north and the host subsystem to the south. Its die is
-about 5,203 x 1,174 um until first synthesis fixes the cell area, as derived in
-*Pampanga-RSC specification*, section "Floorplan". These notes give what the chip
-must provide around it and what it receives. The ports, protocols and registers are
-given in *Pampanga-RSC interface*.
+5,183.7 x 1,169.6 um, as derived in *Pampanga-RSC specification*, section
+"Floorplan". These notes give what the chip must provide around it and what it
+receives. The ports, protocols and registers are given in *Pampanga-RSC
+interface*. Figures marked with a run, such as R08, come from that run's record in
+``runs/``, and R08 made the database from which the views below are taken.
+
+The block is not signed off. What is still open is listed at the end.
 
 Pins and sides
 ==============
@@ -71,9 +74,14 @@ Clocks
   pin. The host subsystem must launch and capture them on the same CK_HOST, or its
   phase, and not on CK_CORE.
 - The input port is timed on CK_SMP as it arrives at the north pin.
-- The insertion delays inside the block are at most 3.5 ns for CK_CORE and CK_HOST
-  and 3.0 ns for CK_SMP. The real figures are to be measured after the first clock
-  tree run, and the timing model carries them.
+- The block's constraints give CK_HOST a period of 26.666 ns, exactly twice
+  13.333 ns, so the timer keeps the two edge trains aligned.
+- The limits on insertion delay inside the block are 3.5 ns for CK_CORE and CK_HOST
+  and 3.0 ns for CK_SMP. At ss the CK_CORE registers sit at 3.266 to 3.595 ns (mean
+  3.467 ns), CK_HOST at 3.41 to 3.43 ns and CK_SMP at 1.80 to 1.86 ns, and CK_CORE
+  and CK_HOST are 0.009 ns apart at the crossing registers (R08). The latest CK_CORE
+  registers are 0.095 ns over the limit. The specification, section "Clock trees",
+  gives the figures at every corner, and the timing model carries them.
 
 Port budgets
 ============
@@ -106,7 +114,9 @@ A budget is the delay outside the block, from the clock edge at the block's pin.
 The requirements give no budget for ``in_credit``, ``res_ready`` or the hold of the
 register port's outputs. We give ``in_credit`` the input port's 4.0 ns, ``res_ready``
 the register port's 10.7 ns, and every CK_HOST output the result port's 0.5 ns
-hold. The reset pins are asynchronous and have no budget in the functional mode.
+hold. The reset pins are asynchronous and have no budget in the functional mode. In
+``func`` the scan ports hold still but reach flops, so the constraints give each a
+quarter of its chain's period each way.
 
 Drivers and loads
 =================
@@ -134,16 +144,49 @@ What the chip provides
 Power and IR drop
 =================
 
-The block's static drop adds to the chip grid's drop at the block's edges. We analyse
-the block with ideal sources at the west and east ends of its met5 straps and keep
-its own drop within the specification's 3% on each rail. That 3% is the block's
-share, so the chip's budget must keep the grid's drop up to those edges within what
-is left of the chip's total. The estimate counts 5 mW for each of the eight macros.
-The block's power and its drop are to be measured, from the activity of the
-sustained workload.
+The block's static drop adds to the chip grid's drop at the block's edges. The
+sign-off configuration feeds the block with ideal sources at the west and east ends
+of its met5 straps, and the block's own drop must stay within the specification's 3%
+on each rail. That 3% is the block's share, so the chip's budget must keep the
+grid's drop up to those edges within what is left of the chip's total. The analysis
+counts 5 mW for each of the eight macros and takes the activity of the bench's
+workload run. Neither the block's power nor its drop has been analysed yet.
+
+Timing results
+==============
+
+Sign-off's slack check on the final database (R08), with extracted parasitics and 5%
+OCV:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Worst slack
+     - ss
+     - tt
+     - ff
+   * - setup, ``func``
+     - +0.464 ns
+     - +3.760 ns
+     - +4.430 ns
+   * - hold, ``func``
+     - +0.540 ns
+     - +0.208 ns
+     - +0.100 ns
+   * - hold, ``shift``
+     - +0.376 ns
+     - +0.143 ns
+     - +0.067 ns
+
+Every path that touches an SRAM pin rests on the macro's typical model, so these
+figures are estimates where such a path is the worst. Global routing had no overflow,
+and the router left 0 violations and 0 antenna violations (R08).
 
 Hand-off views
 ==============
+
+``make handoff`` gathers the views of the final database into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -152,51 +195,85 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - the final layout, with the standard cells and the macros merged in
+     - ``pampanga_rsc.gds``, the final layout with the standard cells and the macros
+       merged in
    * - LEF
-     - abstract with the pins on the north and south edges, obstructions on met1 to
-       met4, and the supply pins on the met5 straps
+     - ``pampanga_rsc.lef``, abstract with the signal pins on met2 along the north
+       and south edges, the supply pins on the met5 straps, and obstructions from li1
+       to met5 over the rest of the block
    * - Liberty
-     - timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
-       Arcs that pass through an SRAM macro rest on its typical model and are
-       estimates.
+     - ``pampanga_rsc_ss_100C_1v60.lib``, ``pampanga_rsc_tt_025C_1v80.lib`` and
+       ``pampanga_rsc_ff_n40C_1v95.lib``. Arcs that pass through an SRAM macro rest
+       on its typical model and are estimates.
    * - Netlist
-     - Verilog of the final run, with the scan chains stitched
+     - ``pampanga_rsc.v``, Verilog of the final database with the scan chains
+       stitched
    * - SPEF
-     - extracted parasitics of the final run at each corner
+     - ``pampanga_rsc_ss_100C_1v60.spef``, ``pampanga_rsc_tt_025C_1v80.spef`` and
+       ``pampanga_rsc_ff_n40C_1v95.spef``, extracted with the sign-off rules
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+     - ``pampanga_rsc.func.sdc`` and ``pampanga_rsc.shift.sdc``, with
+       ``pampanga_rsc.common.sdc``, which both read
 
 Hold-fix area by cause
 ======================
 
-The final run's hold buffers and delay cells go with the hand-off, split by cause.
-A cell counts under the cause of the endpoint whose hold it fixes, and a cell that
-serves endpoints of more than one cause counts under the first of them in the order
-of the table.
+The final database's hold buffers and delay cells, split by cause (R08). A cell
+counts under the cause of the endpoint whose hold it fixes, and a cell that serves
+endpoints of more than one cause counts under the first of them in the order of the
+table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 14 50 12 12 12
 
    * - Cause
      - Endpoints
+     - Cells
      - Area
+     - Share
    * - crossing
      - registers that capture from the other of CK_CORE and CK_HOST, and the first
        stage of each synchronizer
-     - to be measured
+     - 108
+     - 437.9 um2
+     - 0.09%
    * - macro
      - address, data, enable and write pins of the SRAM macros
-     - to be measured
+     - 20
+     - 81.3 um2
+     - 0.02%
    * - scan
      - scan inputs of flops in the ``shift`` mode
-     - to be measured
+     - 474
+     - 1,886.8 um2
+     - 0.40%
    * - other
-     - every other endpoint
-     - to be measured
+     - every other endpoint, mostly the output hold of ``res_*`` and ``reg_rdata``
+     - 167
+     - 1,142.3 um2
+     - 0.24%
+   * - delay
+     - delay cells that hold repair did not add
+     - 107
+     - 1,058.5 um2
+     - 0.22%
    * - total
-     - against 8% of the standard-cell area
-     - to be measured
+     - against 8% of the 474,982 um2 of standard cells
+     - 876
+     - 4,606.9 um2
+     - 0.97%
 
-The figures come from the final routed run.
+Open points
+===========
+
+- The block is not signed off. The full sign-off run has not been recorded. R07 and
+  R08 ran only sign-off's slack, electrical and clocks checks, so the bench on the
+  netlist, the crossings, DRC, LVS, power and static IR drop are still to be checked
+  on the final database.
+- The latest CK_CORE registers are at 3.595 ns at ss against the 3.5 ns limit (R08).
+- The CK_CORE tree is the tree builder's bounded-skew tree from the south pin, not
+  the trunk that the specification planned (R04).
+- The SRAM address pins reach 56 ps of transition at ss against the macro's 40 ps
+  (R08). They are listed under ``[[timing.macro_pin]]`` in the sign-off
+  configuration, and the electrical check has not been run again with that listing.

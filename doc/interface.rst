@@ -203,14 +203,17 @@ Credits
 
 - Each CK_SMP cycle in which ``in_credit`` is high gives the upstream one credit,
   which it may use from the next cycle.
-- The first beat of a pair's reference spends one credit.
+- The first beat of a pair's reference spends one credit whenever the upstream
+  holds one, also when the pair is then dropped because the input side is cleared.
 - After ``RST_SMP_N`` the upstream holds no credit and must clear its own count with
   the same reset. A core reset leaves the credits held upstream valid.
 - The block grants at most one credit for each free slot that no held credit
   covers, so at most twelve pairs are ever outstanding. Credits held upstream, pairs
   in flight and occupied slots add up to at most twelve at every cycle.
 - The credit of a pair comes back as a new grant once its slot is free again, that
-  is after the correlator's last read of it, or at once for a bad pair.
+  is after the correlator's last read of it, or at once for a bad pair. The credit of
+  a pair dropped while the input side is cleared comes back with the announcement of
+  the free slots at the end of the clear.
 
 Checks on each pair
 -------------------
@@ -226,7 +229,7 @@ Checks on each pair
      - pair taken
      - none
    * - first reference beat with no credit held, or while the input side is
-       cleared (a reset of either domain)
+       cleared (a reset of either domain, or the table clear after a core reset)
      - pair dropped through the second ``in_last`` counted from its first beat
      - DROPPED_PAIRS
    * - pair being received when the input side is cleared
@@ -249,10 +252,11 @@ these counts also sets its bit in EVENTS.
 
 Note that a reference cut short, or one that runs past 256 beats, ends its pair as
 bad at its own ``in_last``. The measurement that the upstream sends next is then
-counted as a protocol error. In the same way a second reference where a measurement
-is expected ends the pair ahead as bad and is itself discarded without taking a
-credit, and the measurement after it counts as a protocol error. The upstream has spent a credit on it that the credit manager still counts
-as held, so the upstream has one credit fewer until the next ``RST_SMP_N``.
+counted as a protocol error. In the same way a beat with ``in_type`` 0 where a
+measurement is expected is taken as the first beat of that measurement. It ends the
+pair as bad, its spectrum is discarded through its ``in_last``, and the measurement
+after it counts as a protocol error. That beat spends no credit, since only a first
+beat where a reference is expected does.
 
 Result port
 ===========
@@ -272,11 +276,15 @@ Result port
 
 A result moves at a CK_HOST edge at which ``res_valid`` and ``res_ready`` are both
 high. Once ``res_valid`` is high, it and the three fields hold until that edge, unless
-CK_HOST is reset. The
-fields come from the head of a queue of four results on the CK_HOST side. Results
-leave in the order in which their pairs were taken, and bad or dropped pairs leave
-none. While the queue is full the results wait in the core, and the correlator waits
-before a new pair rather than lose one. ``res_ready`` may stay high.
+CK_HOST is reset. The fields come from the head of a queue of four results on the
+CK_HOST side. ``res_ready`` may stay high.
+
+- With the queue empty, ``res_valid`` rises 3 or 4 CK_CORE cycles after the core hands
+  the result over.
+- Results leave in the order in which their pairs were taken, and bad or dropped
+  pairs leave none. No result is ever delivered twice.
+- While the queue is full the results wait in the core, and the correlator waits
+  before a new pair rather than lose one.
 
 Register port
 =============
@@ -287,9 +295,17 @@ Protocol
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
 holds all four until a CK_HOST cycle in which ``reg_ack`` is high. ``reg_ack`` is
 high for one cycle for each access, and ``reg_rdata`` carries the read data in that
-cycle and is 0 in every other cycle. The access ends at that edge, and ``reg_req``
-may stay high for the next access. The number of cycles to ``reg_ack`` is not fixed,
-and a testbench waits for it.
+cycle. It is 0 in every other cycle and in the acknowledge cycle of a write. The
+access ends at that edge, and ``reg_req`` may stay high for the next access. The
+number of cycles to ``reg_ack`` is not fixed, and a testbench waits for it.
+
+- Every register but TABLE_DATA acknowledges in the CK_HOST cycle after the edge that
+  samples ``reg_req``, and a read returns the value at that edge. With ``reg_req``
+  held high the port takes one access every two CK_HOST cycles.
+- A TABLE_DATA access takes about 7 CK_HOST edges while the core is running.
+- The port holds one access at a time. A TABLE_DATA access that waits blocks the port
+  until the core is out of reset and its table clear has ended, or until a host reset
+  abandons it.
 
 Register map
 ------------
@@ -311,7 +327,7 @@ ignore writes.
      - ID
      - R
      - 0x5253_43NN
-     - NN is ``LANES``, 0x5253_4310 at 16 lanes
+     - NN is ``LANES``, 0x5253_430E at 14 lanes
    * - 0x04
      - CONTROL
      - RW
@@ -364,9 +380,13 @@ ignore writes.
      - table entry TABLE_INDEX, shift in [31:16] and quality in [15:0]
 
 The reset column gives the values once every reset and the table clear have ended.
-The five counters wrap at 2^16. DROPPED_PAIRS and PROTOCOL_ERRORS are counted on
-the input side and reach the register port as Gray counts, so they lag the input
-side by a few CK_CORE cycles.
+The five counters wrap at 2^16. RESULTS, BAD_PAIRS and DARK_PAIRS are read as they
+stand at the sampling edge. DROPPED_PAIRS and PROTOCOL_ERRORS are counted on the
+input side and reach the register port as Gray counts, so they lag the input side
+by a few CK_CORE cycles, of which the last is a CK_CORE register in front of the
+port. STATUS bits 1 to 7 also pass through such a register and read one CK_CORE
+cycle late, while bit 0 passes a two-flop synchronizer on CK_HOST and bits 8 to 10
+are CK_HOST state.
 
 .. list-table:: CONTROL
    :header-rows: 1
@@ -383,6 +403,10 @@ side by a few CK_CORE cycles.
      - centre_previous
      - 1 centres each window on the table entry of the pair's index. 0 centres
        every window on lag 0.
+
+The core sees both bits through a CK_CORE copy, one CK_CORE cycle behind CONTROL. A
+core reset sets the copies to 1 until they next sample CONTROL, and a host reset
+returns CONTROL itself to 0x0000_0003.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -404,10 +428,16 @@ side by a few CK_CORE cycles.
      - results in the result queue, 0 to 4
 
 EVENTS bits are sticky. Each is set by its event and cleared by writing 1 to it, and
-writing 0 leaves it as it is. Bits 0 and 3 are set with BAD_PAIRS and DARK_PAIRS.
-Bits 1 and 2 are set in each CK_CORE cycle in which DROPPED_PAIRS or PROTOCOL_ERRORS,
-as seen by the core, steps on, except for the first value taken over after a core
-reset.
+writing 0 leaves it as it is. The clear takes effect one CK_CORE cycle after the
+CK_HOST edge that accepts the write. Bits 0 and 3 are set with BAD_PAIRS and
+DARK_PAIRS. Bits 1 and 2 are set in each CK_CORE cycle in which the core's copy of
+DROPPED_PAIRS or PROTOCOL_ERRORS changes:
+
+- when the input side counts a dropped pair or a protocol error,
+- when a reset of the input side returns a count that was not 0 to 0.
+
+The counts keep their value across a core reset. The core's copies take five CK_CORE
+cycles after the reset to settle, and a change in that time sets no event.
 
 A TABLE_DATA access reads or writes the entry TABLE_INDEX through table port 0. It
 is acknowledged only once the core is out of reset and its table clear has ended.
@@ -432,7 +462,7 @@ the port takes no transfer.
        announced again
    * - input beats
      - ignored while the input side is in reset, dropped and counted while it is
-       cleared by a core reset
+       cleared by a core reset or by the table clear after it
    * - ``res_valid``
      - low while CK_HOST is in reset
    * - ``reg_ack``
@@ -454,38 +484,38 @@ RST_SMP_N alone
 - Once both ends of the crossing have left their clear, the upstream, which now holds
   no credit, receives one credit for each free slot, then one for each slot freed
   later.
-- DROPPED_PAIRS and PROTOCOL_ERRORS restart from 0. The core-domain counters and
-  EVENTS keep their values.
+- DROPPED_PAIRS and PROTOCOL_ERRORS restart from 0, and a count that was not 0 sets
+  its EVENTS bit as it returns to 0. The core-domain counters and the other EVENTS
+  bits keep their values.
 
 RST_CORE_N alone
 ----------------
 
 - The ring and the FIFO are emptied. Complete pairs, the pair in the correlator and
-  the peak unit, and a result not yet in the result queue are discarded without a
-  counter. A result whose handover is under way reaches the queue whole or not at
-  all.
+  the peak unit, and a result not yet handed over are discarded without a counter.
+  A result whose handover is under way is delivered whole if the CK_HOST side had
+  already taken its request, and lost otherwise.
 - Results already in the result queue stay and are delivered.
 - The pair that is arriving is dropped through the last beat of its measurement and
   counted in DROPPED_PAIRS, and so is each pair whose first beat arrives while the
-  input side is cleared. The input side sees the reset within three CK_SMP cycles
-  of the pin falling, and a credit granted in those cycles stays valid.
-- Credits held upstream stay valid. After the table clear the credit manager
-  grants one credit for each announced free slot, less the pairs taken since the
-  clear and the credits it counts as held upstream.
+  input side is cleared. The input side stays cleared until the table clear has
+  ended, so a pair that arrives during the clear is dropped and counted as well. The
+  input side sees the reset within three CK_SMP cycles of the pin falling, and a
+  credit granted in those cycles stays valid.
+- Credits held upstream stay valid, and a pair dropped in the clear spends the
+  credit it arrives with. Once the table clear has ended, the core announces its
+  twelve free slots and the credit manager grants 12 - C credits, C being the
+  credits it counts as held upstream. The credits of discarded and dropped pairs
+  come back this way, and no credit is lost.
 - The table is written to 0 in 512 CK_CORE cycles after the reset ends, and STATUS[2]
   is high until then. A TABLE_DATA access waits until the clear has ended, so a
   write requested during the reset or the clear is kept, and one acknowledged before
   the reset is lost.
 - The register port keeps answering, and STATUS[0] is high.
 - RESULTS, BAD_PAIRS, DARK_PAIRS and EVENTS return to 0. DROPPED_PAIRS and
-  PROTOCOL_ERRORS read 0 during the reset and show the input side's counts again by
-  the end of the table clear. CONTROL and TABLE_INDEX keep their values.
-
-Note that a pair dropped while the input side is cleared had spent a credit, which
-the credit manager still counts as held. A pair taken with an older credit after the
-input side leaves its clear, but before the table clear ends, uses a slot that is
-not announced. Either case leaves the upstream with one credit fewer until the next
-``RST_SMP_N``.
+  PROTOCOL_ERRORS read 0 during the reset and show the input side's counts again a
+  few CK_CORE cycles after it, which sets EVENTS bits 1 and 2 for counts that are
+  not 0. CONTROL and TABLE_INDEX keep their values.
 
 RST_HOST_N alone
 ----------------
@@ -498,7 +528,9 @@ RST_HOST_N alone
   rather than lose one.
 - The input side, the ring, the correlator, the table and the core-domain counters
   carry on unchanged.
-- A TABLE_DATA write that was under way is either done whole or not done.
+- A TABLE_DATA access that was waiting is abandoned without an acknowledge. An
+  abandoned write may still be done in the core, whole, and a later read of the
+  entry shows whether it was.
 - A request held across the end of the reset is acknowledged once the port has left
   reset, two CK_HOST cycles after ``RST_HOST_N`` rises or later.
 
@@ -530,16 +562,23 @@ Requests that meet
    * - segment macro ports 0 and 1
      - They never meet on one address, since the detector writes only free slots
        and the correlator reads only full ones.
-   * - EVENTS bit set and cleared in one cycle
-     - The event wins and the bit stays set.
    * - counter read while it counts
-     - The read returns the value held just before one CK_HOST edge between
-       ``reg_req`` and ``reg_ack``. It lies between the counts at the request and
-       at the acknowledge, and an increment at that edge shows in the next read.
+     - The read returns the value at the CK_HOST edge that samples ``reg_req``, so it
+       lies between the counts at the request and at the acknowledge. An increment
+       at that edge shows in the next read.
+   * - register read at the CK_HOST edge where ``RST_CORE_N`` asserts
+     - A core-domain register can return its old value, zero or a mixture of the
+       two.
    * - CONTROL write and a pair that starts
-     - The order is free. The new value takes effect from a pair boundary.
+     - The order is free. The new value reaches the core one CK_CORE cycle after the
+       write and takes effect from a pair boundary.
+   * - EVENTS clear and the event in the same CK_CORE cycle
+     - The event wins and the bit stays set.
    * - result offered while CK_HOST is in reset
      - ``res_valid`` stays low, and the result waits in the core and comes out after
        the reset.
+   * - core reset during a result handover
+     - The result is delivered once if the CK_HOST side had already taken its
+       request, and lost otherwise.
    * - credit grant and first reference beat in one CK_SMP cycle
      - Both count. The beat can use only a credit granted in an earlier cycle.

@@ -11,9 +11,10 @@ last time, and report the peak to 1/64 bin together with a quality figure. A tab
 of 1,024 entries holds the last shift and quality of every segment index.
 
 The block is one flat level, ``pampanga_rsc``, on sky130hd. It runs at 75 MHz
-(``CK_CORE``) at the slow corner ``ss_100C_1v60`` and holds about 35,000 cells and
-eight 512x32 SRAM macros. The ports and registers, with every outcome seen at them,
-are given in *Pampanga-RSC interface*.
+(``CK_CORE``) at the slow corner ``ss_100C_1v60``, and it holds eight 512x32 SRAM
+macros and 34,778 cells at its first synthesis (R01). The ports and registers, with
+every outcome seen at them, are given in *Pampanga-RSC interface*. Figures marked
+with a run, such as R08, come from that run's record in ``runs/``.
 
 Units and pipeline
 ==================
@@ -34,53 +35,56 @@ where the host subsystem sits.
      - ``rsc_input_port``, ``u_input``
      - CK_SMP
      - input register, pair checks, packing of two bins a word, credit manager
-     - 700
+     - 927
    * - Crossing FIFO
      - ``rsc_async_fifo``, ``u_input.u_fifo``
      - CK_SMP to CK_CORE
      - 8 words of two bins with tags, Gray pointers
-     - 1,300
+     - 734
    * - Detector
      - ``rsc_detector``, ``u_detector``
      - CK_CORE
      - two amplitude lanes, spectrum energy
-     - 4,500
+     - 6,329
    * - Segment buffer
      - ``rsc_segment_buffer``, ``u_segbuf``
      - CK_CORE
      - six macros, slot table, capture registers, read streams
-     - 2,500
+     - 2,242
    * - Lag correlator
      - ``rsc_lag_correlator``, ``u_correlator``, lanes ``rsc_mac_lane``
      - CK_CORE
-     - ``LANES`` multiply-accumulate lanes, reference delay lines
-     - 17,000
+     - ``LANES`` multiply-accumulate lanes (16,324), reference delay lines and
+       control (2,424)
+     - 18,748
    * - Peak unit
      - ``rsc_peak_unit``, ``u_peak``
      - CK_CORE
      - maximum, parabola, quality, shift table in two macros
-     - 3,500
+     - 4,550
    * - Result port
      - ``rsc_result_port``, ``u_result``
      - CK_CORE, CK_HOST
      - handover and a result queue of four
-     - 1,000
+     - 557
    * - Register port
      - ``rsc_register_port``, ``u_regs``
-     - CK_HOST
+     - CK_HOST, CK_CORE
      - control, status, counters, table access
-     - 1,500
-   * - Wrappers
-     - ``rsc_sram_512x32``, ``rsc_clock_gate``, ``rsc_sync``, ``rsc_reset_sync``
-       (``u_rst_core``, ``u_rst_host``, ``u_rst_smp``)
+     - 557
+   * - Top level
+     - ``pampanga_rsc`` with ``rsc_reset_sync`` (``u_rst_core``, ``u_rst_host``,
+       ``u_rst_smp``)
      -
      -
-     - 500
+     - 134
 
-The cell counts are estimates at 16 lanes and add up to about 32,500. First synthesis
-fixes the figure. ``LANES`` in ``rsc_pkg`` is 16 until synthesis counts the cells, and
-it may then be set anywhere from 12 to 16 to come nearest 35,000 cells. The package
-derives ``PASSES = ceil(64 / LANES)`` from it.
+The counts come from the first synthesis at 14 lanes (R01) and add up to 34,778, of
+which 34,657 are logic, 111 buffers, 2 ties and 8 macros. The other wrappers
+(``rsc_sram_512x32``, ``rsc_clock_gate``, ``rsc_sync``) are counted in the unit that
+holds them. The same RTL gave 37,173 cells at 16 lanes and 36,404 at 15, so ``LANES``
+in ``rsc_pkg`` is 14, the count nearest 35,000. The package derives
+``PASSES = ceil(64 / LANES)``, which is 5. The ID register reads 0x5253_430E.
 
 The upstream engine may send one bin every CK_SMP cycle, which is 100 M bins/s
 against 75 M CK_CORE cycles/s. The input port therefore packs two consecutive bins
@@ -304,70 +308,67 @@ the following cycle on the way to the correlator.
 Latency and throughput
 ======================
 
-The step figures below are estimates from the plan of the pipeline. The testbench
-measures the real ones.
+At 14 lanes a pair occupies the lanes for ``256 * PASSES = 1,280`` cycles. The
+specification's bounds follow from the lane count:
 
-.. list-table:: Latency from a pair's last beat to ``res_valid``, buffers empty
+- every segment, also one that follows a pair of the same index, within
+  ``256 * PASSES + 64`` cycles, which is 1,344 at 14 lanes (1,088 at 16),
+- the idle latency from a pair's last beat to ``res_valid``, with every buffer empty,
+  within ``256 * PASSES + 176`` cycles, which is 1,456 at 14 lanes. The requirement of
+  1,200 cycles is stated at 16 lanes, where it leaves the same 176 cycles beyond the
+  passes.
+
+Ordinary pairs follow each other with no bubble between passes or pairs. A pair that
+follows one of the same index waits for the forwarded centre, and its reference
+preload starts straight from it. The input side is not the limit, since a pair
+arrives in 512 CK_SMP cycles, about 384 CK_CORE cycles.
+
+.. list-table:: Measured by the bench at commit f9452a2, 14 lanes
    :header-rows: 1
-   :widths: 70 30
+   :widths: 40 20 20 20
 
-   * - Step
-     - CK_CORE cycles
-   * - input register and packing (two CK_SMP cycles)
-     - 2
-   * - FIFO write, pointer synchronizer, read
-     - 4
-   * - detector
-     - 12
-   * - macro write and pair completion
-     - 2
-   * - table lookup and first reference preload
+   * - Figure (CK_CORE cycles)
+     - Measured
+     - Beyond the passes
+     - Bound beyond the passes
+   * - mean segment time, workload run
+     - 1,294
      - 14
-   * - passes, with the drain of the last one
-     - 256 * PASSES + 20
-   * - parabola and quality dividers, in parallel
-     - 24
-   * - table write, result handover, CK_HOST output register
-     - 6
-   * - total
-     - 256 * PASSES + 84
+     - 64
+   * - mean segment time, same_index run
+     - 1,308
+     - 28
+     - 64
+   * - worst idle latency, idle run
+     - 1,367
+     - 87
+     - 176
 
-At 16 lanes PASSES is 4 and the total is 1,108 cycles. The requirement is 1,200 at
-16 lanes, which leaves 176 cycles beyond the passes for an estimated 84, a margin of
-92 cycles.
-
-Under sustained load a pair occupies the correlator for ``256 * PASSES`` cycles and
-the next ordinary pair follows without a bubble. The specification's bound for
-every pair is ``256 * PASSES + 64`` cycles, which is 1,088 at 16 lanes, 1,344 at 13
-to 15 and 1,600 at 12. The input side is not the limit, since a pair arrives in 512
-CK_SMP cycles, about 384 CK_CORE cycles.
-
-A pair that follows one of the same index must wait for the forwarded centre. Its
-first product comes at most 64 cycles after the last product of the pair ahead,
-because the reference preload starts straight from the forwarded centre.
-
-.. list-table:: Gap from the last product to the next pair's first product, same index
+.. list-table:: Unit latencies, measured in simulation
    :header-rows: 1
    :widths: 70 30
 
    * - Step
      - CK_CORE cycles
-   * - accumulate of the last product, move to the shadows
-     - 2
-   * - drain of the last pass (at most 16 lags, at 16 lanes)
-     - 16
-   * - final maximum with its neighbours
-     - 2
-   * - forwarded centre, with the clamp
-     - 2
-   * - preload of ``LANES / 2`` reference words, one a cycle, and the read latency
-     - 11
-   * - two multiply stages to the first product
-     - 2
-   * - total, estimate
-     - 35
+   * - detector, word in to amplitude out
+     - 12
+   * - table lookup of the centre
+     - 4, or 5 when held
+   * - pair start to first product, lanes idle
+     - 26
+   * - last product to last lag at the peak unit
+     - 17
+   * - last lag to forwarded centre, same index
+     - 3
+   * - last lag to ``result_valid``
+     - 26
+   * - core handover to ``res_valid``, result queue empty
+     - 3 or 4
+   * - last product to the next pair's first product, same index, at 16 lanes
+     - 47 to 49
 
-Fewer lanes shorten both the drain and the preload, so 16 lanes is the worst case.
+The last figure is within the 64 cycles that the bound allows. Fewer lanes shorten the
+drain of the last pass and the preload, so 16 lanes is the worst case.
 
 Clocks, resets and crossings
 ============================
@@ -385,7 +386,8 @@ Clocks, resets and crossings
    * - ``CK_HOST``
      - 26.667 ns
      - the same source divided by two outside the block, rising edges aligned with
-       CK_CORE at the ports
+       CK_CORE at the ports. The SDC gives 26.666 ns, exactly twice 13.333 ns, so the
+       timer keeps the two edge trains aligned.
    * - ``CK_SMP``
      - 10.0 ns
      - upstream engine's ADC clock, asynchronous to the others
@@ -409,37 +411,43 @@ Each end of the crossing has a clear level:
 
 ::
 
-    smp_clear  = !rst_smp_n | core_reset_seen_smp
+    core_ready = rst_core_n & table_ready          CK_CORE register
+    smp_clear  = !rst_smp_n | !core_ready_seen_smp
     xing_clear = !rst_core_n | smp_reset_seen_core | smp_clear_seen_core
 
-``core_reset_seen_smp`` is ``!rst_core_n`` through a two-flop ``rsc_sync`` on CK_SMP.
-``smp_reset_seen_core`` and ``smp_clear_seen_core`` are ``!rst_smp_n`` and
-``smp_clear`` through ``rsc_sync`` on CK_CORE. Each synchronizer resets to "in
-reset" with its own domain. Each end is cleared synchronously while its level is
-high, and asynchronously only by its own domain's reset.
+``core_ready_seen_smp`` is ``core_ready`` through a two-flop ``rsc_sync`` on CK_SMP,
+reset to "not ready" by ``rst_smp_n``. ``smp_reset_seen_core`` and
+``smp_clear_seen_core`` are ``!rst_smp_n`` and a register copy of ``smp_clear``
+through ``rsc_sync`` on CK_CORE, reset to "in reset" by ``rst_core_n``. Each end is
+cleared synchronously while its level is high, and asynchronously only by its own
+domain's reset.
 
-- While ``smp_clear`` is high, the input side holds the FIFO write pointer and the
-  counts A (slots announced) and T (pairs taken) at zero and grants no credit. The
-  pair that is arriving is dropped up to its last measurement beat and counted, and
-  every pair whose first beat arrives is dropped whole. The count C of credits held
-  upstream is reset by ``rst_smp_n`` only.
+- The CK_SMP end stays clear until the core is out of reset and its table clear has
+  ended. While ``smp_clear`` is high, the input side holds the FIFO write pointer and
+  the counts A (slots announced) and T (pairs taken) at zero and grants no credit.
+  The pair that is arriving is dropped up to its last measurement beat and counted,
+  and every pair whose first beat arrives is dropped whole and counted. The count C
+  of credits held upstream is reset by ``rst_smp_n`` only.
 - While ``xing_clear`` is high, the core end holds the FIFO read pointer and the
-  pointer synchronizers clear, the detector drops the words in its pipeline, and
-  the segment buffer discards the pair it is filling and marks every free slot as
-  not announced. Complete pairs are kept.
+  pointer synchronizers clear, the detector drops the words in its pipeline, and the
+  segment buffer discards the pair it is filling. Complete pairs are kept.
 - ``xing_clear`` falls only after ``smp_clear`` has fallen, because it waits for
-  ``smp_clear_seen_core``. This orders the two ends, so the core end never runs
-  against a write end that is still clearing.
-- Once ``xing_clear`` is low and ``table_ready`` is high, the segment buffer
-  announces each free slot that is not yet announced with one ``slot_free`` pulse, at
-  most one a cycle. A slot freed later, by the correlator's last read or by a bad
-  pair, is announced the same way.
+  ``smp_clear_seen_core``, so the core end never runs against a write end that is
+  still clearing.
+- The segment buffer keeps the announcements it owes as a count of free slots. At
+  every clear of the crossing it sets the count to the number of free slots. Once
+  ``xing_clear`` is low and ``table_ready`` is high, it sends one ``slot_free`` pulse
+  a cycle while the count is above zero. A slot freed later, by the correlator's last
+  read or by a bad pair, adds one to the count.
 
 The credit manager grants one credit, a one-cycle pulse on ``in_credit`` from a
 register, whenever ``A - T - C`` is positive, and then adds one to C. A pair's first
-reference beat that finds C positive and ``smp_clear`` low is taken, which
-subtracts one from C and adds one to T. The invariant is that credits held
-upstream, pairs in flight and occupied slots add up to at most twelve.
+reference beat that finds C positive always spends that credit and subtracts one
+from C, also when the pair is then dropped because ``smp_clear`` is high. The pair is
+taken, adding one to T, only while ``smp_clear`` is low. A credit spent on a dropped
+pair therefore comes back with the fresh count of free slots at the end of the
+clear, and no credit is lost. The invariant is that credits held upstream, pairs in
+flight and occupied slots add up to at most twelve.
 
 Core and host crossing
 ----------------------
@@ -447,11 +455,19 @@ Core and host crossing
 CK_HOST is CK_CORE divided by two with rising edges aligned, so we time the paths
 between them as synchronous, with no synchronizer and no multicycle path. A value
 that crosses is held until the other side acknowledges it, because CK_HOST samples
-only every second CK_CORE edge. The result handover is a four-phase
-request/acknowledge between CK_CORE and CK_HOST registers. The host's table access
-holds ``tbl_req`` until the ``tbl_ack`` pulse. The configuration flops are CK_HOST
-registers read by the core, and the core's status and counters are read directly by
-the register port.
+only every second CK_CORE edge.
+
+- The result handover is a four-phase request and acknowledge between CK_CORE and
+  CK_HOST registers, and the host's table access holds ``tbl_req`` until the
+  ``tbl_ack`` pulse in the same way.
+- Each handshake level from the other domain is sampled by exactly one flop, on each
+  side. An asynchronous reset of one domain can clear the level between the other
+  domain's edges, and several flops sampling it directly could then disagree. These
+  flops are not synchronizers and are timed as synchronous paths.
+- ``cfg_enable`` and ``cfg_centre_previous`` are CK_CORE copies of the CONTROL bits,
+  one CK_CORE cycle behind them, and a core reset sets both copies to 1.
+- The core's counters are read directly by the register port. Its other status
+  bits and the input side's counts pass through one CK_CORE register on the way.
 
 Floorplan
 =========
@@ -460,25 +476,26 @@ The block is a strip with an aspect ratio of 4.5:1 between the upstream engine t
 the north and the host subsystem to the south. Utilization counts standard cells
 and macros over the core area, and it starts at 45%.
 
-.. list-table:: Sizes, estimates until first synthesis
+.. list-table:: Sizes of the built floorplan
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Figure
-   * - standard cells, about 35,000
-     - 0.41 mm2
+   * - standard cells after synthesis, without tap cells
+     - 0.39 mm2
    * - eight macros of 683.1 x 416.5 um
      - 2.28 mm2
-   * - core area at 45% utilization
-     - 5.97 mm2
-   * - core, 4.5:1
-     - 5,183 x 1,152 um
-   * - die, with about 10 um between core and die on each side
-     - 5,203 x 1,174 um
+   * - core
+     - 5,163.5 x 1,147.8 um
+   * - die
+     - 5,183.7 x 1,169.6 um
+   * - utilization at the floorplan and placed (R08)
+     - 45.8% and 46.1%
 
-First synthesis fixes the cell area, and the floorplan recomputes the core and die
-by the same rule, on rows and sites of the cell library.
+The floorplan computes the core from the synthesized cell area at 45% utilization
+and the 4.5:1 aspect ratio, on rows and sites of the cell library. Utilization here
+counts standard cells and macros over the core, without tap, fill and decap cells.
 
 Macro placement
 ---------------
@@ -487,7 +504,8 @@ Macro placement
   channel. From west to east they are ``u_ref0``, ``u_ref1``, ``u_ref2``, a corridor
   of 700 um, ``u_meas0``, ``u_meas1`` and ``u_meas2``, with 60 um between the
   macros of each group.
-- The row is 5,039 um long, which leaves about 72 um at each end of a 5,183 um core.
+- The row is 5,039 um long, which leaves about 62 um at each end of the 5,163.5 um
+  core.
   The macros have pins on both side faces, so the row ends need at least 60 um.
 - Every segment macro is mirrored (MX), so port 0 faces the north channel, where the
   write bus runs from the detector, and port 1 faces south toward the correlator.
@@ -503,9 +521,9 @@ Macro placement
   serves port 1 (``dout1``, ``clk1``, ``addr1[1:0]``), whose outputs may drive only
   27.6 fF. The peak unit, result port and register port lie between the two table
   macros, north of the south pins.
-- The north channel and the macro row take 487 um of the 1,152 um core height, and
+- The north channel and the macro row take 487 um of the 1,148 um core height, and
   the table macros with their channel take 457 um at the south edge. That leaves
-  about 209 um between the two rows of macros and 666 um of height for the
+  about 204 um between the two rows of macros and 661 um of height for the
   correlator in the middle of the strip.
 
 Pins and layers
@@ -520,22 +538,55 @@ Pins and layers
   straps that stand for the chip grid. The chip grid reaches the block at its west
   and east edges, so each met5 strap is fed at both ends. Each macro's met4 supply
   pins join the met5 straps above it.
-- Static IR drop stays within 3% on each rail, with each macro drawing 5 mW.
+- Static IR drop stays within 3% on each rail, with each macro drawing 5 mW. It has
+  not been analysed yet.
 
 Clock trees
 ===========
 
-- CK_CORE enters at the south edge and feeds a trunk along the strip, with taps
-  under the macro row, for at most 3.5 ns of insertion and 0.6 ns of skew. The far
-  west macro is about 3.6 mm of path from a south-centre root, which puts its
-  insertion close to the limit. The trunk has a designed route and its own wire
-  settings, and the first clock tree run decides.
-- CK_HOST has few sinks, near the south centre. A delay at its root brings its
-  insertion within 0.4 ns of CK_CORE's at the crossing registers, which sit
-  together. The delay is built from the same clock buffers as the CK_CORE trunk,
-  not from delay cells, so it scales like the trunk at ss, tt and ff.
-- CK_SMP stays local to the north end of the corridor, within 3.0 ns of insertion
-  and 0.6 ns of skew.
+- CK_CORE is the tree builder's bounded-skew tree from the south pin, with a skew
+  target of 0.25 ns, clkbuf_16 cells only and clusters of up to 40 registers over
+  120 um. The planned trunk along the strip, with taps under the macro row, was
+  built and dropped (R04). The builder balanced no tap against another, the tap
+  trees spread from 63 to 810 ps, and two taps had no registers, since the logic is
+  packed in the middle of the strip. This departs from the plan and stays open.
+- CK_HOST has few sinks, near the south centre. A chain of clkbuf_16 at its root,
+  the CK_CORE tree's own root cell, brings its insertion to CK_CORE's at the crossing
+  registers. The links are 60 um long, so the chain's delay is cell delay (R06), and
+  the flow adds buffers at ss until the next one would overshoot. The built chain has
+  10 buffers.
+- CK_SMP stays local to the north end of the corridor.
+
+.. list-table:: Clock trees of the final database (R08)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+   * - CK_CORE registers (limit 3.5 ns)
+     - 3.266 to 3.595 ns
+     - 1.83 to 1.98 ns
+     - 1.23 to 1.32 ns
+   * - CK_HOST registers (limit 3.5 ns)
+     - 3.41 to 3.43 ns
+     - 1.91 to 1.92 ns
+     - 1.29 to 1.30 ns
+   * - CK_SMP registers (limit 3.0 ns)
+     - 1.80 to 1.86 ns
+     - 1.01 to 1.04 ns
+     - 0.69 to 0.70 ns
+   * - CK_CORE against CK_HOST, crossing registers (limit 0.4 ns)
+     - 0.009 ns
+     - 0.008 ns
+     - 0.011 ns
+   * - CK_CORE skew (limit 0.6 ns)
+     - 0.330 ns
+     - 0.155 ns
+     - 0.086 ns
+
+The latest CK_CORE registers miss the 3.5 ns limit at ss by 0.095 ns (mean 3.467 ns).
 
 Scan
 ====
@@ -543,8 +594,10 @@ Scan
 - The design has full scan, with eight chains that never change clock. Chain 0 is
   CK_SMP on ``scan_in[0]`` and ``scan_out[0]`` at the north edge. Chain 1 is CK_HOST.
   Chains 2 to 7 are CK_CORE, one for each band of the strip from west to east,
-  stitched by location. No lockup latch is needed, and no chain ends on the first stage of a
-  synchronizer.
+  stitched by location. No lockup latch is needed, and no chain ends on the first
+  stage of a synchronizer.
+- The 8,318 scan flops give chains of 870 (CK_SMP), 273 (CK_HOST) and 1,195 or
+  1,196 (each CK_CORE band).
 - Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells inside ``rsc_clock_gate``, one
   for each group of lanes, one for the detector and one for each slot's energy
   registers. ``scan_en`` drives their scan enable.
@@ -559,7 +612,9 @@ Timing budgets
 ==============
 
 Setup and hold are met in both modes at ss and ff with 5% OCV, and hold also at tt.
-Setup uncertainty is 3% of each period and hold uncertainty is 50 ps.
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. The slacks of
+the final database are given in *Pampanga-RSC integration notes*, section "Timing
+results".
 
 .. list-table:: Segment macro read, CK_CORE, estimate
    :header-rows: 1
@@ -582,18 +637,26 @@ Setup uncertainty is 3% of each period and hold uncertainty is 50 ps.
   has a full period. After uncertainty and OCV about 12.3 ns remain, and about
   2.2 mm of buffered wire is estimated at under 3 ns.
 - The SRAM macros have a typical Liberty model only. We time their pins at every
-  corner from it with a 10% derate and a margin of 0.3 ns for setup and 0.15 ns for
-  hold. Every figure that rests on this model is an estimate.
-- Each address pin allows 40 ps of transition, which no buffer meets at ss, so the
+  corner from it with a 10% derate. The macro clock pins carry 0.8 ns of setup and
+  0.2 ns of hold uncertainty in ``func``, which is 0.4 ns and 0.15 ns beyond
+  CK_CORE's own. The setup figure is above the required 0.3 ns margin because
+  sign-off holds a pin's uncertainty to the largest clock uncertainty, CK_HOST's
+  0.8 ns. In ``shift`` they carry 1.5 ns and 0.2 ns. Every figure that rests on this
+  model is an estimate.
+- Each address pin allows 40 ps of transition, which no kit cell meets at ss. The
   wrapper drives each pin from its own ``sky130_fd_sc_hd__clkinv_8``, placed against
-  the pin. Hold delay for the address and write pins at ff goes upstream of these
-  inverters. A pin that still misses 40 ps in a placed run is listed in the
-  sign-off configuration with its figure.
+  the pin, and the flow puts a buf_4 beside each inverter, because the inverter
+  alone passed on the slow edge of the long address net (R08). The timer cannot hold
+  a transition limit on one pin, so the SDC limits each inverter's load to 0.013 pF
+  instead. The pins reach 56 ps at ss and stay under 40 ps at tt and ff (R08), and
+  they are listed under ``[[timing.macro_pin]]`` in the sign-off configuration.
+  Hold delay for the address and write pins at ff goes upstream of these cells.
 - A CK_CORE to CK_HOST path, and the reverse, gets one CK_CORE period for setup and
   the common edge for hold. With the two trees within 0.4 ns, hold needs few buffers
   there.
 - Hold buffers and delay cells stay under 8% of the standard-cell area. The flow
-  reports their area by cause as crossing, macro, scan and other.
+  reports their area by cause as crossing, macro, scan and other, and the final
+  database has 0.97% (R08).
 
 Normalization per lag
 =====================
@@ -614,9 +677,13 @@ These points were settled beyond the first plan of the block.
 - A crossing end is cleared by a foreign reset only synchronously, in its own
   domain, after the reset has passed a synchronizer. The core end leaves its clear
   only after the CK_SMP end has left its own.
-- After every clear of the crossing, the segment buffer announces each free slot
-  again, so the credit manager grants one credit for each free slot that no held
-  credit covers.
+- The CK_SMP end of the crossing stays clear until the core is out of reset and its
+  table clear has ended, so no pair can take a slot before the slots are announced.
+- After every clear of the crossing, the segment buffer sets its count of owed
+  announcements to the number of free slots, so the credit manager grants one credit
+  for each free slot that no held credit covers.
+- A first reference beat that finds a credit held always spends it, also when the
+  pair is dropped, so no credit is lost.
 - A pair that is arriving when the core is reset is dropped up to its last
   measurement beat and counted, so it never passes as good with a cut reference.
 - A pair that follows one of the same index takes its centre by forwarding, by the
@@ -626,3 +693,16 @@ These points were settled beyond the first plan of the block.
 - A dark pair gives shift ``64 * c`` and quality 0, and it does not write the table.
 - A pair that follows one of the same index starts its preload straight from the
   forwarded centre, so it stays within ``256 * PASSES + 64`` cycles.
+- Each handshake level that crosses between CK_CORE and CK_HOST is sampled by one
+  flop on each side, so a reset of the other domain cannot be seen differently by
+  several flops.
+- ``LANES`` is 14, set from the first synthesis (R01).
+- CK_CORE takes the tree builder's bounded-skew tree in place of the planned trunk
+  (R04).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 733af3f, the last change to ``rtl/``. A later RTL change
+needs a reason from a report, a review or a failing test, and its commit names that
+reason.

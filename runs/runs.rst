@@ -1,0 +1,97 @@
+Runs
+====
+
+Each run that decided something has its own record. Timing figures are at ss in ``func`` unless
+the cell says otherwise, and the hold figure is the worst over the corners and modes that the run
+measured. From R04 on they come from extraction with the sign-off rules, R07 and R08 from
+sign-off's slack check. Every figure that touches an SRAM pin rests on the macro's typical model
+and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 13 19 13 9 14 9 8 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Cells or cell area
+   * - R01
+     - 3628dd8, 1eeef5f
+     - synthesis
+     - +0.05 ns at 10 ns, synthesis estimate
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 34,778 cells at 14 lanes
+   * - R02
+     - c497f74
+     - placement
+     - +0.39 ns, ideal clocks
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - 2,782,810 um2 with the macros
+   * - R03
+     - 5417c91
+     - early sign-off on placement
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - R04
+     - before 2b7336d
+     - clock tree
+     - not measured
+     - not measured
+     - -1.306 ns before repair
+     - not measured
+     - not measured
+     - 465,620 um2
+   * - R05
+     - before 2b7336d
+     - routing, extraction
+     - -0.938 ns
+     - -28.6 ns
+     - +0.087 ns (ff)
+     - none
+     - 0
+     - 463,869 um2
+   * - R06
+     - before 2b7336d
+     - routing, extraction
+     - +0.104 ns
+     - 0
+     - +0.105 ns (ff)
+     - none
+     - 0
+     - 467,192 um2
+   * - R07
+     - before 2b7336d
+     - routing, sign-off slack, electrical, clocks
+     - +0.559 ns
+     - 0
+     - -0.101 ns (shift, tt)
+     - none
+     - 0
+     - 469,200 um2
+   * - R08
+     - flow of 2b7336d
+     - final database, sign-off slack, electrical, clocks
+     - +0.464 ns
+     - 0
+     - +0.067 ns (shift, ff)
+     - none
+     - 0
+     - 474,982 um2
+
+Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
+No run has yet passed the full sign-off, and static IR drop has not been analysed.
