@@ -8,14 +8,19 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # CLOCK TREES
-# CK_CORE's tree is built from the port up. A trunk of our own with sixteen taps under the macro
-# row left the taps' trees unbalanced (63 to 810 ps), since the builder balances no tree against
-# another, while its own tree kept every CK_CORE register within 40 ps at the slow corner.
-clock_tree_synthesis -root_buf $trunk_cell -buf_list $leaf_cells -max_skew $tree_skew \
-  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
-global_connect
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# With core_tree trunk, the tree builder takes the middle of the strip from the port, and a
+# trunk under the macro row carries CK_CORE to taps at the outer macros, each tap balanced to
+# the middle. With builder, the builder's own tree from the port takes every sink, and pads the
+# whole middle up to the farthest macro pin.
+if {$core_tree eq "trunk"} {
+  source [file join [file dirname [info script]] trunk.tcl]
+} else {
+  clock_tree_synthesis -root_buf $trunk_cell -buf_list $leaf_cells -max_skew $tree_skew \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
+  global_connect
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # CK_HOST ROOT DELAY
 # CK_HOST's few registers sit together at the south centre, so its own tree is short. A chain of

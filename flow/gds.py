@@ -17,12 +17,14 @@ lefdef = options.lefdef_config
 lefdef.read_lef_with_def = False
 lefdef.paths_relative_to_cwd = True
 lefdef.lef_files = [
-    os.path.join(kit, "sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"),
-    os.path.join(kit, "sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef"),
+    os.path.join(platform, "lef/sky130_fd_sc_hd.tlef"),
+    os.path.join(platform, "lef/sky130_fd_sc_hd_merged.lef"),
     os.path.join(out, "sky130_sram_2kbyte_1rw1r_32x512_8.lef"),
 ]
 
-# Cells and macros come from the kit's own layouts, not from their abstracts.
+# Cells and macros come from the kit's own layouts, not from their abstracts. The SRAM's LEF
+# names no FOREIGN cell, so the reader is told to take every master from the layout files.
+lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = [
     os.path.join(kit, "sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds"),
     os.path.join(kit, "sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"),

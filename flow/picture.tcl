@@ -1,8 +1,9 @@
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set out $::env(FLOW_OUT)
 
-read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_def $out/3_place.def
 

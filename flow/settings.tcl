@@ -4,10 +4,19 @@ set design pampanga_rsc
 set out $::env(FLOW_OUT)
 
 # KIT VIEWS
+# Layout reads the sky130hd platform's LEF views, which sign-off reads too. The kit's own cell LEF
+# gives the antenna diode a gate area, so a diode-protected net there passes with a ratio that
+# sign-off refuses.
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# CELLS NOT USED
+# Probe and low-power cells carry metal on every layer or a second supply, and the smallest and2
+# leaves its npc layer too close to some neighbours (the kit's npc.2 rule).
+set excluded_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # The macro's LEF states no antenna values, so the router could leave long wires on its inputs.
 # A run-time copy gives each input pin a gate area, and antenna repair then covers them.
@@ -53,6 +62,19 @@ set cluster_size 40
 set cluster_diameter 120
 set tree_skew 0.25
 
+# CK_CORE tree: trunk or builder
+set core_tree trunk
+
+# CK_CORE trunk, in microns and ns. Sinks beyond the gated registers' span are split among
+# about far_taps taps, none wider than tap_span. A trunk cell delays about 0.21 ns at the slow
+# corner into a short wire, which is the step of the tap balance.
+set trunk_segment 650.0
+set trunk_clearance 12.0
+set far_taps 6
+set tap_span 500.0
+set balance_step 0.21
+set balance_rounds 3
+
 # Links of the CK_HOST root chain, short so that cell delay, which the estimates get right, sets
 # its delay. With 320 um links extraction found the chain 0.3 ns faster than estimated.
 set host_link 60.0
@@ -78,6 +100,7 @@ proc open_stage {database} {
   read_liberty $::sram_lib
   read_db $::out/$database
   read_sdc $::env(SDC)
+  set_dont_use $::excluded_cells
   set_wires
 }
 
@@ -95,6 +118,7 @@ proc open_corners {database {tree_built 1}} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
+  set_dont_use $::excluded_cells
   set_wires
 }
 

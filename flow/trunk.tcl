@@ -1,0 +1,248 @@
+# CLOCK BUFFERS
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set trunk_nets {}
+
+# A net never takes its driver's name. The sign-off timer reads a parasitics node NAME:N as pin N
+# of the instance NAME, and so drops the wires of such a net.
+proc clock_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  lappend ::trunk_nets $output
+  return $output
+}
+
+# A straight run ends in a buffer at its far end, with repeaters at equal steps on the way.
+proc clock_run {name input x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $::trunk_segment)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+    set suffix [expr {$step == $steps ? "" : "_$step"}]
+    set net [clock_buffer $name$suffix $x $y $net]
+  }
+  return $net
+}
+
+proc pin_place {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+}
+
+# CENTRE AND FAR SINKS
+# The clock gates and their registers lie in the middle of the strip. The tree builder takes that
+# middle, the span of the gated registers, from the port, where it balances the gated branches
+# against the rest. The sinks beyond it (the outer macros' clock pins and the registers beside
+# them) hang on taps of a trunk, so that the builder no longer pads the whole middle up to the far
+# ends of the strip.
+set core_net [[$block findBTerm CK_CORE] getNet]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set centre_x0 $core_x1
+set centre_x1 $core_x0
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    foreach register [[[$inst findITerm GCLK] getNet] getITerms] {
+      set x [lindex [pin_place $register] 0]
+      set centre_x0 [expr {min($centre_x0, $x)}]
+      set centre_x1 [expr {max($centre_x1, $x)}]
+    }
+  }
+}
+
+set far_sinks {}
+foreach iterm [$core_net getITerms] {
+  set x [lindex [pin_place $iterm] 0]
+  if {$x < $centre_x0 || $x > $centre_x1} {
+    lappend far_sinks [list $x $iterm]
+  }
+}
+set far_sinks [lsort -real -index 0 $far_sinks]
+puts [format "CK_CORE middle from x %.0f to %.0f, %d sinks beyond" $centre_x0 $centre_x1 [llength $far_sinks]]
+
+# TAPS
+# Walking from west to east, a group of far sinks closes at the middle, when it holds its share
+# of them, or when it would span more than the widest tap. Each tap sits under the macro row at
+# the middle of its group.
+set group_size [expr {int(ceil([llength $far_sinks] / double($far_taps)))}]
+set taps {}
+set group {}
+foreach sink [concat $far_sinks [list [list 1e9 {}]]] {
+  set x [lindex $sink 0]
+  if {[llength $group] > 0 && ([llength $group] >= $group_size || $x - [lindex $group 0 0] > $tap_span ||
+      ([lindex $group 0 0] < $centre_x0) != ($x < $centre_x0))} {
+    set middle [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0}]
+    lappend taps [list $middle [lmap member $group {lindex $member 1}]]
+    set group {}
+  }
+  lappend group $sink
+}
+
+# CK_CORE TRUNK
+# The trunk's root sits at the pin beside the root of the middle's tree, so that the port drives
+# no long wire. A run climbs from it to the trunk line, where the trunk splits west and east into
+# runs of trunk cells one segment apart, out to the last tap. Each tap hangs on the trunk cell
+# nearest it.
+set row_bottom [expr {[[[plan_macro u_segbuf.u_ref0] getBBox] yMin] / double($dbu)}]
+set trunk_y [expr {$row_bottom - $trunk_clearance}]
+set core_pin_x [expr {[[[$block findBTerm CK_CORE] getBBox] xCenter] / double($dbu)}]
+foreach tap $taps {
+  foreach iterm [lindex $tap 1] {
+    $iterm disconnect
+  }
+}
+
+# The trees of the middle, CK_HOST and CK_SMP are built before the trunk joins the port, since the
+# builder would otherwise take the trunk, whose taps have no trees yet, for a sink of great delay.
+# This call names no nets, because with named nets the builder leaves the gated branches unbuilt.
+clock_tree_synthesis -root_buf $trunk_cell -buf_list $leaf_cells -max_skew $tree_skew \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
+
+set root_net [clock_buffer clock_core_root $core_pin_x [expr {$core_y0 + 1.0}] $core_net]
+set hub_net [clock_run clock_core_climb $root_net $core_pin_x [expr {$core_y0 + 1.0}] $core_pin_x $trunk_y]
+
+set nodes [dict create 0 $hub_net]
+foreach side {west east} sign {-1 1} {
+  set reach 0.0
+  foreach tap $taps {
+    set reach [expr {max($reach, $sign * ([lindex $tap 0] - $core_pin_x))}]
+  }
+  set net $hub_net
+  for {set step 1} {($step - 0.5) * $trunk_segment < $reach} {incr step} {
+    set x [expr {max($core_x0, min($core_x1, $core_pin_x + $sign * $step * $trunk_segment))}]
+    set net [clock_buffer clock_core_${side}_$step $x $trunk_y $net]
+    dict set nodes [expr {$sign * $step}] $net
+  }
+}
+
+set tap_nets {}
+foreach tap $taps {
+  lassign $tap x members
+  set step [expr {int(round(($x - $core_pin_x) / $trunk_segment))}]
+  set tap_net [clock_buffer clock_core_tap_[llength $tap_nets] $x $trunk_y [dict get $nodes $step]]
+  foreach iterm $members {
+    $iterm connect $tap_net
+  }
+  puts [format "CK_CORE tap %d: x %.0f, trunk cell %d, %d sinks" [llength $tap_nets] $x $step [llength $members]]
+  lappend tap_nets $tap_net
+}
+puts [format "CK_CORE trunk: %d buffers, %d taps at y %.1f" [llength $trunk_nets] [llength $taps] $trunk_y]
+
+# TRUNK LEGALIZATION
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_core_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+}
+
+# The trunk's long wires take twice the width and spacing, for less resistance and coupling.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  if {[lsearch -exact $tap_nets $net] < 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+# TAP TREES
+set tree_nets [lmap net $tap_nets {$net getName}]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $leaf_cells -root_buf $trunk_cell -max_skew $tree_skew \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
+global_connect
+set_propagated_clock [all_clocks]
+
+# TAP BALANCE
+# Each round measures the mean sink latency of the middle and of every tap at the slow corner,
+# and puts trunk cells in front of each early tap, one for each whole cell delay by which it is
+# early. The middle's sinks are those below the port that the trunk does not reach.
+proc clock_pins_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clock_core_* [$inst getName]]} {
+      continue
+    } elseif {[string match *__sdlclkp_* $master]} {
+      lappend pins {*}[clock_pins_below [[$inst findITerm GCLK] getNet]]
+    } elseif {[regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} $master]} {
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      lappend pins {*}[clock_pins_below [$output getNet]]
+    } elseif {![string match *__diode_* $master]} {
+      lappend pins [$iterm getName]
+    }
+  }
+  return $pins
+}
+
+proc latency_figures {net} {
+  set times [lmap pin [clock_pins_below $net] {get_property [get_pins $pin] arrival_max_rise}]
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+proc tap_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+
+estimate_parasitics -placement
+lassign [latency_figures $core_net] target least most count
+puts [format "balance middle: %d sinks, mean %.3f, %.3f to %.3f ns" $count $target $least $most]
+set pad_count 0
+for {set round 0} {$round <= $balance_rounds} {incr round} {
+  set padded 0
+  foreach net $tap_nets {
+    lassign [latency_figures $net] mean least most count
+    set pads [expr {max(0, int(floor(($target - $mean) / $balance_step + 0.5)))}]
+    puts [format "balance round %d %s: %d sinks, mean %.3f, %.3f to %.3f ns, %d pads" $round \
+      [$net getName] $count $mean $least $most $pads]
+    if {$pads == 0 || $round == $balance_rounds} {
+      continue
+    }
+    set tap [tap_driver $net]
+    lassign [$tap getLocation] x y
+    $tap setDoNotTouch 0
+    for {set pad 0} {$pad < $pads} {incr pad} {
+      insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [$tap getName]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_core_pad -net_name clock_core_pad_net
+      incr pad_count
+    }
+    $tap setDoNotTouch 1
+    incr padded
+  }
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "CK_CORE balance: $pad_count pads"
+
+# PAD LEGALIZATION
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_core_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
