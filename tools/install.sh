@@ -19,7 +19,7 @@ for command in gatesyn laypnr poppy eqcheck openroad verilator signoff; do
     exit 1
   fi
 done
-for variable in PDK_ROOT; do
+for variable in PDK_ROOT FLOW_HOME; do
   if [ -z "${!variable:-}" ]; then
     echo "install: $variable is not set" >&2
     exit 1

@@ -18,10 +18,12 @@ read_lef -library $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.
 # CELLS
 # Probe and low-power cells carry metal on every layer or a second supply. Scan flops are swapped in
 # by the layout flow, and hold delay is bought there too, so synthesis maps to plain flops and
-# builds no delay lines.
+# builds no delay lines. The smallest and2 leaves its npc layer too close to some neighbours, which
+# broke the kit's npc.2 rule 102 times in the first routed layout.
 set_dont_use {
   sky130_fd_sc_hd__probe*
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
   sky130_fd_sc_hd__sdf*
   sky130_fd_sc_hd__sedf*
   sky130_fd_sc_hd__dlygate*
