@@ -77,7 +77,8 @@
       "+test=errors",
       "+test=registers",
       "+test=table_race",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -512,6 +512,11 @@ RST_CORE_N alone
   write requested during the reset or the clear is kept, and one acknowledged before
   the reset is lost.
 - The register port keeps answering, and STATUS[0] is high.
+- Counted in CK_CORE rising edges after ``RST_CORE_N`` rises, a STATUS read shows
+  STATUS[0] high up to the 6th edge and low from the 7th, and STATUS[2] high up to
+  the 515th edge and low from the 516th. The read sees the state just before one
+  CK_HOST edge between ``reg_req`` and ``reg_ack``, and every CK_HOST edge is also a
+  CK_CORE edge.
 - RESULTS, BAD_PAIRS, DARK_PAIRS and EVENTS return to 0. DROPPED_PAIRS and
   PROTOCOL_ERRORS read 0 during the reset and show the input side's counts again a
   few CK_CORE cycles after it, which sets EVENTS bits 1 and 2 for counts that are
