@@ -52,7 +52,13 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Setup and hold are repaired only where they miss, since a repair of an end that meets still
 # pads it.
-remove_fillers
+# The platform's LEF gives the decap and fill cells class CORE, so remove_fillers would leave them
+# in place and repair would move logic around them. Fill is taken out by its instance names.
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 repair_design
 if {[misses_side max]} {
@@ -112,6 +118,9 @@ if {[check_antennas] > 0} {
 }
 
 # FILL
+# Fill may stand beside the tie cells. Their padding only keeps logic cells from them, and
+# the placement check would count fill in it as a fault.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

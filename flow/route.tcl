@@ -49,6 +49,9 @@ foreach corner $corners {
 detailed_route -output_drc $out/5_route_drc.rpt -verbose 1
 
 # FILL
+# Fill may stand beside the tie cells. Their padding only keeps logic cells from them, and
+# the placement check would count fill in it as a fault.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

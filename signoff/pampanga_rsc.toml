@@ -31,6 +31,53 @@ sdc = ["constraints/pampanga_rsc.func.sdc"]
 name = "shift"
 sdc = ["constraints/pampanga_rsc.shift.sdc"]
 
+# CROSSINGS
+# Everything between CK_SMP and CK_CORE passes two-flop synchronizers or is a FIFO word.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input.u_fifo.write_gray", "u_input.u_fifo.read_gray", "u_input.freed_gray", "u_input.event_gray", "u_input.core_ready", "u_input.smp_clear_held"]
+reason = "Gray pointers of the input FIFO, Gray counts of freed slots and of input errors, and the levels that order the clear of each crossing end"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input.u_fifo.storage"]
+to = ["u_detector.capture_data", "u_detector.tags"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["RST_CORE_N"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2"]
+reason = "reset pin into its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["RST_HOST_N"]
+to = ["u_rst_host.stage1", "u_rst_host.stage2"]
+reason = "reset pin into its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["RST_SMP_N"]
+to = ["u_rst_smp.stage1", "u_rst_smp.stage2"]
+reason = "reset pin into its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_smp.stage2"]
+reason = "the input side's local reset reaches the core only as the data of a two-flop synchronizer"
+
+# In shift, test_mode passes each reset pin straight to its registers, and the tester holds the pins.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["RST_CORE_N", "RST_HOST_N", "RST_SMP_N"]
+reason = "test_mode bypasses the reset synchronizers and the tester holds the reset pins still while it shifts"
+
 # SCAN PORTS IN THE FUNCTIONAL MODE
 # The specification budgets the scan ports only for shift. In func they still reach flops, so the
 # SDC gives them a quarter of their chain's period, and this entry holds it there.
