@@ -92,6 +92,24 @@ and is an estimate.
      - none
      - 0
      - 474,982 um2
+   * - R09
+     - before 8472073
+     - final database, sign-off slack, electrical, clocks
+     - +0.547 ns
+     - 0
+     - +0.070 ns
+     - none
+     - 0
+     - not measured
+   * - R10
+     - 7440c54, database of R08
+     - full sign-off
+     - +0.464 ns
+     - 0
+     - +0.067 ns (shift, ff)
+     - none
+     - 0, and 102 npc.2 markers in the kit's DRC
+     - 475,022 um2
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
-No run has yet passed the full sign-off, and static IR drop has not been analysed.
+No run has yet passed the full sign-off.
