@@ -211,8 +211,8 @@ class Netlist:
 
 
 # BUFFERS AND INVERTERS
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 
 
 def through(netlist, instance):
