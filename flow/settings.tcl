@@ -53,13 +53,14 @@ set corner_rules [dict create ss_100C_1v60 $rules.max.calibre tt_025C_1v80 $rule
   ff_n40C_1v95 $rules.min.calibre]
 
 # CLOCK TREES
-# The strip's far ends lie 3.6 mm of wire from the CK_CORE pin. Trees of clkbuf_16 alone with
-# clusters of up to 40 registers over 120 um came out about 0.8 ns quicker at the slow corner
-# than trees with smaller cells and the builder's own clusters.
+# The strip's far ends lie 3.6 mm of wire from the CK_CORE pin. Trees of clkbuf_16 alone came out
+# about 0.8 ns quicker at the slow corner than trees with smaller cells. A clkbuf_16 stage costs
+# 0.4 to 0.5 ns there, so the clusters take up to 64 sinks over 300 um. Against 40 over 120 um
+# this took two levels out of the middle's tree and 0.7 ns off its latest sink.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cells {sky130_fd_sc_hd__clkbuf_16}
-set cluster_size 40
-set cluster_diameter 120
+set cluster_size 64
+set cluster_diameter 300
 set tree_skew 0.25
 
 # CK_CORE tree: trunk or builder
@@ -74,6 +75,14 @@ set far_taps 6
 set tap_span 500.0
 set balance_step 0.21
 set balance_rounds 3
+
+# Each tap hangs on the trunk cell nearest it (nearest), or on the nearest one on its root side
+# (inner), which spares a tap just short of a trunk cell the stage out and back.
+set tap_feed inner
+
+# Wire rule of the trunk's long runs. Their resistance adds only 0.02 ns a segment, while twice
+# the width added 0.04 to 0.12 ns of load a stage in extraction, so only the spacing is doubled.
+set trunk_rule {-spacing *2}
 
 # Links of the CK_HOST root chain, short so that cell delay, which the estimates get right, sets
 # its delay. With 320 um links extraction found the chain 0.3 ns faster than estimated.

@@ -108,14 +108,22 @@ clock_tree_synthesis -root_buf $trunk_cell -buf_list $leaf_cells -max_skew $tree
 set root_net [clock_buffer clock_core_root $core_pin_x [expr {$core_y0 + 1.0}] $core_net]
 set hub_net [clock_run clock_core_climb $root_net $core_pin_x [expr {$core_y0 + 1.0}] $core_pin_x $trunk_y]
 
+proc trunk_step {x} {
+  set steps [expr {($x - $::core_pin_x) / $::trunk_segment}]
+  if {$::tap_feed eq "inner"} {
+    return [expr {int($steps)}]
+  }
+  return [expr {int(round($steps))}]
+}
+
 set nodes [dict create 0 $hub_net]
 foreach side {west east} sign {-1 1} {
-  set reach 0.0
+  set last 0
   foreach tap $taps {
-    set reach [expr {max($reach, $sign * ([lindex $tap 0] - $core_pin_x))}]
+    set last [expr {max($last, $sign * [trunk_step [lindex $tap 0]])}]
   }
   set net $hub_net
-  for {set step 1} {($step - 0.5) * $trunk_segment < $reach} {incr step} {
+  for {set step 1} {$step <= $last} {incr step} {
     set x [expr {max($core_x0, min($core_x1, $core_pin_x + $sign * $step * $trunk_segment))}]
     set net [clock_buffer clock_core_${side}_$step $x $trunk_y $net]
     dict set nodes [expr {$sign * $step}] $net
@@ -125,7 +133,7 @@ foreach side {west east} sign {-1 1} {
 set tap_nets {}
 foreach tap $taps {
   lassign $tap x members
-  set step [expr {int(round(($x - $core_pin_x) / $trunk_segment))}]
+  set step [trunk_step $x]
   set tap_net [clock_buffer clock_core_tap_[llength $tap_nets] $x $trunk_y [dict get $nodes $step]]
   foreach iterm $members {
     $iterm connect $tap_net
@@ -145,8 +153,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The trunk's long wires take twice the width and spacing, for less resistance and coupling.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# TRUNK WIRES
+create_ndr -name clock_trunk {*}$trunk_rule
 foreach net $trunk_nets {
   if {[lsearch -exact $tap_nets $net] < 0} {
     assign_ndr -ndr clock_trunk -net [$net getName]
