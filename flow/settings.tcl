@@ -54,9 +54,10 @@ set corner_rules [dict create ss_100C_1v60 $rules.max.calibre tt_025C_1v80 $rule
 
 # CLOCK TREES
 # The strip's far ends lie 3.6 mm of wire from the CK_CORE pin. Trees of clkbuf_16 alone came out
-# about 0.8 ns quicker at the slow corner than trees with smaller cells. A clkbuf_16 stage costs
-# 0.4 to 0.5 ns there, so the clusters take up to 64 sinks over 300 um. Against 40 over 120 um
-# this took two levels out of the middle's tree and 0.7 ns off its latest sink.
+# about 0.8 ns quicker at the slow corner than trees with smaller cells. Each clkbuf_16 level
+# costs the slow corner more than a longer leaf wire does, so the clusters are large: up to 64
+# sinks over 300 um. Together with the two settings below this brought CK_CORE insertion at ss on
+# the final database from 4.13 to 3.33 ns (run R12).
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cells {sky130_fd_sc_hd__clkbuf_16}
 set cluster_size 64
@@ -80,8 +81,9 @@ set balance_rounds 3
 # (inner), which spares a tap just short of a trunk cell the stage out and back.
 set tap_feed inner
 
-# Wire rule of the trunk's long runs. Their resistance adds only 0.02 ns a segment, while twice
-# the width added 0.04 to 0.12 ns of load a stage in extraction, so only the spacing is doubled.
+# Wire rule of the trunk's long runs. A wider wire lowers their resistance but adds capacitance
+# that each trunk cell must drive; on these short cell-to-cell runs the load counts for more, so
+# only the spacing is doubled, against coupling.
 set trunk_rule {-spacing *2}
 
 # Links of the CK_HOST root chain, short so that cell delay, which the estimates get right, sets
