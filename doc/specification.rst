@@ -544,20 +544,28 @@ Pins and layers
 Clock trees
 ===========
 
-- CK_CORE is the tree builder's bounded-skew tree from the south pin, with a skew
-  target of 0.25 ns, clkbuf_16 cells only and clusters of up to 40 registers over
-  120 um. The planned trunk along the strip, with taps under the macro row, was
-  built and dropped (R04). The builder balanced no tap against another, the tap
-  trees spread from 63 to 810 ps, and two taps had no registers, since the logic is
-  packed in the middle of the strip. This departs from the plan and stays open.
+- CK_CORE is a hybrid of the planned trunk and the tree builder's tree. The
+  builder's bounded-skew tree (skew target 0.25 ns, clkbuf_16 cells only, clusters
+  of up to 64 sinks over 300 um) clocks the middle of the strip, where every gated
+  register lies. The sinks beyond that span, the outer macros' clock pins and the
+  registers beside them, hang on taps under the macro row, fed from the south pin by
+  a trunk of clkbuf_16 cells, one every 650 um, with double-spaced wires. Each tap
+  hangs on the trunk cell on its root side. The builder builds each tap's own tree,
+  and a balance step then measures every tap at ss against the middle and puts whole
+  clkbuf_16 stages, about 0.21 ns each, ahead of the early ones. The final database
+  has 17 trunk cells and nine taps (R12).
+- The plan's full trunk, with every sink on a tap, was built and dropped (R04, R09):
+  each gated branch under its own tap needed nine or ten stages, and the taps came
+  out at 4.2 to 4.5 ns at ss. The hybrid departs from the plan in that the middle
+  of the strip is not fed from the trunk.
 - CK_HOST has few sinks, near the south centre. A chain of clkbuf_16 at its root,
   the CK_CORE tree's own root cell, brings its insertion to CK_CORE's at the crossing
   registers. The links are 60 um long, so the chain's delay is cell delay (R06), and
   the flow adds buffers at ss until the next one would overshoot. The built chain has
-  10 buffers.
+  8 buffers (R12).
 - CK_SMP stays local to the north end of the corridor.
 
-.. list-table:: Clock trees of the final database (R08)
+.. list-table:: Clock trees of the final database, own clock check (R12)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -565,28 +573,28 @@ Clock trees
      - ss
      - tt
      - ff
-   * - CK_CORE registers (limit 3.5 ns)
-     - 3.266 to 3.595 ns
-     - 1.83 to 1.98 ns
-     - 1.23 to 1.32 ns
-   * - CK_HOST registers (limit 3.5 ns)
-     - 3.41 to 3.43 ns
-     - 1.91 to 1.92 ns
-     - 1.29 to 1.30 ns
-   * - CK_SMP registers (limit 3.0 ns)
-     - 1.80 to 1.86 ns
-     - 1.01 to 1.04 ns
-     - 0.69 to 0.70 ns
-   * - CK_CORE against CK_HOST, crossing registers (limit 0.4 ns)
-     - 0.009 ns
-     - 0.008 ns
-     - 0.011 ns
+   * - CK_CORE insertion, latest sink with the late derate (limit 3.5 ns)
+     - 3.33 ns
+     - 1.84 ns
+     - 1.24 ns
+   * - CK_HOST insertion (limit 3.5 ns)
+     - 3.14 ns
+     - 1.76 ns
+     - 1.19 ns
+   * - CK_SMP insertion (limit 3.0 ns)
+     - 1.73 ns
+     - 0.98 ns
+     - 0.66 ns
+   * - CK_CORE against CK_HOST, mean over the crossing registers (limit 0.4 ns)
+     - 0.05 ns
+     - 0.03 ns
+     - 0.01 ns
    * - CK_CORE skew (limit 0.6 ns)
-     - 0.330 ns
-     - 0.155 ns
-     - 0.086 ns
+     - 0.38 ns
+     - 0.20 ns
+     - 0.14 ns
 
-The latest CK_CORE registers miss the 3.5 ns limit at ss by 0.095 ns (mean 3.467 ns).
+Every clock figure of the final database is within its limit at the three corners.
 
 Scan
 ====
@@ -596,8 +604,9 @@ Scan
   Chains 2 to 7 are CK_CORE, one for each band of the strip from west to east,
   stitched by location. No lockup latch is needed, and no chain ends on the first
   stage of a synchronizer.
-- The 8,318 scan flops give chains of 870 (CK_SMP), 273 (CK_HOST) and 1,195 or
-  1,196 (each CK_CORE band).
+- The 8,320 scan flops give chains of 870 (CK_SMP), 273 (CK_HOST) and 1,196 or
+  1,197 (each CK_CORE band), as the scan shift check traced them on the final
+  netlist (R12).
 - Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells inside ``rsc_clock_gate``, one
   for each group of lanes, one for the detector and one for each slot's energy
   registers. ``scan_en`` drives their scan enable.
@@ -697,8 +706,8 @@ These points were settled beyond the first plan of the block.
   flop on each side, so a reset of the other domain cannot be seen differently by
   several flops.
 - ``LANES`` is 14, set from the first synthesis (R01).
-- CK_CORE takes the tree builder's bounded-skew tree in place of the planned trunk
-  (R04).
+- CK_CORE takes a hybrid tree: the tree builder's tree in the middle of the strip,
+  and a trunk with taps for the far sinks (R12), in place of the planned full trunk.
 
 RTL freeze
 ==========

@@ -110,6 +110,15 @@ and is an estimate.
      - none
      - 0, and 102 npc.2 markers in the kit's DRC
      - 475,022 um2
+   * - R12
+     - fea1d29
+     - full sign-off
+     - +0.323 ns (sign-off, worst)
+     - 0
+     - +0.088 ns (sign-off, worst)
+     - none
+     - 0
+     - 462,601 um2
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
-No run has yet passed the full sign-off.
+No run has yet passed the full sign-off. R12 failed only the clock pin slew at tt.
