@@ -14,7 +14,8 @@ reset_core, reset_host, errors, registers, table_race, extremes) and the flow ru
 (R01 to R08 in ``runs/``) that cover each case. Every bench run checks each result
 bit for bit against the reference model, and ends by checking the counters and that
 every credit has come back. What has not been run is named as such. The full
-sign-off of the final database and the static IR-drop analysis have not been run.
+sign-off of the final database ran in R12 and failed only the clock pin slew at tt;
+rows below that name R08 were not updated to R12.
 
 .. list-table::
    :header-rows: 1
@@ -213,5 +214,7 @@ sign-off of the final database and the static IR-drop analysis have not been run
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
 root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock
 tree run was to decide it. The designed trunk failed to balance (R04), and the tree
-builder's own tree leaves the latest CK_CORE registers at 3.595 ns at ss (R08). Both
-points stay open.
+builder's own tree left the latest CK_CORE registers at 3.595 ns at ss (R08). The
+hybrid tree of R12, the builder's tree in the middle and a trunk for the far sinks,
+brings the latest sink to 3.33 ns at ss, but its clock pin slew at tt is 241 ps
+against 150 ps, which stays open.

@@ -267,13 +267,15 @@ table.
 Open points
 ===========
 
-- The block is not signed off. The full sign-off run has not been recorded. R07 and
-  R08 ran only sign-off's slack, electrical and clocks checks, so the bench on the
-  netlist, the crossings, DRC, LVS, power and static IR drop are still to be checked
-  on the final database.
-- The latest CK_CORE registers are at 3.595 ns at ss against the 3.5 ns limit (R08).
-- The CK_CORE tree is the tree builder's bounded-skew tree from the south pin, not
-  the trunk that the specification planned (R04).
+- The block is not signed off. The full sign-off run R12 passed every check but the
+  clock pin slew at tt, 241 ps against 150 ps at 5,216 of 8,320 clock pins, which
+  stands in the pending list. Its setup slack is +0.323 ns and its hold slack
+  +0.088 ns at the worst mode and corner, and its static IR drop 15.4 mV (0.86%).
+  The timing tables in these notes still give R08, the database before the hybrid
+  CK_CORE tree of R12.
+- The CK_CORE tree is a hybrid of the builder's tree in the middle of the strip and
+  a trunk with taps for the far sinks (R12), not the full trunk that the
+  specification first planned.
 - The SRAM address pins reach 56 ps of transition at ss against the macro's 40 ps
   (R08). They are listed under ``[[timing.macro_pin]]`` in the sign-off
   configuration, and the electrical check has not been run again with that listing.
