@@ -28,7 +28,7 @@ FORCE:
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
 
 # SIGN-OFF

@@ -30,7 +30,7 @@ step function signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design,ben
 # SYNTHESIS TO GLOBAL PLACEMENT
 step synthesis make synth
 step placement make place
-step equivalence make eqcheck
+step equivalence make equivalence
 step early make early
 
 # FLOORPLAN AND SCAN TARGETS
