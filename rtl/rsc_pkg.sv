@@ -2,7 +2,11 @@
 package rsc_pkg;
 
   // SIZING
+`ifdef RSC_LANES
+  localparam int LANES = `RSC_LANES;                // a run at another lane count, 12 to 16
+`else
   localparam int LANES = 14;                        // 12 to 16, set from the first cell count
+`endif
   localparam int LAGS = 64;
   localparam int PASSES = (LAGS + LANES - 1) / LANES;
   localparam int BINS = 256;
