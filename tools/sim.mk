@@ -24,3 +24,32 @@ bench-%: $(SRAM_MODEL)
 	@! grep -q "BENCH FAIL" $(BUILD)/sim/$*.log && tail -n 1 $(BUILD)/sim/$*.log | grep -qx "BENCH PASS" \
 	  || { tail -n 20 $(BUILD)/sim/$*.log; exit 1; }
 	@echo "bench $*: BENCH PASS"
+
+# LATENCY AT 16 LANES
+# The same RTL and bench built with 16 lanes: the idle run must give its results within the
+# specification's 1,200 CK_CORE cycles, which the bench's limit is at this lane count. The bad input
+# is the same run with its limit set under the figure, which must fail.
+LANES16_RUN = mkdir -p $(BUILD)/sim16 && \
+  poppy sim -DFUNCTIONAL -DUNIT_DELAY= -DRSC_LANES=16 --timescale 1ns/1ps --seed $(SEED) \
+  $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) \
+  $(RTL) $(BENCH) --top $(BENCH_TOP) +test=idle +period_ns=13.333 $(1) > $(BUILD)/sim16/$(2).log 2> $(BUILD)/sim16/$(2).err
+
+.PHONY: latency16 latency16-bad
+
+latency16: $(SRAM_MODEL)
+	@$(call LANES16_RUN,,idle); status=$$?; \
+	grep -E "^(pair [0-9]+ latency|FIGURE idle_latency_cycles)" $(BUILD)/sim16/idle.log; \
+	figure=$$(sed -n 's/^FIGURE idle_latency_cycles \([0-9]*\)$$/\1/p' $(BUILD)/sim16/idle.log); \
+	if [ $$status -ne 0 ] || [ -z "$$figure" ] || grep -q "BENCH FAIL" $(BUILD)/sim16/idle.log || \
+	   [ "$$(tail -n 1 $(BUILD)/sim16/idle.log)" != "BENCH PASS" ]; then \
+	  tail -n 20 $(BUILD)/sim16/idle.log; echo "latency at 16 lanes FAIL"; exit 1; fi; \
+	if [ $$figure -gt 1200 ]; then echo "latency at 16 lanes $$figure cycles limit 1200 FAIL"; exit 1; fi; \
+	echo "latency at 16 lanes $$figure cycles limit 1200 PASS"
+
+latency16-bad: $(SRAM_MODEL)
+	@$(call LANES16_RUN,+idle_limit=1000,idle_bad); status=$$?; \
+	if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $(BUILD)/sim16/idle_bad.log; then \
+	  echo "the bench passed with a limit of 1000 cycles"; exit 1; fi; \
+	grep -E "idle latency [0-9]+ cycles exceeds 1000" $(BUILD)/sim16/idle_bad.log || \
+	  { tail -n 20 $(BUILD)/sim16/idle_bad.log; echo "the bench failed without the latency line"; exit 1; }; \
+	echo "latency at 16 lanes: the bench refused a limit of 1000 cycles"
