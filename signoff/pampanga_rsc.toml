@@ -3,9 +3,14 @@ design = "design.json"
 patience = 4
 related_clocks = [["CK_CORE", "CK_HOST"]]
 
+# The layout that the layout checks read. CI measures the outline on the placed design
+# (-D def=build/flow/3_place.def); the full run reads the final one.
+[vars]
+def = "build/flow/6_final.def"
+
 [files]
 synth = "build/synth/pampanga_rsc.v"
-def = "build/flow/6_final.def"
+def = "$def"
 gds = "build/flow/6_final.gds"
 
 # MACROS
