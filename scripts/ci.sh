@@ -24,12 +24,16 @@ step() {
   fi
 }
 
-# FUNCTION
-step function signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design,bench,coverage,mutants,goals --out build/ci/function
-
-# SYNTHESIS TO GLOBAL PLACEMENT
+# SYNTHESIS TO PLACEMENT
 step synthesis make synth
 step placement make place
+
+# FUNCTION AND GOALS
+# The goals include the die outline, which the placement check measures on the placed design.
+step function signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design,bench,coverage,mutants,placement,goals \
+  -D def=build/flow/3_place.def --out build/ci/function
+step latency_16_lanes make latency16
+step latency_16_lanes_bad_input make latency16-bad
 step equivalence make equivalence
 step early make early
 
