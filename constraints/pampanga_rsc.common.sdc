@@ -17,11 +17,20 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 set macros [get_cells -hierarchical -filter "is_memory == 1"]
 set macro_clock_pins {}
 set macro_address_pins {}
+set macro_read_pins {}
 foreach macro $macros {
   set name [get_full_name $macro]
   lappend macro_clock_pins {*}[get_pins [list $name/clk0 $name/clk1]]
   lappend macro_address_pins {*}[get_pins [list $name/addr0[*] $name/addr1[*]]]
+  lappend macro_read_pins {*}[get_pins [list $name/dout0[*] $name/dout1[*]]]
 }
+
+# The read side of the macros: the clock pins of the registers that capture read data, through
+# any logic, from either read port. Each mode gives them the same margins as the macros' own clock
+# pins, since the macro's clock-to-output comes from the same typical view.
+set read_capture_cells [get_cells -of_objects [get_fanout -from $macro_read_pins -endpoints_only -flat] \
+  -filter "is_memory == 0"]
+set read_capture_pins [get_pins -of_objects $read_capture_cells -filter "is_register_clock == 1"]
 
 # The timer holds no transition limit on a single pin, so the block gets the cells' own default as
 # its limit. The address pins' 40 ps, which no cell meets, is replaced by a load limit on the strong

@@ -12,12 +12,14 @@ create_clock -name CK_SMP -period 10.0 [get_ports CK_SMP]
 source [file join [file dirname [info script]] pampanga_rsc.common.sdc]
 
 # SRAM MARGINS
-# The macros are timed on their typical view, so their clock pins carry at least 0.3 ns of setup and
-# 0.15 ns of hold beyond CK_CORE's own uncertainty. The setup figure is CK_HOST's 0.8 ns, because a
-# pin's uncertainty is held to the limit of every clock. Synthesis reads a pin's figure as a floor
-# for every clock, so these lines stand ahead of the clocks' own figures, which then replace it.
-set_clock_uncertainty -setup 0.8 $macro_clock_pins
-set_clock_uncertainty -hold 0.2 $macro_clock_pins
+# The macros are timed on their typical view, so the clock pins at both ends of their paths carry at
+# least 0.3 ns of setup and 0.15 ns of hold beyond CK_CORE's own uncertainty: the macros' own pins,
+# where their inputs are captured, and the pins of the registers that capture their read data. The
+# setup figure is CK_HOST's 0.8 ns, because a pin's uncertainty is held to the limit of every
+# clock. Synthesis reads a pin's figure as a floor for every clock, so these lines stand ahead of
+# the clocks' own figures, which then replace it.
+set_clock_uncertainty -setup 0.8 [concat $macro_clock_pins $read_capture_pins]
+set_clock_uncertainty -hold 0.2 [concat $macro_clock_pins $read_capture_pins]
 
 # CLOCK UNCERTAINTY
 set_clock_uncertainty -setup 0.4 [get_clocks CK_CORE]

@@ -7,11 +7,13 @@ create_clock -name CK_SMP -period 40.0 [get_ports CK_SMP]
 source [file join [file dirname [info script]] pampanga_rsc.common.sdc]
 
 # SRAM MARGINS
-# The macros are timed on their typical view, so their clock pins carry 0.3 ns of setup and 0.15 ns
-# of hold beyond the shift clocks' own uncertainty. Synthesis reads a pin's figure as a floor for
-# every clock, so these lines stand ahead of the clocks' own figures, which then replace it.
-set_clock_uncertainty -setup 1.5 $macro_clock_pins
-set_clock_uncertainty -hold 0.2 $macro_clock_pins
+# The macros are timed on their typical view, so the clock pins at both ends of their paths, the
+# macros' own and those of the registers that capture their read data, carry 0.3 ns of setup and
+# 0.15 ns of hold beyond the shift clocks' own uncertainty. Synthesis reads a pin's figure as a
+# floor for every clock, so these lines stand ahead of the clocks' own figures, which then replace
+# it.
+set_clock_uncertainty -setup 1.5 [concat $macro_clock_pins $read_capture_pins]
+set_clock_uncertainty -hold 0.2 [concat $macro_clock_pins $read_capture_pins]
 
 # CLOCK UNCERTAINTY
 set_clock_uncertainty -setup 1.2 [all_clocks]
