@@ -137,3 +137,19 @@ check-utilization-bad:
 	@$(call need_file,$(CHECK_FLOORPLAN_DEF),floorplan DEF)
 	python3 scripts/broken_copy.py rows --def $(CHECK_FLOORPLAN_DEF) --out $(BAD)/rows.def
 	@$(call expect_failure,python3 scripts/utilization.py --def $(BAD)/rows.def --floorplan,$(BAD)/rows.txt,^utilization rows [0-9.]+ % .* FAIL$$,1)
+
+# CLOCK TREE LEVELS
+# A report, not a check: the stages to the latest and worst-slew sinks of each clock, and the
+# leaf nets' loads and slews, at each corner of CHECK_CORNERS.
+.PHONY: clock-levels
+clock-levels: $(CHECK_SRAM_LIB)
+	@$(call need_file,$(CHECK_DATABASE),clock database)
+	@mkdir -p $(CHECKS_OUT)/clock
+	@for corner in $(CHECK_CORNERS); do \
+	  spef=$(abspath $(basename $(CHECK_DATABASE)))_$$corner.spef; [ -f $$spef ] || spef=; \
+	  out=$(CHECKS_OUT)/clock/levels_$(notdir $(basename $(CHECK_DATABASE)))_$$corner.txt; \
+	  DATABASE=$(abspath $(CHECK_DATABASE)) CORNER=$$corner SPEF=$$spef SDC=$(abspath $(SDC_FUNC)) \
+	    SRAM_LIB=$(abspath $(CHECK_SRAM_LIB)) $(CHECK_ROUTER) -log $$out.log $(abspath scripts/clock_levels.tcl) > /dev/null 2>&1 \
+	    || { tail -n 20 $$out.log; exit 1; }; \
+	  grep -v -E '^(\[|read |generated-by)' $$out.log > $$out; echo "wrote $$out"; \
+	done
