@@ -110,6 +110,15 @@ and is an estimate.
      - none
      - 0, and 102 npc.2 markers in the kit's DRC
      - 475,022 um2
+   * - R11
+     - flow of 0f0f68a
+     - final database, own clock check, sign-off clocks
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - not recorded
+     - not recorded
    * - R12
      - fea1d29
      - full sign-off
@@ -121,4 +130,8 @@ and is an estimate.
      - 462,601 um2
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
+R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
+slew passed at tt, and the own clock check failed CK_CORE insertion at 4.13 ns and CK_HOST at
+3.97 ns (ss). Its record is the left column of the table in the R12 record; its slack and area
+were not written down.
 No run has yet passed the full sign-off. R12 failed only the clock pin slew at tt.
