@@ -98,20 +98,43 @@ proc stages_to {sink} {
   return [lreverse $stages]
 }
 
+# The edge that reaches a sink as its rising clock edge: rise at the sink, and flipped by each
+# inverting stage on the way back towards the port.
+proc inverting {inst} {
+  return [expr {[$inst findITerm Y] ne "NULL" && [$inst findITerm X] eq "NULL"}]
+}
+
+proc edge_value {pin what edge} {
+  return [get_property $pin ${what}_max_$edge]
+}
+
 proc show_path {title sink} {
   puts ""
   puts "$title: [[$sink getInst] getName]/[[$sink getMTerm] getName] at [place_of $sink]"
   puts [format "  %-32s %-12s %5s %7s %7s %7s %7s %7s %7s %7s %7s" stage cell loads load_pF \
     wire_um reach_um cell_ns wire_ns arrive slew_out slew_in]
+  # Edges from the sink back to the port, then printed from the port
+  set stages [stages_to $sink]
+  set edge rise
+  set edges {}
+  foreach stage [lreverse $stages] {
+    set out_edge $edge
+    if {[inverting [lindex $stage 0]]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    lappend edges [list $edge $out_edge]
+  }
+  set edges [lreverse $edges]
   set through {}
-  foreach stage [stages_to $sink] {
+  foreach stage $stages edge_pair $edges {
     lassign $stage inst driver net next
+    lassign $edge_pair in_edge out_edge
     set in_pin [pin_of [input_of $inst]]
     set out_pin [pin_of $driver]
     set next_pin [pin_of $next]
-    set in_arrival [get_property $in_pin arrival_max_rise]
-    set out_arrival [get_property $out_pin arrival_max_rise]
-    set next_arrival [get_property $next_pin arrival_max_rise]
+    set in_arrival [edge_value $in_pin arrival $in_edge]
+    set out_arrival [edge_value $out_pin arrival $out_edge]
+    set next_arrival [edge_value $next_pin arrival $out_edge]
     set loads [expr {[llength [$net getITerms]] - 1}]
     set load [get_property [get_nets [$net getName]] capacitance]
     set cell [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
@@ -120,7 +143,7 @@ proc show_path {title sink} {
     puts [format "  %-32s %-12s %5d %7.3f %7.0f %7.0f %7.3f %7.3f %7.3f %7.3f %7.3f" \
       [string range [$inst getName] 0 31] $cell $loads $load [wire_um $net] $reach \
       [expr {$out_arrival - $in_arrival}] [expr {$next_arrival - $out_arrival}] $next_arrival \
-      [get_property $out_pin slew_max_rise] [get_property $next_pin slew_max_rise]]
+      [edge_value $out_pin slew $out_edge] [edge_value $next_pin slew $out_edge]]
     lappend through [$inst getName]
   }
   return $through
