@@ -12,6 +12,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # trunk under the macro row carries CK_CORE to taps at the outer macros, each tap balanced to
 # the middle. With builder, the builder's own tree from the port takes every sink, and pads the
 # whole middle up to the farthest macro pin.
+source [file join [file dirname [info script]] leaves.tcl]
 if {$core_tree eq "trunk"} {
   source [file join [file dirname [info script]] trunk.tcl]
 } else {
@@ -19,7 +20,7 @@ if {$core_tree eq "trunk"} {
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
   global_connect
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  split_leaves
 }
 
 # CK_HOST ROOT DELAY

@@ -53,16 +53,27 @@ set corner_rules [dict create ss_100C_1v60 $rules.max.calibre tt_025C_1v80 $rule
   ff_n40C_1v95 $rules.min.calibre]
 
 # CLOCK TREES
-# The strip's far ends lie 3.6 mm of wire from the CK_CORE pin. Trees of clkbuf_16 alone came out
-# about 0.8 ns quicker at the slow corner than trees with smaller cells. Each clkbuf_16 level
-# costs the slow corner more than a longer leaf wire does, so the clusters are large: up to 64
-# sinks over 300 um. Together with the two settings below this brought CK_CORE insertion at ss on
-# the final database from 4.13 to 3.33 ns (run R12).
+# The strip's far ends lie 3.6 mm of wire from the CK_CORE pin. At the slow corner a clkbuf_16
+# stage costs 0.35 to 0.5 ns and a clkinv_16 stage 0.1 to 0.3 ns at the same loads, since the
+# buffer is two inverters; the tree's depth, not its leaf wires, sets the insertion (run R13
+# record: eight clkbuf_16 stages of about 0.4 ns made the 3.3 to 3.7 ns of the earlier trees). The
+# builder may therefore use clkinv_16 as well, and the root and the trunk stay clkbuf_16.
+#
+# Leaf clusters follow from the slew limit, not from trials. The kit's clkbuf_16 at the typical
+# corner gave an output slew of about 0.017 ns + 0.97 ns/pF times its load on the R12 database, so
+# 0.150 ns allows 0.137 pF a leaf; the flow holds each leaf to leaf_load, 0.10 pF by the placement
+# estimate, for the estimate's error. A flop's clock pin is about 2.2 fF and clock wire about
+# 0.19 fF/um once extracted: 30 sinks (0.066 pF) leave about 0.034 pF, some 180 um of wire, which a
+# cluster 150 um across stays within. Leaves that still come out over leaf_load are split by
+# leaves.tcl.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set leaf_cells {sky130_fd_sc_hd__clkbuf_16}
-set cluster_size 64
-set cluster_diameter 300
+set leaf_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+set cluster_size 30
+set cluster_diameter 150
 set tree_skew 0.25
+
+# Largest load of a leaf net, in pF by the placement estimate (derivation above and in leaves.tcl)
+set leaf_load 0.10
 
 # CK_CORE tree: trunk or builder
 set core_tree trunk

@@ -168,6 +168,10 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $leaf_cells -root_buf $trunk
 global_connect
 set_propagated_clock [all_clocks]
 
+# LEAF NETS
+# Every leaf over the load limit is split before the taps are balanced to the middle.
+split_leaves
+
 # TAP BALANCE
 # Each round measures the mean sink latency of the middle and of every tap at the slow corner,
 # and puts trunk cells in front of each early tap, one for each whole cell delay by which it is

@@ -1,0 +1,129 @@
+# LEAF NETS
+# A leaf net is a clock net whose driver is a clock buffer or inverter and whose loads include
+# register or macro clock pins. Its load sets the slew at the sinks: the final database of run R12 gave, for the
+# kit's clkbuf_16 at the typical corner, an output slew of about 0.017 ns + 0.97 ns/pF times the
+# net's load (0.044 pF gave 0.064 ns, 0.136 pF 0.150 ns, 0.234 pF 0.244 ns), with under 10 ps
+# more at the farthest pin. The specification's 0.150 ns at the typical corner therefore allows
+# about 0.137 pF a leaf; leaf_load keeps each leaf to 0.10 pF by the placement estimate, which
+# leaves about 35 ps for the estimate's error. With a flop's clock pin at about 2 fF and clock wire
+# at about 0.19 fF/um, that is some 25 sinks over a 100 um square, or 30 closely packed.
+#
+# Each leaf over the limit is cut in two at the median of its sinks along its longer side, and the
+# second half gets its own leaf driver of the same cell at its centre, fed from the same net as the
+# first. Halves over the limit are cut again. The tree keeps its depth: a split leaf gains a
+# sibling, not a level, and its delay falls with its load.
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {__(clkbuf|clkinv)_[0-9]+$} $master]} {
+        return $iterm
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if {[regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp)_[0-9]+$} $name] || [string match *__diode_* $name]} {
+      continue
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+}
+
+proc net_load {net} {
+  return [get_property [get_nets [$net getName]] capacitance]
+}
+
+set ::leaf_count 0
+proc split_leaf {net} {
+  set driver [leaf_driver $net]
+  set sinks [leaf_sinks $net]
+  if {$driver eq "NULL" || [llength $sinks] < 2} {
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex [iterm_xy $sink] 0}]
+  set ys [lmap sink $sinks {lindex [iterm_xy $sink] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lsort -real -index 0 [lmap sink $sinks {list [lindex [iterm_xy $sink] $axis] $sink}]]
+  set half [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  set x 0.0
+  set y 0.0
+  foreach entry $half {
+    lassign [iterm_xy [lindex $entry 1]] sx sy
+    set x [expr {$x + $sx / [llength $half]}]
+    set y [expr {$y + $sy / [llength $half]}]
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  set name clock_leaf_$::leaf_count
+  incr ::leaf_count
+  set leaf [odb::dbInst_create $::block [$inst getMaster] $name]
+  $leaf setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $leaf setPlacementStatus PLACED
+  [$leaf findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  set out_term [$leaf findITerm X]
+  if {$out_term eq "NULL"} {
+    set out_term [$leaf findITerm Y]
+  }
+  $out_term connect $output
+  foreach entry $half {
+    set sink [lindex $entry 1]
+    $sink disconnect
+    $sink connect $output
+  }
+  return 1
+}
+
+proc split_leaves {} {
+  set rounds 0
+  while {$rounds < 6} {
+    estimate_parasitics -placement
+    set over {}
+    set leaves 0
+    set worst 0.0
+    foreach net [$::block getNets] {
+      if {[leaf_driver $net] eq "NULL" || [llength [leaf_sinks $net]] == 0} {
+        continue
+      }
+      incr leaves
+      set load [net_load $net]
+      set worst [expr {max($worst, $load)}]
+      if {$load > $::leaf_load} {
+        lappend over $net
+      }
+    }
+    puts [format "leaf round %d: %d leaf nets, largest load %.3f pF, %d over %.3f pF" $rounds $leaves \
+      $worst [llength $over] $::leaf_load]
+    if {[llength $over] == 0} {
+      break
+    }
+    foreach net $over {
+      split_leaf $net
+    }
+    incr rounds
+  }
+  puts "leaf drivers added: $::leaf_count"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
