@@ -1,19 +1,66 @@
 # LEAF NETS
-# A leaf net is a clock net whose driver is a clock buffer or inverter and whose loads include
-# register or macro clock pins. Its load sets the slew at the sinks: the final database of run R12 gave, for the
-# kit's clkbuf_16 at the typical corner, an output slew of about 0.017 ns + 0.97 ns/pF times the
+# A leaf net is a net of a clock tree, reached from a clock port through tree cells and clock
+# gates, whose driver is a clock buffer or inverter and whose loads include register, macro or
+# clock gate clock pins. Synthesis and repair use the same cells on data paths, so only nets found
+# from the ports count. Its load sets the slew at the sinks: the final database of run R12 gave,
+# for the kit's clkbuf_16 at the typical corner, an output slew of about 0.017 ns + 0.97 ns/pF times the
 # net's load (0.044 pF gave 0.064 ns, 0.136 pF 0.150 ns, 0.234 pF 0.244 ns), with under 10 ps
 # more at the farthest pin. The specification's 0.150 ns at the typical corner therefore allows
 # about 0.137 pF a leaf; leaf_load keeps each leaf to 0.10 pF by the placement estimate, which
 # leaves about 35 ps for the estimate's error. With a flop's clock pin at about 2 fF and clock wire
-# at about 0.19 fF/um, that is some 25 sinks over a 100 um square, or 30 closely packed.
+# at 0.165 to 0.19 fF/um, that is some 25 sinks over a 100 um square, or 30 closely packed.
 #
 # Each leaf over the limit is cut in two at the median of its sinks along its longer side, and the
 # second half gets its own leaf driver of the same cell at its centre, fed from the same net as the
 # first. Halves over the limit are cut again. The tree keeps its depth: a split leaf gains a
 # sibling, not a level, and its delay falls with its load.
 
+# CLOCK NETS
+# Every net from the clock ports down through buffers, inverters and clock gates
+proc clock_tree_nets {} {
+  set nets [dict create]
+  set queue {}
+  foreach port {CK_CORE CK_HOST CK_SMP} {
+    lappend queue [[$::block findBTerm $port] getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if {[regexp {__(sdlclkp|dlclkp)_[0-9]+$} $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          set output [$inst findITerm GCLK]
+        }
+      } elseif {[regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} $master]} {
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+          set output [$inst findITerm Y]
+        }
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      return NULL
+    }
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set master [[[$iterm getInst] getMaster] getName]
@@ -34,7 +81,7 @@ proc leaf_sinks {net} {
     }
     set master [[$iterm getInst] getMaster]
     set name [$master getName]
-    if {[regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp)_[0-9]+$} $name] || [string match *__diode_* $name]} {
+    if {[regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} $name] || [string match *__diode_* $name]} {
       continue
     }
     lappend sinks $iterm
@@ -101,7 +148,7 @@ proc split_leaves {} {
     set over {}
     set leaves 0
     set worst 0.0
-    foreach net [$::block getNets] {
+    foreach net [clock_tree_nets] {
       if {[leaf_driver $net] eq "NULL" || [llength [leaf_sinks $net]] == 0} {
         continue
       }
@@ -121,6 +168,9 @@ proc split_leaves {} {
       split_leaf $net
     }
     incr rounds
+  }
+  foreach net $over {
+    puts [format "leaf left over: %s, %.3f pF, %d sinks" [$net getName] [net_load $net] [llength [leaf_sinks $net]]]
   }
   puts "leaf drivers added: $::leaf_count"
   global_connect
