@@ -67,4 +67,22 @@ if {$fault eq "clock-delay"} {
   puts "$::env(COUNT) clock buffers added before [$target getName]"
 }
 
+# CLOCK INVERSION
+# One inverter in front of a CK_CORE register's clock pin, which then takes the falling edge.
+if {$fault eq "clock-invert"} {
+  set master [$db findMaster sky130_fd_sc_hd__clkinv_4]
+  set target ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_correlator[./]} [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+      set target $inst
+      break
+    }
+  }
+  if {$target eq ""} {
+    error "no CK_CORE register found under u_correlator"
+  }
+  insert_before [$target findITerm CLK] $master clock_invert
+  puts "one inverter added before [$target getName]"
+}
+
 write_db $::env(OUT)

@@ -53,7 +53,8 @@ proc crossing_registers {first second} {
 
 # CLOCK TREE
 # Walks a clock from its port through buffers and clock gates. A sink with no buffer in front of
-# it means that the tree has not been built.
+# it means that the tree has not been built. A sink behind an odd number of inverters, gates and
+# macros included, would take its clock from the port's falling edge.
 proc clock_tree {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -61,13 +62,14 @@ proc clock_tree {port} {
     error "no clock port $port"
   }
   set sinks 0
+  set inverted {}
   set unbuffered 0
   set cells {}
-  set todo [list [list [$bterm getNet] 0]]
+  set todo [list [list [$bterm getNet] 0 0]]
   set seen [dict create]
   while {[llength $todo] > 0} {
     set todo [lassign $todo item]
-    lassign $item net depth
+    lassign $item net depth inversions
     if {[dict exists $seen [$net getName]]} {
       continue
     }
@@ -85,25 +87,31 @@ proc clock_tree {port} {
       if {[regexp $::clock_gate $master]} {
         set output [$inst findITerm GCLK]
         set next_depth $depth
+        set next_inversions $inversions
       } elseif {[regexp $::tree_cell $master]} {
         set output [$inst findITerm X]
+        set next_inversions $inversions
         if {$output eq "NULL"} {
           set output [$inst findITerm Y]
+          incr next_inversions
         }
         set next_depth [expr {$depth + 1}]
         lappend cells [$inst getName]
       }
       if {$output ne "NULL"} {
         if {[$output getNet] ne "NULL"} {
-          lappend todo [list [$output getNet] $next_depth]
+          lappend todo [list [$output getNet] $next_depth $next_inversions]
         }
         continue
       }
       incr sinks
+      if {$inversions % 2} {
+        lappend inverted "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
       if {$depth == 0} {
         incr unbuffered
       }
     }
   }
-  return [dict create sinks $sinks unbuffered $unbuffered cells $cells]
+  return [dict create sinks $sinks unbuffered $unbuffered cells $cells inverted $inverted]
 }

@@ -72,6 +72,10 @@ proc run {} {
       continue
     }
     verdict "$label tree built, $sinks sinks, $buffers buffers" 1
+    set inverted [dict get $tree inverted]
+    verdict [format "%s polarity, %d of %d sinks behind an odd number of inverters%s" $label \
+      [llength $inverted] $sinks [expr {[llength $inverted] ? ", such as [lindex $inverted 0]" : ""}]] \
+      [expr {[llength $inverted] == 0}]
 
     set latencies {}
     dict for {name pins} [clock_registers $clock] {
