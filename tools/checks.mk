@@ -103,7 +103,8 @@ check-clock: $(CHECK_SRAM_LIB)
 	  $(call clock_check,$(CHECK_DATABASE),$$corner,$(CHECKS_OUT)/clock/$(notdir $(basename $(CHECK_DATABASE)))_$$corner.log,$$spef) || failed=1; \
 	done; exit $$failed
 
-# The placed design has no tree, and a built one gets twelve small buffers in front of one register.
+# The placed design has no tree, and a built one gets twelve small buffers in front of one register,
+# or one inverter.
 check-clock-bad: $(CHECK_SRAM_LIB)
 	@$(call need_file,$(FLOW_OUT)/3_place.odb,placed database)
 	@$(call expect_failure,$(call clock_check,$(FLOW_OUT)/3_place.odb,ss_100C_1v60,$(BAD)/clock_no_tree.log,),$(BAD)/clock_no_tree.txt,^clock CK_CORE ss_100C_1v60 tree none)
@@ -112,6 +113,9 @@ check-clock-bad: $(CHECK_SRAM_LIB)
 	DATABASE=$(abspath $(CLOCK_TREE_DATABASE)) OUT=$(abspath $(BAD)/clock_delay.odb) FAULT=clock-delay COUNT=12 \
 	  $(CHECK_ROUTER) -log $(BAD)/clock_delay_copy.log $(abspath scripts/broken_database.tcl) > /dev/null
 	@$(call expect_failure,$(call clock_check,$(BAD)/clock_delay.odb,ss_100C_1v60,$(BAD)/clock_delay.log,),$(BAD)/clock_delay.txt,^clock CK_CORE ss_100C_1v60 skew [0-9.]+ ns limit 0.60 FAIL$$)
+	DATABASE=$(abspath $(CLOCK_TREE_DATABASE)) OUT=$(abspath $(BAD)/clock_invert.odb) FAULT=clock-invert \
+	  $(CHECK_ROUTER) -log $(BAD)/clock_invert_copy.log $(abspath scripts/broken_database.tcl) > /dev/null
+	@$(call expect_failure,$(call clock_check,$(BAD)/clock_invert.odb,ss_100C_1v60,$(BAD)/clock_invert.log,),$(BAD)/clock_invert.txt,^clock CK_CORE ss_100C_1v60 polarity. 1 of [0-9]+ sinks behind an odd number of inverters.* FAIL$$)
 
 # HOLD REPAIR
 check-hold: $(CHECK_SRAM_LIB)
