@@ -545,15 +545,25 @@ Clock trees
 ===========
 
 - CK_CORE is a hybrid of the planned trunk and the tree builder's tree. The
-  builder's bounded-skew tree (skew target 0.25 ns, clkbuf_16 cells only, clusters
-  of up to 64 sinks over 300 um) clocks the middle of the strip, where every gated
-  register lies. The sinks beyond that span, the outer macros' clock pins and the
-  registers beside them, hang on taps under the macro row, fed from the south pin by
-  a trunk of clkbuf_16 cells, one every 650 um, with double-spaced wires. Each tap
-  hangs on the trunk cell on its root side. The builder builds each tap's own tree,
-  and a balance step then measures every tap at ss against the middle and puts whole
-  clkbuf_16 stages, about 0.21 ns each, ahead of the early ones. The final database
-  has 17 trunk cells and nine taps (R12).
+  builder's bounded-skew tree (skew target 0.25 ns) clocks the middle of the strip,
+  where every gated register lies. The sinks beyond that span, the outer macros'
+  clock pins and the registers beside them, hang on taps under the macro row, fed
+  from the south pin by a trunk of clkbuf_16 cells, one every 650 um, with
+  double-spaced wires. Each tap hangs on the trunk cell on its root side. The
+  builder builds each tap's own tree, and a balance step then measures every tap at
+  ss against the middle and puts whole clkbuf_16 stages, about 0.21 ns each, ahead
+  of the early ones.
+- The tree's depth sets its insertion: at ss a clkbuf_16 stage costs 0.35 to 0.5 ns
+  and a clkinv_16 stage 0.1 to 0.3 ns at the same load. The builder's trees (middle,
+  taps, CK_HOST and CK_SMP) are built from clkinv_16 and clkbuf_16; the root, the
+  trunk, the balance stages and the CK_HOST chain are clkbuf_16.
+- Leaves are sized from the clock pin slew limit. A leaf driver's output slew at tt is
+  about 0.017 ns + 0.97 ns/pF times its load, so 0.150 ns allows 0.137 pF. Each leaf
+  is held to 0.10 pF by the placement estimate: the builder's clusters take at most
+  30 sinks over 150 um, and any leaf still over 0.10 pF is cut in two at the median
+  of its sinks, the second half getting its own driver of the same cell from the
+  same parent net. A split adds a sibling, not a level. The final database has 146
+  such drivers, 17 trunk cells, nine taps and nine balance stages (R13).
 - The plan's full trunk, with every sink on a tap, was built and dropped (R04, R09):
   each gated branch under its own tap needed nine or ten stages, and the taps came
   out at 4.2 to 4.5 ns at ss. The hybrid departs from the plan in that the middle
@@ -562,10 +572,10 @@ Clock trees
   the CK_CORE tree's own root cell, brings its insertion to CK_CORE's at the crossing
   registers. The links are 60 um long, so the chain's delay is cell delay (R06), and
   the flow adds buffers at ss until the next one would overshoot. The built chain has
-  8 buffers (R12).
+  7 buffers (R13).
 - CK_SMP stays local to the north end of the corridor.
 
-.. list-table:: Clock trees of the final database, own clock check (R12)
+.. list-table:: Clock trees of the final database, own clock check (R13)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -574,25 +584,37 @@ Clock trees
      - tt
      - ff
    * - CK_CORE insertion, latest sink with the late derate (limit 3.5 ns)
-     - 3.33 ns
-     - 1.84 ns
+     - 3.25 ns
+     - 1.83 ns
      - 1.24 ns
    * - CK_HOST insertion (limit 3.5 ns)
-     - 3.14 ns
-     - 1.76 ns
-     - 1.19 ns
+     - 2.85 ns
+     - 1.60 ns
+     - 1.08 ns
    * - CK_SMP insertion (limit 3.0 ns)
-     - 1.73 ns
-     - 0.98 ns
-     - 0.66 ns
+     - 1.62 ns
+     - 0.93 ns
+     - 0.64 ns
    * - CK_CORE against CK_HOST, mean over the crossing registers (limit 0.4 ns)
-     - 0.05 ns
-     - 0.03 ns
-     - 0.01 ns
+     - 0.11 ns
+     - 0.06 ns
+     - 0.04 ns
    * - CK_CORE skew (limit 0.6 ns)
-     - 0.38 ns
-     - 0.20 ns
-     - 0.14 ns
+     - 0.45 ns
+     - 0.26 ns
+     - 0.17 ns
+   * - CK_HOST skew
+     - 0.02 ns
+     - 0.01 ns
+     - 0.01 ns
+   * - CK_SMP skew
+     - 0.12 ns
+     - 0.08 ns
+     - 0.06 ns
+   * - worst clock pin slew, CK_CORE, CK_HOST, CK_SMP (limit 0.150 ns at tt)
+     -
+     - 0.120, 0.111, 0.106 ns
+     -
 
 Every clock figure of the final database is within its limit at the three corners.
 
@@ -637,8 +659,8 @@ results".
      - 0.58
    * - data valid at the macro pins
      - 7.25
-   * - next rising edge less 0.40 uncertainty and 0.30 margin
-     - 12.63
+   * - next rising edge less 0.80 uncertainty at the capture register
+     - 12.53
    * - left for wire, OCV and the capture register's setup
      - about 5
 
@@ -646,7 +668,10 @@ results".
   has a full period. After uncertainty and OCV about 12.3 ns remain, and about
   2.2 mm of buffered wire is estimated at under 3 ns.
 - The SRAM macros have a typical Liberty model only. We time their pins at every
-  corner from it with a 10% derate. The macro clock pins carry 0.8 ns of setup and
+  corner from it with a 10% derate. Both ends of every macro path carry the margin:
+  the macro clock pins, where the macro captures its inputs, and the clock pins of the
+  registers that capture read data from ``dout0`` or ``dout1`` through any logic
+  (235 registers, found by the SDC from the pins). These carry 0.8 ns of setup and
   0.2 ns of hold uncertainty in ``func``, which is 0.4 ns and 0.15 ns beyond
   CK_CORE's own. The setup figure is above the required 0.3 ns margin because
   sign-off holds a pin's uncertainty to the largest clock uncertainty, CK_HOST's
@@ -657,7 +682,8 @@ results".
   the pin, and the flow puts a buf_4 beside each inverter, because the inverter
   alone passed on the slow edge of the long address net (R08). The timer cannot hold
   a transition limit on one pin, so the SDC limits each inverter's load to 0.013 pF
-  instead. The pins reach 56 ps at ss and stay under 40 ps at tt and ff (R08), and
+  instead. The 144 pins reach 58 ps at ss and stay under 40 ps at tt (36 ps) and ff
+  (28 ps) (R13), and
   they are listed under ``[[timing.macro_pin]]`` in the sign-off configuration.
   Hold delay for the address and write pins at ff goes upstream of these cells.
 - A CK_CORE to CK_HOST path, and the reverse, gets one CK_CORE period for setup and
@@ -665,7 +691,7 @@ results".
   there.
 - Hold buffers and delay cells stay under 8% of the standard-cell area. The flow
   reports their area by cause as crossing, macro, scan and other, and the final
-  database has 0.97% (R08).
+  database has 0.63% (R13).
 
 Normalization per lag
 =====================
@@ -705,13 +731,18 @@ These points were settled beyond the first plan of the block.
 - Each handshake level that crosses between CK_CORE and CK_HOST is sampled by one
   flop on each side, so a reset of the other domain cannot be seen differently by
   several flops.
-- ``LANES`` is 14, set from the first synthesis (R01).
+- ``LANES`` is 14, set from the first synthesis (R01). The same RTL and testbench
+  built with ``RSC_LANES`` defined as 16 give an idle latency of 1,119 CK_CORE
+  cycles, within the 1,200-cycle target (``make latency16``).
 - CK_CORE takes a hybrid tree: the tree builder's tree in the middle of the strip,
   and a trunk with taps for the far sinks (R12), in place of the planned full trunk.
+  From R13 the builder's trees use clkinv_16 beside clkbuf_16 and leaves sized from
+  the clock pin slew limit.
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 733af3f, the last change to ``rtl/``. A later RTL change
-needs a reason from a report, a review or a failing test, and its commit names that
-reason.
+The RTL is frozen at commit 733af3f. A later RTL change needs a reason from a report,
+a review or a failing test, and its commit names that reason. One change followed
+(a0f831a): ``LANES`` can be set by the ``RSC_LANES`` define for the repeatable
+16-lane latency run, and the default build is unchanged.
