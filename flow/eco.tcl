@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 if {[misses_side max]} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }

@@ -109,6 +109,11 @@ set hold_margin 0.10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
+# Share of each slew and capacitance limit, in percent, that the round keeps in hand. A repair
+# buffer's net that runs over a macro read 199.2 fF in sign-off's extraction, over the 198.7 fF
+# limit, and 170 fF in the round's own, which does not see the macro's metal (run R14).
+set eco_limit_margin 20
+
 # GLOBAL ROUTE
 # Capacity kept back on each layer for the detailed router
 array set route_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
