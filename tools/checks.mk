@@ -157,3 +157,22 @@ clock-levels: $(CHECK_SRAM_LIB)
 	    || { tail -n 20 $$out.log; exit 1; }; \
 	  grep -v -E '^(\[|read |generated-by)' $$out.log > $$out; echo "wrote $$out"; \
 	done
+
+# WORST PATHS
+# A report, not a check: the three worst setup and hold paths of each mode at ss and ff, on the
+# parasitics that the sign-off run extracted.
+SIGNOFF_PARASITICS ?= $(or $(BUILD),build)/signoff/$(TOP)/parasitics
+.PHONY: worst-paths
+worst-paths: $(CHECK_SRAM_LIB)
+	@$(call need_file,$(CHECK_DATABASE),final database)
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/worst_paths.txt
+	@for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  test -s $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "no sign-off parasitics for $$corner"; exit 1; }; \
+	  DATABASE=$(abspath $(CHECK_DATABASE)) CORNER=$$corner SPEF=$(abspath $(SIGNOFF_PARASITICS))/$$corner.spef \
+	    SDC=$(abspath constraints/$(TOP).$$mode.sdc) MODE=$$mode SRAM_LIB=$(abspath $(CHECK_SRAM_LIB)) \
+	    $(CHECK_ROUTER) -log $(CHECKS_OUT)/worst_paths_$${mode}_$$corner.log $(abspath scripts/worst_paths.tcl) > /dev/null 2>&1 \
+	    || { tail -n 20 $(CHECKS_OUT)/worst_paths_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E "^$$mode $$corner (setup|hold) " $(CHECKS_OUT)/worst_paths_$${mode}_$$corner.log >> $(CHECKS_OUT)/worst_paths.txt \
+	    || { echo "no paths for $$mode at $$corner"; exit 1; }; \
+	done; done; cat $(CHECKS_OUT)/worst_paths.txt
