@@ -5,9 +5,11 @@ Pampanga-RSC design review
 Before design work the plan of the block was checked case by case, with areas and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each row below is a fault shown with a
-concrete failing case, and the fix is now part of *Pampanga-RSC specification*. DR-14
-to DR-18 were found on a second reading of the plan, after the first fixes. DR-19
-arose with the RTL of the result and register ports.
+concrete failing case, and the fix is now part of *Pampanga-RSC specification*. DR-14 to
+DR-18 were found on a second reading of the plan, after the first fixes. DR-19 arose
+with the RTL of the result and register ports. DR-20 to DR-25 come from a separate
+review of the clock trees of R13 (inverter stages, leaves sized from the slew limit),
+worked case by case from the requirements and the specification alone.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
 reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
@@ -210,6 +212,59 @@ rows below that name R08 were not updated to R12.
      - Each handshake level from the other domain is sampled by one flop, so all its
        readers see one value.
      - reset_host and reset_core, functionally only. Metastability is not simulated.
+   * - DR-20
+     - The leaf split of R13 took every net driven by a clkbuf or clkinv cell, and
+       synthesis and repair use those cells on data paths. Of its 96 remaining
+       copies, 94 sat on data nets (one a clkinv_8 with 1,820 um of address wire),
+       and only 2 on clock leaves.
+     - high
+     - The split takes only nets reached from the clock ports through tree cells and
+       gates, and counts gate clock pins as sinks.
+     - R14 stage log: 6 drivers added, all on clock leaves; two leaves stay over
+       0.10 pF, each with a single sink. No check counts clock-typed data nets.
+   * - DR-21
+     - The trunk taps' trees, not the middle, now set insertion and skew. Tap 7
+       ends 0.31 ns after the middle's mean at ss, and the balance step can only
+       add delay, so the spread runs from tap 3's earliest sink to tap 7's latest.
+     - medium
+     - None in this build. The own clock check holds insertion and skew at ss, tt
+       and ff on the final database.
+     - R14 own clock check (table in the R14 record).
+   * - DR-22
+     - A clkinv_16 leaf's output slew follows its input slew, so the 0.10 pF leaf
+       limit does not bound it: a clkbuf_16 parent driving 11 clkinv_16 leaves
+       (0.038 pF each) carries 0.52 pF, and each leaf then gives about 0.155 ns at
+       tt while meeting the load rule.
+     - medium
+     - None. No parent net of the built trees is that heavy; the largest are 0.24
+       to 0.28 pF.
+     - R14 sign-off clocks check, slew at tt on every register and macro clock pin.
+   * - DR-23
+     - A leaf split after the builder has balanced the tree leaves the two halves
+       about 0.05 to 0.1 ns earlier than their siblings, and only the taps are
+       balanced again afterwards.
+     - low
+     - None. With six splits in R14 the effect is small against the 0.6 ns skew
+       limit.
+     - R14 own clock check, skew at ss, tt and ff.
+   * - DR-24
+     - Clock gate clock pins had no leaf rule and sign-off's slew item covers only
+       register and macro pins. One leaf drove four gates and two buffers over about
+       800 um, some 0.17 ns at tt by the leaf formula.
+     - medium
+     - Gate clock pins count as sinks in the split. A leaf whose only sink is one
+       gate cannot be split and stays as built.
+     - R14, a query of the 22 gates on the flow's extraction: worst gate clock pin
+       slew 0.136 ns at tt. Not part of any check.
+   * - DR-25
+     - Nothing guarded the polarity of the inverter trees. A sink behind an odd
+       number of inverters would take the port's falling edge; above a latch-based
+       gate it would shift the gated clock by half a cycle.
+     - low
+     - The own clock check counts the inverters from the port to every sink, gates
+       and macros included, and fails any odd count. A database with one inverter
+       before a register must fail it.
+     - R14 own clock check (0 odd sinks in each clock) and its bad input.
 
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
 root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock
