@@ -40,17 +40,18 @@ Trials at the clock tree stage
 
 Each trial rebuilt the trees on the same placed database and was read with the own clock check
 and the level report on the flow's wire estimate. Insertion is the latest sink at ss, slew the
-worst clock pin at tt.
+worst clock pin at tt. For the clkbuf_16-only trial the insertion is the middle's mean at the
+stage's tap balance, which is all that was read.
 
 =================================================================  =========  ========  ========
 Tree                                                               Insertion  Skew      Slew
 =================================================================  =========  ========  ========
 R12 settings (clkbuf_16, 64 sinks over 300 um)                     3.70 ns    0.35 ns   0.222 ns
 R12 settings and leaves over 0.10 pF split (final database)        3.58 ns    0.33 ns   0.125 ns
-builder's own slew aim (-max_sink_slew), no cluster settings       3.89 ns    0.59 ns   0.112 ns
-R12 settings with the builder's gate copies (-clone_clock_gates)   3.53 ns    0.25 ns   0.221 ns
+builder's own slew aim, no cluster settings                        3.89 ns    0.59 ns   0.112 ns
+R12 settings with the builder's copies of the clock gates          3.53 ns    0.25 ns   0.221 ns
 clkinv_16 and clkbuf_16, 30 sinks over 150 um, split               3.32 ns    0.51 ns   0.113 ns
-clkbuf_16 only, 30 sinks over 150 um, split                        middle 3.42 ns at the stage's balance
+clkbuf_16 only, 30 sinks over 150 um, split                        3.42 ns    not read  not read
 =================================================================  =========  ========  ========
 
 The builder's slew aim made small leaves and five or six binary levels under each tap. Gate

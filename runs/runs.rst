@@ -128,10 +128,29 @@ and is an estimate.
      - none
      - 0
      - 462,601 um2
+   * - R13
+     - 4eb5ba1
+     - full sign-off, PASS, not kept (leaf split on data nets)
+     - +0.349 ns (sign-off, worst)
+     - 0
+     - +0.066 ns (shift, ff)
+     - none
+     - 0
+     - 472,647 um2
+   * - R14
+     - 270e261, flow of 24d18b5
+     - full sign-off from an empty build folder
+     - +0.329 ns (sign-off, worst)
+     - 0
+     - +0.065 ns (shift, ff)
+     - none
+     - 0
+     - 476,572 um2
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
 slew passed at tt, and the own clock check failed CK_CORE insertion at 4.13 ns and CK_HOST at
 3.97 ns (ss). Its record is the left column of the table in the R12 record; its slack and area
 were not written down.
-No run has yet passed the full sign-off. R12 failed only the clock pin slew at tt.
+R12 failed only the clock pin slew at tt. R13 passed on trees whose leaf split had also copied
+data-path drivers, and R14, on the corrected flow, is the closing run.

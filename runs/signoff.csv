@@ -3,18 +3,19 @@ pampanga_rsc,bench_idle_latency_cycles,1367
 pampanga_rsc,bench_lane_passes,5
 pampanga_rsc,bench_same_index_segment_cycles,1308
 pampanga_rsc,bench_segment_cycles,1294
-pampanga_rsc,cell_area_um2,462601
+pampanga_rsc,cell_area_um2,476572
 pampanga_rsc,core_area_um2,5.92687e+06
 pampanga_rsc,die_area_um2,6.0629e+06
-pampanga_rsc,excepted_endpoints,3144
+pampanga_rsc,excepted_endpoints,3140
 pampanga_rsc,exceptions,9
-pampanga_rsc,hold_slack_ns,0.087857
+pampanga_rsc,hold_slack_ns,0.064673
 pampanga_rsc,idle_latency_overhead_cycles,87
 pampanga_rsc,max_delays_ns,10
 pampanga_rsc,period_ns,13.333
-pampanga_rsc,power_mw,113.485
+pampanga_rsc,power_mw,116.343
+pampanga_rsc,same_index_overhead_cycles,28
 pampanga_rsc,segment_overhead_cycles,14
-pampanga_rsc,setup_slack_ns,0.323274
+pampanga_rsc,setup_slack_ns,0.328685
 pampanga_rsc,synth_cells,34917
-pampanga_rsc,timed_endpoints,50003
-pampanga_rsc,wire_length_um,1.98224e+06
+pampanga_rsc,timed_endpoints,50001
+pampanga_rsc,wire_length_um,1.99214e+06
