@@ -10,42 +10,46 @@ with 14 multiply-accumulate lanes, about 35,000 cells and eight 512x32 SRAMs, cl
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed database of R12, drawn by `flow/route_picture.tcl` (`make pnr_picture`).
+The picture is the routed database of R14, drawn by `flow/route_picture.tcl` (`make pnr_picture`).
 The six segment macros run along the north edge, the two shift-table macros sit at the south edge
 either side of the correlator, and the input port is in the corridor between the macro groups.
 
-**Status: not signed off.** The full sign-off run R12 passed 28 checks, with setup and hold met in
-both modes at every corner, DRC, LVS, antenna, IR drop, power, bench, coverage and mutants, and
-failed one: the clock pin slew at tt (241 ps against 150 ps), which stands in `signoff/pending`. The
-project's own checks all passed on that database. The RTL is frozen at commit 733af3f.
+**Status: signed off.** The full run R14, `make signoff` from an empty build folder, gave
+SIGNOFF PASS, and the project's own checks passed on its database. The RTL is frozen at commit
+733af3f, with one later change that lets the lane count be set for the 16-lane latency run.
 
 ## Targets
 
 Figures name the run that made them: R-numbers are run records in `runs/`, bench figures come from
 the sign-off bench check. Figures that rest on the typical-only SRAM timing view are estimates.
+Clock figures are the own clock check's on the final database with sign-off's extraction rules.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, both modes, ss, tt and ff | slack >= 0 | +0.323 ns worst (estimate where an SRAM path is worst) | R12 | met |
-| Hold, both modes, ss, tt and ff | slack >= 0 | +0.088 ns worst | R12 | met |
-| Hold buffers and delay cells | < 8% of cell area | 0.53% (crossing 37, macro 0, scan 72, other 252 cells) | R12 | met |
-| Clock skew per domain | 0.6 ns | CK_CORE 0.38 ns at ss | R12 | met |
-| CK_CORE insertion | 3.5 ns | 3.33 ns at ss | R12 | met |
-| CK_HOST insertion | 3.5 ns | 3.14 ns at ss | R12 | met |
-| CK_SMP insertion | 3.0 ns | 1.73 ns at ss | R12 | met |
-| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.05 / 0.03 / 0.01 ns at ss / tt / ff | R12 | met |
-| SRAM pins on the typical view with 0.3 ns setup and 0.15 ns hold margin | in the SDC | 0.4 ns and 0.2 ns held in func | SDC | met |
-| SRAM address pin transition | 40 ps (macro view) | within the electrical check with the listed pins | R12 | listed under `[[timing.macro_pin]]` |
-| Segment time | 256 x PASSES + 64 | 1,294 cycles at 14 lanes (+14), one index repeated 1,308 (+28) | bench, f9452a2 | met |
-| Idle latency at 16 lanes | 1,200 cycles | 1,119 cycles with a 16-lane copy of the package; 1,367 at the chosen 14 lanes (+87 over five passes, 176 allowed) | bench, 7440c54 | met |
-| Cells | about 35,000 | 34,778 at 14 lanes (37,173 at 16) | R01 | met |
-| Starting utilization | 45% | 45.8% at the floorplan, 46.1% placed | R02 | met |
+| Setup, both modes, ss, tt and ff | slack >= 0 | +0.329 ns worst, func at ss (estimate where an SRAM path is worst) | R14 | met |
+| Hold, both modes, ss, tt and ff | slack >= 0 | +0.065 ns worst, shift at ff | R14 | met |
+| Hold buffers and delay cells | < 8% of cell area | 0.74% (crossing 4, macro 0, scan 350, other 228 cells) | R14 | met |
+| CK_CORE insertion | 3.5 ns | 3.27 / 1.85 / 1.25 ns at ss / tt / ff | R14 | met |
+| CK_HOST insertion | 3.5 ns | 2.87 / 1.61 / 1.09 ns | R14 | met |
+| CK_SMP insertion | 3.0 ns | 1.61 / 0.93 / 0.64 ns | R14 | met |
+| CK_CORE skew | 0.6 ns | 0.49 / 0.32 / 0.23 ns | R14 | met |
+| CK_HOST skew | 0.6 ns | 0.01 / 0.01 / 0.01 ns | R14 | met |
+| CK_SMP skew | 0.6 ns | 0.13 / 0.08 / 0.06 ns | R14 | met |
+| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.09 / 0.05 / 0.03 ns | R14 | met |
+| Clock pin slew at tt | 150 ps | 120 ps worst (CK_CORE), 110 (CK_HOST), 106 (CK_SMP) | R14 | met |
+| SRAM margin of 0.3 ns setup and 0.15 ns hold, both ends of each macro path | in the SDC | 0.4 ns and 0.15 ns beyond CK_CORE's own, at the macro clock pins and at the 235 registers that capture read data | SDC | met |
+| SRAM address pin transition | 40 ps (macro view) | 57 ps at ss, 36 at tt, 27 at ff; the pins are held to the SDC's load limit | R14 | listed under `[[timing.macro_pin]]` |
+| Segment time | 256 x PASSES + 64 | 1,294 cycles at 14 lanes (+14) | bench, R14 | met |
+| Same-index segment time (goal) | overhead <= 64 cycles | 1,308 cycles, +28 | bench, R14 | met |
+| Idle latency at 16 lanes | 1,200 cycles | 1,119 cycles (`make latency16`); 1,367 at the chosen 14 lanes (+87 over five passes) | own check, R14 | met |
+| Cells | about 35,000 | 34,786 logic cells | R14 | met |
+| Starting utilization | 45% | 45.9% at the floorplan | R14 | met |
+| Die outline (goal) | <= 6,200,000 um2 | 6,062,902 um2 (5,183.7 x 1,169.6 um) | R14, and CI on the placed design | met |
 | Signals on met1 to met4 | met5 for the grid only | router limited to met4 | R08 | met |
-| Static IR drop | 3% per rail | 15.4 mV (0.86%) at 113.5 mW | R12 | met |
-| DRC, LVS, antenna | clean | clean | R12 | met |
-| Clock pin slew at tt | 150 ps | 241 ps, 5,216 of 8,320 pins over | R12 | **open** |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | R12 | met |
-| Mutants | sign-off bars | passed, six survivors listed | CI | met |
+| Static IR drop | 3% per rail | 15.9 mV (0.88%) at 116.3 mW, 11.8 mW of it in the clock trees | R14 | met |
+| DRC, LVS, antenna | clean | clean | R14 | met |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | R14 | met |
+| Mutants | sign-off bars | passed, survivors listed | R14 | met |
 
 ## Building and testing
 
@@ -53,16 +57,20 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants, goals),
-synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early
-sign-off run on the placed DEF, the floorplan check and the scan-shift, reset-unknowns and
-utilization checks, each with a run on a deliberately broken input. It takes about ten minutes.
+It runs synthesis and the flow through placement, then the sign-off command's function checks
+(lock, design, bench, coverage, mutants, and placement and goals on the placed DEF, which measures
+the die outline), the 16-lane latency run, equivalence of the placed netlist with the RTL, the
+early sign-off run on the placed DEF, the floorplan check and the scan-shift, reset-unknowns and
+utilization checks, each own check with a run on a deliberately broken input. It takes about ten
+minutes.
 
 Other targets: `make synth`, `make place`, `make gds` (through clock tree, routing, ECO rounds and
 the GDS merge), `make handoff` (GDS, LEF, Liberty for ss, tt and ff, netlist, SPEF for each corner
 and the SDC of both modes in `build/handoff`), `make bench` (the bench in the simulator),
-`make signoff` (the whole sign-off on the final layout, then the project's own checks), and
-`make checks` (the own checks alone). `build/` may be a link to a cache folder; every stage rebuilds
+`make signoff` (the whole sign-off on the final layout, then the project's own checks),
+`make checks` (the own checks alone), `make latency16` (the idle bench at 16 lanes),
+`make clock-levels` (the clock trees stage by stage) and `make worst-paths` (the three worst
+setup and hold paths of each mode at ss and ff, after a sign-off run). `build/` may be a link to a cache folder; every stage rebuilds
 from committed files.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is
