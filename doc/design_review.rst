@@ -13,11 +13,11 @@ worked case by case from the requirements and the specification alone.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
 reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
-(R01 to R08 in ``runs/``) that cover each case. Every bench run checks each result
+(R01 to R14 in ``runs/``) that cover each case. Every bench run checks each result
 bit for bit against the reference model, and ends by checking the counters and that
 every credit has come back. What has not been run is named as such. The full
-sign-off of the final database ran in R12 and failed only the clock pin slew at tt;
-rows below that name R08 were not updated to R12.
+sign-off R14 passed on the final database. Rows that name only an earlier run keep that
+run's figures, and the sign-off checks behind them passed again in R14.
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +77,10 @@ rows below that name R08 were not updated to R12.
      - ``wmask0`` is tied high. Each address pin has its own ``clkinv_8`` placed
        against it, with hold delay upstream. A pin that still misses is listed with
        its figure.
-     - sign-off electrical check on the routed database, R07 (0.266 ns) and R08
-       (56 ps at ss, under 40 ps at tt and ff, listed with its figure). The check
-       with the listing, and the full sign-off, not run.
+     - sign-off electrical check on the routed database, R07 (0.266 ns), R08
+       (56 ps at ss) and R14 (57 ps at ss, 36 and 27 ps at tt and ff). The pins are
+       listed under ``[[timing.macro_pin]]``, and the check passes with the listing
+       in the full sign-off R14.
    * - DR-06
      - A dark segment ties every lag, so lag -32 wins, the quality 0/0 reads 0xFFFF,
        and the table moves by -32 with each dark frame.
@@ -135,8 +136,8 @@ rows below that name R08 were not updated to R12.
      - ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds only
        ``test_mode`` at 1 and times ``scan_en`` at 25 MHz. No reset pin is held.
      - R03, early sign-off in both modes. R07, which found hold misses in
-       ``shift`` on the routed database, and R08, where slack passes in both modes.
-       The constrained check on the routed database not run.
+       ``shift`` on the routed database, and R14, where slack and the constrained
+       check pass in both modes on the routed database.
    * - DR-12
      - A CK_HOST root delay of ``dlygate4sd3`` cells matched at tt leaves 0.72 ns
        between the trees at ss, since such cells slow by 1.99 from tt to ss against
@@ -145,7 +146,8 @@ rows below that name R08 were not updated to R12.
      - The root delay is built from the trunk's own clock buffers, and the match is
        checked at ss, tt and ff.
      - the flow's clock report at each corner after routing: R06 (0.579 ns at ss,
-       failed), R07 (0.192 ns) and R08 (0.009, 0.008 and 0.011 ns at ss, tt, ff)
+       failed), R07 (0.192 ns), R08 (0.009, 0.008 and 0.011 ns at ss, tt, ff) and
+       R14, own clock check (0.09, 0.05 and 0.03 ns)
    * - DR-13
      - The dropped-pair and error counts of the CK_SMP input side had no path to the
        host.
@@ -271,5 +273,6 @@ root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first 
 tree run was to decide it. The designed trunk failed to balance (R04), and the tree
 builder's own tree left the latest CK_CORE registers at 3.595 ns at ss (R08). The
 hybrid tree of R12, the builder's tree in the middle and a trunk for the far sinks,
-brings the latest sink to 3.33 ns at ss, but its clock pin slew at tt is 241 ps
-against 150 ps, which stays open.
+brought the latest sink to 3.33 ns at ss, but its clock pin slew at tt was 241 ps
+against 150 ps. With inverter stages and leaves sized from the slew limit (R13, R14)
+the latest sink is at 3.27 ns at ss and the worst clock pin slew at tt is 120 ps.

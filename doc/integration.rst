@@ -7,10 +7,10 @@ range-transform engine to the north and the host subsystem to the south. Its die
 5,183.7 x 1,169.6 um, as derived in *Pampanga-RSC specification*, section
 "Floorplan". These notes give what the chip must provide around it and what it
 receives. The ports, protocols and registers are given in *Pampanga-RSC
-interface*. Figures marked with a run, such as R08, come from that run's record in
-``runs/``, and R08 made the database from which the views below are taken.
+interface*. Figures marked with a run, such as R14, come from that run's record in
+``runs/``, and R14 made the database from which the views below are taken.
 
-The block is not signed off. What is still open is listed at the end.
+The block is signed off by R14. What stays open is listed at the end.
 
 Pins and sides
 ==============
@@ -77,11 +77,11 @@ Clocks
 - The block's constraints give CK_HOST a period of 26.666 ns, exactly twice
   13.333 ns, so the timer keeps the two edge trains aligned.
 - The limits on insertion delay inside the block are 3.5 ns for CK_CORE and CK_HOST
-  and 3.0 ns for CK_SMP. At ss the CK_CORE registers sit at 3.266 to 3.595 ns (mean
-  3.467 ns), CK_HOST at 3.41 to 3.43 ns and CK_SMP at 1.80 to 1.86 ns, and CK_CORE
-  and CK_HOST are 0.009 ns apart at the crossing registers (R08). The latest CK_CORE
-  registers are 0.095 ns over the limit. The specification, section "Clock trees",
-  gives the figures at every corner, and the timing model carries them.
+  and 3.0 ns for CK_SMP. At ss the latest CK_CORE sink is at 3.27 ns and the earliest
+  0.49 ns before it, CK_HOST's at 2.87 ns and CK_SMP's at 1.61 ns, and CK_CORE and
+  CK_HOST are 0.09 ns apart at the crossing registers (R14). The specification,
+  section "Clock trees", gives the figures at every corner, and the timing model
+  carries them.
 
 Port budgets
 ============
@@ -150,12 +150,13 @@ of its met5 straps, and the block's own drop must stay within the specification'
 on each rail. That 3% is the block's share, so the chip's budget must keep the
 grid's drop up to those edges within what is left of the chip's total. The analysis
 counts 5 mW for each of the eight macros and takes the activity of the bench's
-workload run. Neither the block's power nor its drop has been analysed yet.
+workload run. The final database draws 116.3 mW, 11.8 mW of it in the clock trees, and
+its worst static drop is 15.9 mV (0.88%) (R14).
 
 Timing results
 ==============
 
-Sign-off's slack check on the final database (R08), with extracted parasitics and 5%
+Sign-off's slack check on the final database (R14), with extracted parasitics and 5%
 OCV:
 
 .. list-table::
@@ -167,21 +168,25 @@ OCV:
      - tt
      - ff
    * - setup, ``func``
-     - +0.464 ns
-     - +3.760 ns
-     - +4.430 ns
+     - +0.329 ns
+     - +3.751 ns
+     - +4.445 ns
+   * - setup, ``shift``
+     - +4.334 ns
+     - +6.936 ns
+     - +7.973 ns
    * - hold, ``func``
-     - +0.540 ns
-     - +0.208 ns
-     - +0.100 ns
+     - +0.441 ns
+     - +0.223 ns
+     - +0.095 ns
    * - hold, ``shift``
-     - +0.376 ns
-     - +0.143 ns
-     - +0.067 ns
+     - +0.361 ns
+     - +0.136 ns
+     - +0.065 ns
 
 Every path that touches an SRAM pin rests on the macro's typical model, so these
 figures are estimates where such a path is the worst. Global routing had no overflow,
-and the router left 0 violations and 0 antenna violations (R08).
+and the router left 0 violations and 0 antenna violations (R14).
 
 Hand-off views
 ==============
@@ -218,7 +223,7 @@ Hand-off views
 Hold-fix area by cause
 ======================
 
-The final database's hold buffers and delay cells, split by cause (R08). A cell
+The final database's hold buffers and delay cells, split by cause (R14). A cell
 counts under the cause of the endpoint whose hold it fixes, and a cell that serves
 endpoints of more than one cause counts under the first of them in the order of the
 table.
@@ -235,47 +240,48 @@ table.
    * - crossing
      - registers that capture from the other of CK_CORE and CK_HOST, and the first
        stage of each synchronizer
-     - 108
-     - 437.9 um2
-     - 0.09%
+     - 4
+     - 15.0 um2
+     - 0.00%
    * - macro
      - address, data, enable and write pins of the SRAM macros
-     - 20
-     - 81.3 um2
-     - 0.02%
+     - 0
+     - 0.0 um2
+     - 0.00%
    * - scan
      - scan inputs of flops in the ``shift`` mode
-     - 474
-     - 1,886.8 um2
-     - 0.40%
+     - 350
+     - 1,614.0 um2
+     - 0.34%
    * - other
      - every other endpoint, mostly the output hold of ``res_*`` and ``reg_rdata``
-     - 167
-     - 1,142.3 um2
-     - 0.24%
+     - 228
+     - 1,908.1 um2
+     - 0.40%
    * - delay
      - delay cells that hold repair did not add
-     - 107
-     - 1,058.5 um2
-     - 0.22%
+     - 0
+     - 0.0 um2
+     - 0.00%
    * - total
-     - against 8% of the 474,982 um2 of standard cells
-     - 876
-     - 4,606.9 um2
-     - 0.97%
+     - against 8% of the 476,572 um2 of standard cells
+     - 582
+     - 3,537.1 um2
+     - 0.74%
+
+The own hold check found one cell whose cause differs from the name that the flow gave it.
 
 Open points
 ===========
 
-- The block is not signed off. The full sign-off run R12 passed every check but the
-  clock pin slew at tt, 241 ps against 150 ps at 5,216 of 8,320 clock pins, which
-  stands in the pending list. Its setup slack is +0.323 ns and its hold slack
-  +0.088 ns at the worst mode and corner, and its static IR drop 15.4 mV (0.86%).
-  The timing tables in these notes still give R08, the database before the hybrid
-  CK_CORE tree of R12.
 - The CK_CORE tree is a hybrid of the builder's tree in the middle of the strip and
-  a trunk with taps for the far sinks (R12), not the full trunk that the
-  specification first planned.
-- The SRAM address pins reach 56 ps of transition at ss against the macro's 40 ps
-  (R08). They are listed under ``[[timing.macro_pin]]`` in the sign-off
-  configuration, and the electrical check has not been run again with that listing.
+  a trunk with taps for the far sinks, not the full trunk that the specification
+  first planned. Above the leaves it is still the builder's binary tree, now with
+  inverter stages; the trunk taps' trees set the latest sink and the skew
+  (*Pampanga-RSC design review*, DR-21).
+- The SRAM address pins reach 57 ps of transition at ss against the macro's 40 ps
+  (R14). They are listed under ``[[timing.macro_pin]]`` in the sign-off
+  configuration, which holds them to the SDC's limits, and the electrical check passes
+  with that listing (R14).
+- Every figure that touches an SRAM pin rests on the macro's typical timing view and
+  is an estimate.

@@ -490,8 +490,8 @@ and macros over the core area, and it starts at 45%.
      - 5,163.5 x 1,147.8 um
    * - die
      - 5,183.7 x 1,169.6 um
-   * - utilization at the floorplan and placed (R08)
-     - 45.8% and 46.1%
+   * - utilization at the floorplan (R14)
+     - 45.9%
 
 The floorplan computes the core from the synthesized cell area at 45% utilization
 and the 4.5:1 aspect ratio, on rows and sites of the cell library. Utilization here
@@ -555,15 +555,18 @@ Clock trees
   of the early ones.
 - The tree's depth sets its insertion: at ss a clkbuf_16 stage costs 0.35 to 0.5 ns
   and a clkinv_16 stage 0.1 to 0.3 ns at the same load. The builder's trees (middle,
-  taps, CK_HOST and CK_SMP) are built from clkinv_16 and clkbuf_16; the root, the
-  trunk, the balance stages and the CK_HOST chain are clkbuf_16.
+  taps, CK_HOST and CK_SMP) may use clkinv_16 beside clkbuf_16, and only CK_HOST's
+  came out without inverters; the root, the trunk, the balance stages and the CK_HOST
+  chain are clkbuf_16. A clkinv_16 input is 0.038 pF against 0.007 pF for a
+  clkbuf_16, so the gain is in the cell's delay, not in its load. The own clock check
+  fails any sink behind an odd number of inverters.
 - Leaves are sized from the clock pin slew limit. A leaf driver's output slew at tt is
   about 0.017 ns + 0.97 ns/pF times its load, so 0.150 ns allows 0.137 pF. Each leaf
   is held to 0.10 pF by the placement estimate: the builder's clusters take at most
   30 sinks over 150 um, and any leaf still over 0.10 pF is cut in two at the median
   of its sinks, the second half getting its own driver of the same cell from the
-  same parent net. A split adds a sibling, not a level. The final database has 146
-  such drivers, 17 trunk cells, nine taps and nine balance stages (R13).
+  same parent net. A split adds a sibling, not a level. The final database has six
+  such drivers, 17 trunk cells, nine taps and nine balance stages (R14).
 - The plan's full trunk, with every sink on a tap, was built and dropped (R04, R09):
   each gated branch under its own tap needed nine or ten stages, and the taps came
   out at 4.2 to 4.5 ns at ss. The hybrid departs from the plan in that the middle
@@ -572,10 +575,10 @@ Clock trees
   the CK_CORE tree's own root cell, brings its insertion to CK_CORE's at the crossing
   registers. The links are 60 um long, so the chain's delay is cell delay (R06), and
   the flow adds buffers at ss until the next one would overshoot. The built chain has
-  7 buffers (R13).
+  7 buffers (R14).
 - CK_SMP stays local to the north end of the corridor.
 
-.. list-table:: Clock trees of the final database, own clock check (R13)
+.. list-table:: Clock trees of the final database, own clock check (R14)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -584,31 +587,31 @@ Clock trees
      - tt
      - ff
    * - CK_CORE insertion, latest sink with the late derate (limit 3.5 ns)
-     - 3.25 ns
-     - 1.83 ns
-     - 1.24 ns
+     - 3.27 ns
+     - 1.85 ns
+     - 1.25 ns
    * - CK_HOST insertion (limit 3.5 ns)
-     - 2.85 ns
-     - 1.60 ns
-     - 1.08 ns
+     - 2.87 ns
+     - 1.61 ns
+     - 1.09 ns
    * - CK_SMP insertion (limit 3.0 ns)
-     - 1.62 ns
+     - 1.61 ns
      - 0.93 ns
      - 0.64 ns
    * - CK_CORE against CK_HOST, mean over the crossing registers (limit 0.4 ns)
-     - 0.11 ns
-     - 0.06 ns
-     - 0.04 ns
+     - 0.09 ns
+     - 0.05 ns
+     - 0.03 ns
    * - CK_CORE skew (limit 0.6 ns)
-     - 0.45 ns
-     - 0.26 ns
-     - 0.17 ns
+     - 0.49 ns
+     - 0.32 ns
+     - 0.23 ns
    * - CK_HOST skew
-     - 0.02 ns
+     - 0.01 ns
      - 0.01 ns
      - 0.01 ns
    * - CK_SMP skew
-     - 0.12 ns
+     - 0.13 ns
      - 0.08 ns
      - 0.06 ns
    * - worst clock pin slew, CK_CORE, CK_HOST, CK_SMP (limit 0.150 ns at tt)
@@ -628,7 +631,7 @@ Scan
   stage of a synchronizer.
 - The 8,320 scan flops give chains of 870 (CK_SMP), 273 (CK_HOST) and 1,196 or
   1,197 (each CK_CORE band), as the scan shift check traced them on the final
-  netlist (R12).
+  netlist (R14).
 - Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells inside ``rsc_clock_gate``, one
   for each group of lanes, one for the detector and one for each slot's energy
   registers. ``scan_en`` drives their scan enable.
@@ -682,8 +685,8 @@ results".
   the pin, and the flow puts a buf_4 beside each inverter, because the inverter
   alone passed on the slow edge of the long address net (R08). The timer cannot hold
   a transition limit on one pin, so the SDC limits each inverter's load to 0.013 pF
-  instead. The 144 pins reach 58 ps at ss and stay under 40 ps at tt (36 ps) and ff
-  (28 ps) (R13), and
+  instead. The 144 pins reach 57 ps at ss and stay under 40 ps at tt (36 ps) and ff
+  (27 ps) (R14), and
   they are listed under ``[[timing.macro_pin]]`` in the sign-off configuration.
   Hold delay for the address and write pins at ff goes upstream of these cells.
 - A CK_CORE to CK_HOST path, and the reverse, gets one CK_CORE period for setup and
@@ -691,7 +694,7 @@ results".
   there.
 - Hold buffers and delay cells stay under 8% of the standard-cell area. The flow
   reports their area by cause as crossing, macro, scan and other, and the final
-  database has 0.63% (R13).
+  database has 0.74% (R14).
 
 Normalization per lag
 =====================
