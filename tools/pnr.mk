@@ -69,22 +69,37 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb flow/gds.py
 	KIT_REF=$(KIT_REF) FLOW_OUT=$(abspath $(FLOW_OUT)) python3 flow/gds.py
 
 # HAND-OFF VIEWS
-# One session per corner, since a session with several corners mixes their delays in the model.
+# One session per corner and mode, since a session with several corners mixes their delays in the
+# model.
 PNR_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-PNR_VIEWS := $(FLOW_OUT)/$(TOP).lef $(foreach corner,$(PNR_CORNERS),$(FLOW_OUT)/$(TOP)_$(corner).lib)
-views: $(PNR_VIEWS)
+PNR_VIEWS := $(FLOW_OUT)/$(TOP).lef $(foreach corner,$(PNR_CORNERS),$(FLOW_OUT)/$(TOP)_$(corner).lib \
+  $(FLOW_OUT)/$(TOP)_shift_$(corner).lib)
+PNR_ARRIVALS := $(foreach mode,func shift,$(foreach corner,$(PNR_CORNERS),$(FLOW_OUT)/arrivals/$(mode)_$(corner).txt))
+views: $(PNR_VIEWS) $(PNR_ARRIVALS)
 
 $(FLOW_OUT)/$(TOP).lef: $(FLOW_OUT)/6_final.odb flow/views.tcl
 	VIEW_CORNER=lef $(PNR_RUN) -log $(FLOW_OUT)/views_lef.log $(PNR_SCRIPTS)/views.tcl
 
 # The models' SDC leaves out the driving cells, so that their arcs hold the block alone.
-VIEW_SDC := $(FLOW_OUT)/views_sdc/$(TOP).func.sdc
-$(VIEW_SDC): constraints/$(TOP).func.sdc constraints/$(TOP).common.sdc
+VIEW_SDC := $(foreach name,func shift common,$(FLOW_OUT)/views_sdc/$(TOP).$(name).sdc)
+$(FLOW_OUT)/views_sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
-	for file in $^; do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	sed '/set_driving_cell/d' $< > $@
+
+$(FLOW_OUT)/$(TOP)_shift_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(VIEW_SDC)
+	VIEW_CORNER=$* VIEW_MODE=shift $(PNR_RUN) -log $(FLOW_OUT)/views_shift_$*.log $(PNR_SCRIPTS)/views.tcl
 
 $(FLOW_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(VIEW_SDC)
-	VIEW_CORNER=$* $(PNR_RUN) -log $(FLOW_OUT)/views_$*.log $(PNR_SCRIPTS)/views.tcl
+	VIEW_CORNER=$* VIEW_MODE=func $(PNR_RUN) -log $(FLOW_OUT)/views_$*.log $(PNR_SCRIPTS)/views.tcl
+
+# Mean clock arrivals of the final database, from which the hand-off SDC takes its port delays
+$(FLOW_OUT)/arrivals/%.txt: $(FLOW_OUT)/6_final.odb flow/arrivals.tcl constraints/$(TOP).func.sdc \
+  constraints/$(TOP).shift.sdc constraints/$(TOP).common.sdc
+	@mkdir -p $(@D)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2-); \
+	VIEW_CORNER=$$corner ARRIVALS=$(abspath $@) FLOW_OUT=$(abspath $(FLOW_OUT)) \
+	  SDC=$(abspath constraints/$(TOP).$$mode.sdc) $(PNR_TOOL) -log $(FLOW_OUT)/arrivals/$*.log $(PNR_SCRIPTS)/arrivals.tcl
+	@test -s $@
 
 # PICTURE
 # The router's database is not readable by OpenROAD, so the picture is drawn from the DEF.
