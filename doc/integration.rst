@@ -77,11 +77,37 @@ Clocks
 - The block's constraints give CK_HOST a period of 26.666 ns, exactly twice
   13.333 ns, so the timer keeps the two edge trains aligned.
 - The limits on insertion delay inside the block are 3.5 ns for CK_CORE and CK_HOST
-  and 3.0 ns for CK_SMP. At ss the latest CK_CORE sink is at 3.27 ns and the earliest
-  0.49 ns before it, CK_HOST's at 2.87 ns and CK_SMP's at 1.61 ns, and CK_CORE and
-  CK_HOST are 0.09 ns apart at the crossing registers (R14). The specification,
-  section "Clock trees", gives the figures at every corner, and the timing model
-  carries them.
+  and 3.0 ns for CK_SMP. The table gives the block's own insertion, from each clock
+  pin to the registers, which the chip's clock balancing needs (R14). The mean is
+  what the hand-off constraints and timing models count from.
+
+.. list-table:: Insertion inside the block, final database (R14)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock, mean and latest register
+     - ss
+     - tt
+     - ff
+   * - CK_CORE
+     - 2.87, 3.27 ns
+     - 1.60, 1.85 ns
+     - 1.08, 1.25 ns
+   * - CK_HOST
+     - 2.73, 2.87 ns
+     - 1.53, 1.61 ns
+     - 1.04, 1.09 ns
+   * - CK_SMP
+     - 1.48, 1.61 ns
+     - 0.85, 0.93 ns
+     - 0.59, 0.64 ns
+   * - CK_CORE against CK_HOST at the crossing registers
+     - 0.09 ns
+     - 0.05 ns
+     - 0.03 ns
+
+The CK_CORE registers spread over 0.49 ns at ss (0.32 at tt, 0.23 at ff), CK_HOST's over
+0.01 ns and CK_SMP's over 0.13 ns.
 
 Port budgets
 ============
@@ -141,6 +167,46 @@ What the chip provides
   through scan shift, because ``test_mode`` takes the block's reset synchronizers out
   of the path. In the functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 
+Resets
+======
+
+All three resets are asserted together at power-up and may be released in any order.
+A reset of one domain alone leaves the others running. *Pampanga-RSC interface*,
+section "Resets", gives what each reset does at the ports: while the input side is in
+reset ``in_credit`` is low and beats are ignored, while CK_HOST is in reset ``res_valid``
+and ``reg_ack`` are low, and while the core is in reset or its table clear runs, register
+accesses are not acknowledged. A core reset leaves the credits held upstream valid.
+
+Scan
+====
+
+Eight chains, none of which changes clock, shift at 25 MHz on all three clock pins with
+``test_mode`` high and ``scan_en`` high. ``scan_en`` is timed as a 25 MHz input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chain
+     - Clock
+     - Ports
+     - Length (R14)
+   * - 0
+     - CK_SMP
+     - ``scan_in[0]``, ``scan_out[0]``, north edge
+     - 870
+   * - 1
+     - CK_HOST
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 273
+   * - 2 to 7
+     - CK_CORE
+     - ``scan_in[7:2]``, ``scan_out[7:2]``
+     - 1,196 each, 1,197 for chain 7
+
+The scan shift check shifted every chain whole on the final netlist (8,320 flops,
+0 mismatches, R14).
+
 Power and IR drop
 =================
 
@@ -150,8 +216,9 @@ of its met5 straps, and the block's own drop must stay within the specification'
 on each rail. That 3% is the block's share, so the chip's budget must keep the
 grid's drop up to those edges within what is left of the chip's total. The analysis
 counts 5 mW for each of the eight macros and takes the activity of the bench's
-workload run. The final database draws 116.3 mW, 11.8 mW of it in the clock trees, and
-its worst static drop is 15.9 mV (0.88%) (R14).
+workload run at tt. The final database draws 116.3 mW, 11.8 mW of it in the clock
+trees and 73.3 mW in the macros, and its worst static drop is 15.3 mV (0.85%) on VDD and
+15.9 mV (0.88%) on VSS, both in the correlator's clock tree near x 2,100 um (R14).
 
 Timing results
 ==============
@@ -208,8 +275,10 @@ Hand-off views
        to met5 over the rest of the block
    * - Liberty
      - ``pampanga_rsc_ss_100C_1v60.lib``, ``pampanga_rsc_tt_025C_1v80.lib`` and
-       ``pampanga_rsc_ff_n40C_1v95.lib``. Arcs that pass through an SRAM macro rest
-       on its typical model and are estimates.
+       ``pampanga_rsc_ff_n40C_1v95.lib`` for ``func``, and
+       ``pampanga_rsc_shift_*.lib`` for scan shift, one session a corner and mode.
+       The arcs count from the mean clock arrival inside the block. Arcs that pass
+       through an SRAM macro rest on its typical model and are estimates.
    * - Netlist
      - ``pampanga_rsc.v``, Verilog of the final database with the scan chains
        stitched
@@ -217,8 +286,21 @@ Hand-off views
      - ``pampanga_rsc_ss_100C_1v60.spef``, ``pampanga_rsc_tt_025C_1v80.spef`` and
        ``pampanga_rsc_ff_n40C_1v95.spef``, extracted with the sign-off rules
    * - SDC
-     - ``pampanga_rsc.func.sdc`` and ``pampanga_rsc.shift.sdc``, with
-       ``pampanga_rsc.common.sdc``, which both read
+     - ``pampanga_rsc.func.CORNER.sdc`` and ``pampanga_rsc.shift.CORNER.sdc`` for the
+       netlist and SPEF, with the port budgets moved by the block's mean clock arrival
+       at that corner, and ``pampanga_rsc.func.model.sdc`` and
+       ``pampanga_rsc.shift.model.sdc`` with the plain budgets, for the timing models.
+       Each reads ``pampanga_rsc.common.sdc`` and names no machine path.
+
+Each view was read back once from ``build/handoff`` (R14): the LEF in OpenROAD beside
+the kit's LEFs (191 pins, 5,183.74 x 1,169.6 um, no message), and every Liberty file
+alone in OpenSTA (no message). The ``func`` models, instanced alone and timed with
+``pampanga_rsc.func.model.sdc``, were compared with the flat netlist and SPEF timed with
+``pampanga_rsc.func.CORNER.sdc``, at the worst setup and hold slack of each port group.
+Inputs agree within 0.10 ns. At the outputs the model is optimistic by up to 0.40 ns
+(``res_*`` and ``reg_*`` setup at ss, 9.95 ns flat against 10.35 ns), and by 0.34 ns on
+``in_credit`` setup at ss, so the chip must keep that margin at the block's outputs or
+time the block flat. The shift models were loaded but not compared.
 
 Hold-fix area by cause
 ======================
