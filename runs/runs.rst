@@ -146,6 +146,15 @@ and is an estimate.
      - none
      - 0
      - 476,572 um2
+   * - R15
+     - f4e7cc1
+     - release: clean checkout, sign-off, hand-off, release run
+     - +0.329 ns (sign-off, worst)
+     - 0
+     - +0.065 ns (shift, ff)
+     - none
+     - 0
+     - 476,572 um2
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
@@ -153,4 +162,5 @@ slew passed at tt, and the own clock check failed CK_CORE insertion at 4.13 ns a
 3.97 ns (ss). Its record is the left column of the table in the R12 record; its slack and area
 were not written down.
 R12 failed only the clock pin slew at tt. R13 passed on trees whose leaf split had also copied
-data-path drivers, and R14, on the corrected flow, is the closing run.
+data-path drivers, and R14, on the corrected flow, is the closing run. R15 rebuilt it from a clean
+checkout for release 1.0.
