@@ -14,9 +14,20 @@ The picture is the routed database of R14, drawn by `flow/route_picture.tcl` (`m
 The six segment macros run along the north edge, the two shift-table macros sit at the south edge
 either side of the correlator, and the input port is in the corridor between the macro groups.
 
-**Status: signed off.** The full run R14, `make signoff` from an empty build folder, gave
-SIGNOFF PASS, and the project's own checks passed on its database. The RTL is frozen at commit
-733af3f, with one later change that lets the lane count be set for the 16-lane latency run.
+**Release 1.0: signed off.** Release 1.0 is the design at commit f4e7cc1. From a clean checkout
+with an empty build folder, `make signoff` gave SIGNOFF PASS with every own check passing,
+`make handoff` built every view, and `signoff run signoff/pampanga_rsc.toml --release` passed with
+nothing open (R15). R15 rebuilt the layout of R14 exactly, with the same sign-off figures, so the
+figures below name R14. The RTL is frozen at commit 733af3f, with one later change that lets the
+lane count be set for the 16-lane latency run. Tool versions and which tool runs each step are in
+`tools/README.rst`.
+
+Closed: every sign-off check and every target below. Open, and listed with their cases in the
+design review and the run records: the CK_CORE tree above its leaves is the tree builder's, and
+the trunk taps' trees set its latest sink and skew; clock gate pins and clock-typed data nets have
+no check of their own; the timing models read up to 0.40 ns optimistic at the block's outputs
+against the flat block; every figure that touches an SRAM pin rests on the macro's typical-only
+timing view and is an estimate; two mutants survive (one unobservable, one equivalent).
 
 ## Targets
 
@@ -65,13 +76,13 @@ utilization checks, each own check with a run on a deliberately broken input. It
 minutes.
 
 Other targets: `make synth`, `make place`, `make gds` (through clock tree, routing, ECO rounds and
-the GDS merge), `make handoff` (GDS, LEF, Liberty for ss, tt and ff, netlist, SPEF for each corner
-and the SDC of both modes in `build/handoff`), `make bench` (the bench in the simulator),
-`make signoff` (the whole sign-off on the final layout, then the project's own checks),
-`make checks` (the own checks alone), `make latency16` (the idle bench at 16 lanes),
-`make clock-levels` (the clock trees stage by stage) and `make worst-paths` (the three worst
-setup and hold paths of each mode at ss and ff, after a sign-off run). `build/` may be a link to a cache folder; every stage rebuilds
-from committed files.
+the GDS merge), `make handoff` (GDS, LEF, Liberty for `func` and `shift` at ss, tt and ff, netlist,
+SPEF for each corner, and standalone SDC of both modes for each corner and for the models, in
+`build/handoff`), `make bench` (the bench in the simulator), `make signoff` (the whole sign-off on
+the final layout, then the project's own checks), `make checks` (the own checks alone), `make
+latency16` (the idle bench at 16 lanes), `make clock-levels` (the clock trees stage by stage) and
+`make worst-paths` (the three worst setup and hold paths of each mode at ss and ff, after a sign-off
+run). `build/` may be a link to a cache folder; every stage rebuilds from committed files.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is
 signed off. Synthesis, layout, simulation and equivalence run on the tools named in
