@@ -561,7 +561,9 @@ Clock trees
   clkbuf_16, so the gain is in the cell's delay, not in its load. The own clock check
   fails any sink behind an odd number of inverters.
 - Leaves are sized from the clock pin slew limit. A leaf driver's output slew at tt is
-  about 0.017 ns + 0.97 ns/pF times its load, so 0.150 ns allows 0.137 pF. Each leaf
+  about 0.017 ns + 0.97 ns/pF times its load, so 0.150 ns allows 0.137 pF. The own
+  clock check holds the clock pins of the clock gates to the same limit at tt, because
+  sign-off's slew item covers only register and macro clock pins. Each leaf
   is held to 0.10 pF by the placement estimate: the builder's clusters take at most
   30 sinks over 150 um, and any leaf still over 0.10 pF is cut in two at the median
   of its sinks, the second half getting its own driver of the same cell from the

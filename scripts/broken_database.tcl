@@ -85,4 +85,31 @@ if {$fault eq "clock-invert"} {
   puts "one inverter added before [$target getName]"
 }
 
+# GATE CLOCK SLEW
+# The cell that drives one clock gate's clock net becomes a clkbuf_1, far too weak for the net.
+if {$fault eq "gate-slew"} {
+  set master [$db findMaster sky130_fd_sc_hd__clkbuf_1]
+  set target ""
+  foreach inst [$block getInsts] {
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+      set target $inst
+      break
+    }
+  }
+  if {$target eq ""} {
+    error "no clock gate found"
+  }
+  set driver ""
+  foreach iterm [[[$target findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+    error "the clock net of [$target getName] has no clkbuf_16 driver"
+  }
+  $driver swapMaster $master
+  puts "[$driver getName] before [$target getName] is now a clkbuf_1"
+}
+
 write_db $::env(OUT)

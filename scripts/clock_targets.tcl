@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] clock_network.tcl]
 set insertion_limit [dict create CK_CORE 3.5 CK_HOST 3.5 CK_SMP 3.0]
 set skew_limit 0.6
 set crossing_limit 0.4
+set clock_pin_slew_limit 0.150
+set slew_corner tt_025C_1v80
 
 set corner $::env(CORNER)
 set failures 0
@@ -91,6 +93,39 @@ proc run {} {
     verdict [format "%s insertion %.2f ns limit %.2f" $label $latest $limit] [expr {$latest <= $limit}]
     set skew [expr {$latest - $earliest}]
     verdict [format "%s skew %.2f ns limit %.2f" $label $skew $::skew_limit] [expr {$skew <= $::skew_limit}]
+  }
+
+  # CLOCK GATE PINS
+  # The clock pin slew limit holds at tt, so the other corners only report the figure. Every gate
+  # pin must carry a clock, since an unclocked pin shows no clock slew at all.
+  set label "clock gates $::corner"
+  set gates [get_cells -hierarchical -filter {ref_name =~ *dlclkp_*}]
+  set slews {}
+  set unclocked 0
+  if {[llength $gates] > 0} {
+    foreach pin [get_pins -of_objects $gates -filter {lib_pin_name == CLK}] {
+      if {[llength [get_property $pin clocks]] == 0} {
+        incr unclocked
+      }
+      lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+  }
+  if {[llength $slews] == 0} {
+    verdict "$label slew unmeasured, no clock gate clock pin found" 0
+  } else {
+    lassign [lindex [lsort -real -index 0 $slews] end] worst worst_pin
+    set line [format "%s slew %.3f ns limit %.3f" $label $worst $::clock_pin_slew_limit]
+    if {$::corner ne $::slew_corner} {
+      append line " at $::slew_corner"
+    }
+    append line [format ", worst of %d clock pins %s" [llength $slews] $worst_pin]
+    if {$unclocked > 0} {
+      verdict "$line, $unclocked of them without a clock" 0
+    } elseif {$::corner eq $::slew_corner} {
+      verdict $line [expr {$worst <= $::clock_pin_slew_limit}]
+    } else {
+      puts "$line REPORTED"
+    }
   }
 
   # CK_CORE AND CK_HOST AT THE CROSSING
