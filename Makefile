@@ -30,6 +30,7 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/checks.mk
+include tools/eco.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
@@ -54,6 +55,21 @@ signoff: $(FLOW_OUT)/6_final.gds views
 	@status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) checks || status=1; \
+	exit $$status
+
+# RELEASE 1.1 SIGN-OFF
+# The ECO's own configuration on its final layout, then the own checks on it with the patched RTL
+# and bench. The bad inputs of the checks read the stages of release 1.0, which the ECO shares.
+ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml -j $(THREADS)
+ECO_FINAL_CHECKS = CHECK_NETLIST=$(ECO_FLOW)/6_final.v CHECK_DATABASE=$(ECO_FLOW)/6_final.odb \
+  CHECK_DEF=$(ECO_FLOW)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOW_OUT)/2_1_floorplan.def CHECKS_OUT=$(ECO_DIR)/checks \
+  RTL="$(ECO_RTL)" BENCH="$(ECO_BENCH)"
+
+.PHONY: eco-signoff
+eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_SOURCE)/design.json
+	@status=0; \
+	$(ECO_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory $(ECO_FINAL_CHECKS) checks || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
