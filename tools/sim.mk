@@ -53,3 +53,32 @@ latency16-bad: $(SRAM_MODEL)
 	grep -E "idle latency [0-9]+ cycles exceeds 1000" $(BUILD)/sim16/idle_bad.log || \
 	  { tail -n 20 $(BUILD)/sim16/idle_bad.log; echo "the bench failed without the latency line"; exit 1; }; \
 	echo "latency at 16 lanes: the bench refused a limit of 1000 cycles"
+
+# EXTREMES AT EVERY LANE COUNT
+# Below 16 lanes the last pass has lanes beyond window position 63, and the run's steps of +33 to
+# +37 fall on them. Outside CI.
+EXTREMES_LANES ?= 12 14 15 16
+
+.PHONY: extremes-lanes
+
+extremes-lanes: $(SRAM_MODEL)
+	@mkdir -p $(BUILD)/sim_lanes
+	@status=0; \
+	for lanes in $(EXTREMES_LANES); do \
+	  log=$(BUILD)/sim_lanes/extremes_$$lanes.log; \
+	  start=$$(date +%s%N); \
+	  poppy sim --threads $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= -DRSC_LANES=$$lanes --timescale 1ns/1ps --seed $(SEED) \
+	    $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) \
+	    $(RTL) $(BENCH) --top $(BENCH_TOP) +test=extremes +period_ns=13.333 > $$log 2> $(BUILD)/sim_lanes/extremes_$$lanes.err; \
+	  run=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  grep "BENCH FAIL at" $$log | head -n 8; \
+	  grep "^extremes: " $$log || tail -n 5 $(BUILD)/sim_lanes/extremes_$$lanes.err; \
+	  if [ $$run -eq 0 ] && ! grep -q "BENCH FAIL" $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "extremes at $$lanes lanes: BENCH PASS in $$milliseconds ms"; \
+	  else \
+	    echo "extremes at $$lanes lanes: FAIL"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
