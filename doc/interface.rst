@@ -203,8 +203,11 @@ Credits
 
 - Each CK_SMP cycle in which ``in_credit`` is high gives the upstream one credit,
   which it may use from the next cycle.
-- The first beat of a pair's reference spends one credit whenever the upstream
-  holds one, also when the pair is then dropped because the input side is cleared.
+- Every first beat with ``in_type`` 0 is the first beat of a reference and spends one
+  credit whenever the upstream holds one, wherever it comes: where a reference is
+  expected, in the place of a measurement, and also when its pair is then dropped.
+  An upstream that counts one credit for each reference it sends therefore always
+  agrees with the block.
 - After ``RST_SMP_N`` the upstream holds no credit and must clear its own count with
   the same reset. A core reset leaves the credits held upstream valid.
 - The block grants at most one credit for each free slot that no held credit
@@ -212,8 +215,9 @@ Credits
   in flight and occupied slots add up to at most twelve at every cycle.
 - The credit of a pair comes back as a new grant once its slot is free again, that
   is after the correlator's last read of it, or at once for a bad pair. The credit of
-  a pair dropped while the input side is cleared comes back with the announcement of
-  the free slots at the end of the clear.
+  a pair dropped outside a clear is granted again at once, since the pair takes no
+  slot. The credit of a pair dropped while the input side is cleared comes back with
+  the announcement of the free slots at the end of the clear.
 
 Checks on each pair
 -------------------
@@ -241,9 +245,17 @@ Checks on each pair
    * - ``in_last`` before beat 256, or missing on beat 256, in either spectrum
      - pair ended bad, beats discarded through the ``in_last`` that ends that spectrum
      - BAD_PAIRS
-   * - first measurement beat with ``in_type`` 0 or with another ``in_index``
+   * - first measurement beat with ``in_type`` 0
+     - pair ended bad, and the beat starts a new pair that is dropped through the
+       second ``in_last`` counted from it
+     - BAD_PAIRS and DROPPED_PAIRS
+   * - first measurement beat with ``in_type`` 1 and another ``in_index``
      - pair ended bad, that spectrum discarded through its ``in_last``
      - BAD_PAIRS
+   * - beat with ``in_type`` 0 in the place of a dropped pair's measurement
+     - the dropped pair ends there, and the beat starts a new pair that is dropped
+       through the second ``in_last`` counted from it
+     - DROPPED_PAIRS
 
 Beats past the 256th are never written. After a bad pair, a dropped pair or a
 protocol error the port expects the first beat of a new reference. A bad pair gives
@@ -252,11 +264,13 @@ these counts also sets its bit in EVENTS.
 
 Note that a reference cut short, or one that runs past 256 beats, ends its pair as
 bad at its own ``in_last``. The measurement that the upstream sends next is then
-counted as a protocol error. In the same way a beat with ``in_type`` 0 where a
-measurement is expected is taken as the first beat of that measurement. It ends the
-pair as bad, its spectrum is discarded through its ``in_last``, and the measurement
-after it counts as a protocol error. That beat spends no credit, since only a first
-beat where a reference is expected does.
+counted as a protocol error, which spends no credit.
+
+A reference where a measurement is expected is what the block sees when the upstream
+has lost a measurement and goes on with the next pair. The waiting pair ends bad and
+the new pair is dropped, its measurement included, so neither gives a result and no
+protocol error is counted. The new pair's credit is granted again at once, and the
+upstream can send that pair again.
 
 Result port
 ===========
@@ -498,7 +512,10 @@ RST_CORE_N alone
 - Results already in the result queue stay and are delivered.
 - The pair that is arriving is dropped through the last beat of its measurement and
   counted in DROPPED_PAIRS, and so is each pair whose first beat arrives while the
-  input side is cleared. The input side stays cleared until the table clear has
+  input side is cleared. A pair that waits for its measurement is dropped in the
+  same way, and a beat with ``in_type`` 0 in the place of that measurement starts a
+  second dropped pair, so both are counted, also when the two fall in one CK_SMP
+  cycle. The input side stays cleared until the table clear has
   ended, so a pair that arrives during the clear is dropped and counted as well. The
   input side sees the reset within three CK_SMP cycles of the pin falling, and a
   credit granted in those cycles stays valid.
@@ -587,3 +604,15 @@ Requests that meet
        request, and lost otherwise.
    * - credit grant and first reference beat in one CK_SMP cycle
      - Both count. The beat can use only a credit granted in an earlier cycle.
+
+Changes from release 1.0
+========================
+
+Release 1.0 took a first beat with ``in_type`` 0 where a measurement was expected as
+the first beat of that measurement. The beat spent no credit, the pair ended bad,
+its spectrum was discarded, and the measurement after it counted as a protocol
+error. An upstream that counts one credit for each reference then held one credit
+fewer than the block counted, and after twelve such cases the input port granted no
+credit until ``RST_SMP_N``. Release 1.1 applies the rules of section "Checks on
+each pair" above, by which such a beat spends its credit and the credit comes back.
+Every other rule of this document holds for both releases.

@@ -441,13 +441,23 @@ domain's reset.
   read or by a bad pair, adds one to the count.
 
 The credit manager grants one credit, a one-cycle pulse on ``in_credit`` from a
-register, whenever ``A - T - C`` is positive, and then adds one to C. A pair's first
-reference beat that finds C positive always spends that credit and subtracts one
-from C, also when the pair is then dropped because ``smp_clear`` is high. The pair is
-taken, adding one to T, only while ``smp_clear`` is low. A credit spent on a dropped
-pair therefore comes back with the fresh count of free slots at the end of the
-clear, and no credit is lost. The invariant is that credits held upstream, pairs in
-flight and occupied slots add up to at most twelve.
+register, whenever ``A - T - C`` is positive, and then adds one to C. Every first
+beat with ``in_type`` 0 that finds C positive spends that credit and subtracts one
+from C, wherever it comes. The pair is taken, adding one to T, only where a
+reference is expected and only while ``smp_clear`` is low. A credit spent on a pair
+that is not taken raises ``A - T - C`` by one, so it is granted again at once, or,
+during a clear, with the fresh count of free slots at its end. No credit is lost.
+The invariant is that credits held upstream, pairs in flight and occupied slots add
+up to at most twelve.
+
+A first beat with ``in_type`` 0 in the place of a measurement ends the waiting pair
+with a marker word, which frees its slot, and starts a pair that is dropped. The
+input port keeps a state for the place of a dropped pair's measurement, so that a
+reference there is seen too. We drop the new pair rather than take it, because the
+port writes one FIFO word a cycle and this beat already writes the marker of the
+waiting pair. A new pair whose reference is a single beat would need its own marker
+in the same cycle. The upstream, which has lost a measurement, sends the pair again
+on the credit that comes back at once.
 
 Core and host crossing
 ----------------------
@@ -722,8 +732,9 @@ These points were settled beyond the first plan of the block.
 - After every clear of the crossing, the segment buffer sets its count of owed
   announcements to the number of free slots, so the credit manager grants one credit
   for each free slot that no held credit covers.
-- A first reference beat that finds a credit held always spends it, also when the
-  pair is dropped, so no credit is lost.
+- Every first beat with ``in_type`` 0 that finds a credit held spends it, also in
+  the place of a measurement and when its pair is dropped, so no credit is lost
+  (release 1.1; release 1.0 spent none in the place of a measurement).
 - A pair that is arriving when the core is reset is dropped up to its last
   measurement beat and counted, so it never passes as good with a cut reference.
 - A pair that follows one of the same index takes its centre by forwarding, by the
