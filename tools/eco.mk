@@ -37,10 +37,10 @@ $(ECO_NETLIST): $(ECO_SOURCE)/design.json tools/synth.tcl $(SDC_FUNC) constraint
 	  || { tail -n 40 $(ECO_SYNTH)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH)/$(TOP).cells.txt
 
-$(ECO_PATCH_TCL): $(ECO_NETLIST) $(SYNTH_NETLIST) $(FLOW_OUT)/6_final.odb scripts/eco_patch.py scripts/netlist.py
+$(ECO_PATCH_TCL): $(ECO_NETLIST) $(SYNTH_NETLIST) $(FLOW_OUT)/6_final.odb scripts/eco_patch.py scripts/netlist.py Makefile
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --final $(FLOW_OUT)/6_final.v \
-	  --tcl $@ --report $(@D)/patch.txt
+	  --scope $(ECO_SCOPE) --tcl $@ --report $(@D)/patch.txt
 
 # The ECO starts from the released final database and its run-time macro views.
 $(ECO_FLOW)/5_0_start.odb: $(FLOW_OUT)/6_final.odb
