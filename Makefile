@@ -57,6 +57,11 @@ signoff: $(FLOW_OUT)/6_final.gds views
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) checks || status=1; \
 	exit $$status
 
+# RELEASE 1.1 PATCH
+# The units whose RTL the patches of eco/ change. The patch generator decides every register of
+# these by proof, and fails if random patterns show a change anywhere else.
+ECO_SCOPE := u_input
+
 # RELEASE 1.1 SIGN-OFF
 # The ECO's own configuration on its final layout, then the own checks on it with the patched RTL
 # and bench. The bad inputs of the checks read the stages of release 1.0, which the ECO shares.

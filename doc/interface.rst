@@ -603,7 +603,9 @@ Requests that meet
      - The result is delivered once if the CK_HOST side had already taken its
        request, and lost otherwise.
    * - credit grant and first reference beat in one CK_SMP cycle
-     - Both count. The beat can use only a credit granted in an earlier cycle.
+     - Both count. The beat can use only a credit granted in an earlier cycle. A
+       first beat sampled at the CK_SMP edge that raises ``in_credit`` was sent before
+       that credit existed, and it cannot spend it.
 
 Changes from release 1.0
 ========================
@@ -615,4 +617,9 @@ error. An upstream that counts one credit for each reference then held one credi
 fewer than the block counted, and after twelve such cases the input port granted no
 credit until ``RST_SMP_N``. Release 1.1 applies the rules of section "Checks on
 each pair" above, by which such a beat spends its credit and the credit comes back.
-Every other rule of this document holds for both releases.
+
+Release 1.0 also let a first beat sampled at the edge that raises ``in_credit``
+spend that credit. A reference sent without a credit one cycle before a grant was
+then taken, and the upstream held one credit more than the block counted. Release
+1.1 counts the credit only for beats sampled after that edge. Every other rule of
+this document holds for both releases.

@@ -443,7 +443,10 @@ domain's reset.
 The credit manager grants one credit, a one-cycle pulse on ``in_credit`` from a
 register, whenever ``A - T - C`` is positive, and then adds one to C. Every first
 beat with ``in_type`` 0 that finds C positive spends that credit and subtracts one
-from C, wherever it comes. The pair is taken, adding one to T, only where a
+from C, wherever it comes. A credit counts for a beat only from the cycle after its
+pulse: the beat that arrives at the edge that raises ``in_credit`` finds C less that
+pulse, since the upstream sent it before the credit existed. The pair is taken,
+adding one to T, only where a
 reference is expected and only while ``smp_clear`` is low. A credit spent on a pair
 that is not taken raises ``A - T - C`` by one, so it is granted again at once, or,
 during a clear, with the fresh count of free slots at its end. No credit is lost.

@@ -10,7 +10,15 @@
    } pair_state_t;
  
    function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
-@@ -118,24 +119,28 @@
+@@ -46,6 +47,7 @@
+   endfunction
+ 
+   logic [3:0]            held;                    // credits held upstream
++  logic                  credit_held;
+   logic [COUNT_BITS-1:0] freed_gray;              // slots announced free, CK_CORE
+ 
+   // CROSSING CLEAR, CK_SMP END
+@@ -118,24 +120,31 @@
    logic        accept;
    logic        write_data;
    logic        write_marker;
@@ -18,6 +26,9 @@
    logic        dropped_event;
    logic        protocol_event;
  
++  // A beat that arrives at the edge that raises in_credit was sent before that credit existed.
++  assign credit_held = (held > 4'(in_credit));
++
    always_comb begin
      state_effective = state;
 -    dropped_event = 1'b0;
@@ -43,7 +54,7 @@
          end
          default: ;
        endcase
-@@ -147,6 +152,7 @@
+@@ -147,6 +156,7 @@
      accept = 1'b0;
      write_data = 1'b0;
      write_marker = 1'b0;
@@ -51,16 +62,28 @@
      protocol_event = 1'b0;
  
      if (beat_valid) begin
-@@ -171,7 +177,7 @@
+@@ -157,7 +167,7 @@
+             if (!beat_last) begin
+               state_next = DISCARD;
+             end
+-          end else if (held != '0 && !smp_clear) begin
++          end else if (credit_held && !smp_clear) begin
+             credit_used = 1'b1;
+             accept = 1'b1;
+             position_next = 8'd1;
+@@ -169,9 +179,9 @@
+           end else begin
+             // A pair sent on a credit and dropped in a clear still spends it, so the clear's
              // fresh count of free slots grants it again.
-             credit_used = (held != '0);
+-            credit_used = (held != '0);
++            credit_used = credit_held;
              dropped_event = 1'b1;
 -            state_next = beat_last ? DROP_MEASUREMENT : DROP_REFERENCE;
 +            state_next = beat_last ? DROP_EXPECT_MEASUREMENT : DROP_REFERENCE;
            end
          end
  
-@@ -194,7 +200,14 @@
+@@ -194,7 +204,14 @@
  
          EXPECT_MEASUREMENT: begin
            position_next = 8'd1;
@@ -69,14 +92,14 @@
 +            // A reference where the measurement was due ends the waiting pair as bad and starts a
 +            // pair that is dropped. The credit that the upstream spent on it is granted again.
 +            write_marker = 1'b1;
-+            credit_used = (held != '0);
++            credit_used = credit_held;
 +            dropped_event = 1'b1;
 +            state_next = beat_last ? DROP_EXPECT_MEASUREMENT : DROP_REFERENCE;
 +          end else if (beat_index == pair_index && !beat_last) begin
              state_next = MEASUREMENT;
            end else begin
              write_marker = 1'b1;
-@@ -210,6 +223,18 @@
+@@ -210,6 +227,18 @@
  
          DROP_REFERENCE: begin
            if (beat_last) begin
@@ -86,7 +109,7 @@
 +
 +        DROP_EXPECT_MEASUREMENT: begin
 +          if (!beat_type) begin
-+            credit_used = (held != '0);
++            credit_used = credit_held;
 +            dropped_event = 1'b1;
 +            state_next = beat_last ? DROP_EXPECT_MEASUREMENT : DROP_REFERENCE;
 +          end else if (beat_last) begin
@@ -95,7 +118,7 @@
              state_next = DROP_MEASUREMENT;
            end
          end
-@@ -220,9 +245,6 @@
+@@ -220,9 +249,6 @@
            end
          end
  
@@ -105,7 +128,7 @@
        endcase
      end
    end
-@@ -333,14 +355,16 @@
+@@ -333,14 +359,16 @@
  
    // EVENT COUNTS
    // Each Gray count steps at most every second CK_SMP cycle, so CK_CORE never samples two steps at once.
@@ -124,7 +147,7 @@
  
    always_comb begin
      for (int i = 0; i < 2; i++) begin
-@@ -358,9 +382,7 @@
+@@ -358,9 +386,7 @@
        end
      end else begin
        for (int i = 0; i < 2; i++) begin

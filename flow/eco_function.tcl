@@ -193,28 +193,80 @@ if {$step eq "patch"} {
   puts "ECO patch: [llength $removed] cells of the old cones removed"
 
   # PLACEMENT OF NEW CELLS
-  # Each new cell starts at the mean of the placed cells that it connects to, and legalization then
-  # takes the nearest free sites.
+  # Each new cell starts at the mean of the placed cells that it connects to. A few rounds then move
+  # every new cell to the mean of its nets' other pins, new cells included, which pulls chains of
+  # new cells together. Legalization takes the nearest free sites.
+  set position [dict create]
   foreach inst $eco_new_cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
     foreach net [signal_nets $inst] {
       dict set touched [$net getName] $net
-      foreach iterm [$net getITerms] {
-        set other [$iterm getInst]
-        if {$other ne $inst && [$other getPlacementStatus] ni {NONE UNPLACED}} {
-          set location [$other getLocation]
-          set sum_x [expr {$sum_x + [lindex $location 0]}]
-          set sum_y [expr {$sum_y + [lindex $location 1]}]
+    }
+  }
+  set pending $eco_new_cells
+  while {[llength $pending]} {
+    set waiting {}
+    foreach inst $pending {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach net [signal_nets $inst] {
+        foreach iterm [$net getITerms] {
+          set other [$iterm getInst]
+          if {$other eq $inst} {
+            continue
+          }
+          if {[dict exists $position [$other getName]]} {
+            lassign [dict get $position [$other getName]] x y
+          } elseif {[is_start $other]} {
+            lassign [$other getLocation] x y
+          } else {
+            continue
+          }
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
           incr count
         }
       }
+      if {$count == 0} {
+        lappend waiting $inst
+      } else {
+        dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
     }
-    if {$count == 0} {
-      error "ECO: [$inst getName] connects to no placed cell"
+    if {[llength $waiting] == [llength $pending]} {
+      error "ECO: [llength $waiting] new cells connect to no placed cell"
     }
-    $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+    set pending $waiting
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set moved [dict create]
+    foreach inst $eco_new_cells {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach net [signal_nets $inst] {
+        foreach iterm [$net getITerms] {
+          set other [$iterm getInst]
+          if {$other eq $inst} {
+            continue
+          }
+          if {[dict exists $position [$other getName]]} {
+            lassign [dict get $position [$other getName]] x y
+          } else {
+            lassign [$other getLocation] x y
+          }
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      dict set moved [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set position $moved
+  }
+  foreach inst $eco_new_cells {
+    lassign [dict get $position [$inst getName]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
   }
   legalize_new
@@ -230,61 +282,62 @@ if {$step eq "patch"} {
   exit
 }
 
-# REPAIR ROUND
+# REPAIR ROUNDS
 # As the round of the released flow, but the released cells are kept from resizing, so that only
-# cells of the patch and new buffers change.
-read_extraction ${stage}_before
-puts "before the round"
-report_corner_slacks
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# cells of the patch and new buffers change. Repair sees the new wires only as estimates, so the
+# round is repeated on the extraction of its own result while anything still misses.
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  read_extraction ${stage}_before_$round
+  puts "before round $round"
+  report_corner_slacks
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  if {![misses_side max] && ![misses_side min] && ![misses_limits]} {
+    puts "nothing to repair in round $round"
+    break
+  }
+  if {$round == $eco_rounds} {
+    puts "ECO: misses remain after [expr {$round - 1}] rounds"
+    break
+  }
 
-if {![misses_side max] && ![misses_side min] && ![misses_limits]} {
-  puts "nothing to repair: the patched database stands"
-  save_stage $stage
-  exit
-}
+  set before [dict create]
+  remove_fill
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[is_start $inst]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+  if {[misses_side max]} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {[misses_side min]} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    name_hold_cells ${stage}_$round
+  }
+  foreach inst [$block getInsts] {
+    if {[is_start $inst]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  legalize_new
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[is_start $inst]} {
-    $inst setDoNotTouch 1
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach net [signal_nets $inst] {
+      dict set touched [$net getName] $net
+    }
   }
+  puts "ECO round $round: [dict size $touched] nets routed again"
+  route_touched $touched
+  place_fill
 }
-remove_fill
-global_route -start_incremental
-repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-if {[misses_side max]} {
-  repair_timing -setup -setup_margin $eco_setup_margin
-}
-if {[misses_side min]} {
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-  name_hold_cells $stage
-}
-foreach inst [$block getInsts] {
-  if {[is_start $inst]} {
-    $inst setDoNotTouch 0
-  }
-}
-legalize_new
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach net [signal_nets $inst] {
-    dict set touched [$net getName] $net
-  }
-}
-puts "ECO round: [dict size $touched] nets routed again"
-route_touched $touched
-place_fill
 save_stage $stage
-
-read_extraction $stage
-puts "after the round"
-report_corner_slacks
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_hold_cells

@@ -32,10 +32,16 @@ step placement make place
 # The goals include the die outline, which the placement check measures on the placed design.
 step function signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design,bench,coverage,mutants,placement,goals \
   -D def=build/flow/3_place.def --out build/ci/function
+
 step latency_16_lanes make latency16
 step latency_16_lanes_bad_input make latency16-bad
 step equivalence make equivalence
 step early make early
+
+# RELEASE 1.1
+# The function checks of the ECO's configuration, on the copy that the patches of eco/ make.
+step eco_source make eco-source
+step eco_function signoff run signoff/pampanga_rsc_eco.toml -j 12 --only lock,design,bench --out build/ci/eco_function
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make floorplan_check

@@ -2,6 +2,7 @@ import argparse
 import os
 import random
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -9,11 +10,14 @@ import netlist as netlist_module  # noqa: E402
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
 CELL_LIB = os.path.join(KIT, "sky130_fd_sc_hd", "lib", "sky130_fd_sc_hd__ss_100C_1v60.lib")
-# Blocks of random patterns with their chance of a one. The skewed blocks reach the long carry
-# chains of counters, which even values almost never reach.
+# Blocks of random patterns. In each block every input takes its own chance of a one, from the
+# weights below (n: a one from n draws ORed, -n: ANDed), so that conditions on many bits of mixed
+# polarity, such as a count at one, come up in some blocks. Even values alone almost never reach
+# the long carry chains of counters.
 BLOCK = 2048
-WEIGHTS = (1, 2, 3, 4, 6, 8, -2, -3, -4, -6)
-PATTERNS = BLOCK * len(WEIGHTS)
+BLOCKS = 96
+WEIGHTS = (1, 1, 2, 3, 4, 6, -2, -3, -4, -6)
+PATTERNS = BLOCK * BLOCKS
 MASK = (1 << PATTERNS) - 1
 CONSTANT = re.compile(r"^1'b([01])$")
 
@@ -58,6 +62,61 @@ def compile_function(text):
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
     code = compile(expression, text, "eval")
     return names, code
+
+
+def smt_function(text, scope):
+    """A Liberty function as an SMT-LIB Boolean term over the names in scope."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!&|^()'*+]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            term = f"(not {primary()})"
+        elif token == "(":
+            term = expression()
+            take()
+        else:
+            term = scope[token]
+        while peek() == "'":
+            take()
+            term = f"(not {term})"
+        return term
+
+    def product():
+        terms = [primary()]
+        while peek() in ("&", "*") or (peek() is not None and peek() not in ("|", "+", "^", ")")):
+            if peek() in ("&", "*"):
+                take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def exclusive():
+        terms = [product()]
+        while peek() == "^":
+            take()
+            terms.append(product())
+        term = terms[0]
+        for other in terms[1:]:
+            term = f"(xor {term} {other})"
+        return term
+
+    def expression():
+        terms = [exclusive()]
+        while peek() in ("|", "+"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    return expression()
 
 
 # NETLIST GRAPH
@@ -166,6 +225,49 @@ class Design:
 
         return value
 
+    def smt(self, nets, prefix, leaf_name, lines):
+        """Defines each net that the given nets depend on, as prefix_N, and returns their terms."""
+        names = {}
+
+        def term(net):
+            constant = CONSTANT.match(net)
+            if constant:
+                return "true" if constant.group(1) == "1" else "false"
+            leaf = self.leaf(net)
+            if leaf is not None or net not in self.netlist.drivers:
+                return leaf_name(leaf or ("FLOATING", net))
+            return names[net]
+
+        order = []
+        seen = set()
+        stack = [(net, False) for net in nets]
+        while stack:
+            net, expanded = stack.pop()
+            if CONSTANT.match(net) or self.leaf(net) is not None or net not in self.netlist.drivers:
+                continue
+            if expanded:
+                if net not in names:
+                    names[net] = f"{prefix}{len(names)}"
+                    order.append(net)
+                continue
+            if net in seen:
+                continue
+            seen.add(net)
+            stack.append((net, True))
+            instance, pin = self.netlist.drivers[net]
+            master, pins = self.netlist.instances[instance]
+            for name in compiled(master, pin, self.functions)[0]:
+                stack.append((self.netlist.net(pins[name]) if name in pins else "1'b0", False))
+        for net in order:
+            instance, pin = self.netlist.drivers[net]
+            master, pins = self.netlist.instances[instance]
+            text = self.functions[master][pin]
+            scope = {}
+            for name in compiled(master, pin, self.functions)[0]:
+                scope[name] = term(self.netlist.net(pins[name]) if name in pins else "1'b0")
+            lines.append(f"(define-fun {names[net]} () Bool {smt_function(text, scope)})")
+        return {net: term(net) for net in nets}
+
     def cone(self, net):
         cells = []
         seen = set()
@@ -203,6 +305,42 @@ def compiled(master, pin, functions):
     return COMPILED[key]
 
 
+def in_scope(end, scope):
+    key = end[0]
+    return any(key == unit or key.startswith(unit + ".") for unit in scope)
+
+
+def exact_changes(old, new, old_ends, new_ends, ends, path):
+    leaves = {}
+
+    def leaf_name(leaf):
+        if leaf[0] == "FLOATING":
+            raise SystemExit(f"net without a driver in a cone: {leaf[1]}")
+        if leaf not in leaves:
+            leaves[leaf] = f"leaf{len(leaves)}"
+        return leaves[leaf]
+
+    definitions = []
+    old_terms = old.smt([old_ends[end] for end in ends], "old", leaf_name, definitions)
+    new_terms = new.smt([new_ends[end] for end in ends], "new", leaf_name, definitions)
+    lines = ["(set-logic QF_UF)"]
+    lines += [f"(declare-const {name} Bool)" for name in leaves.values()]
+    lines += definitions
+    for end in ends:
+        lines.append("(push 1)")
+        lines.append(f"(assert (xor {old_terms[old_ends[end]]} {new_terms[new_ends[end]]}))")
+        lines.append("(check-sat)")
+        lines.append("(pop 1)")
+    with open(path, "w") as script:
+        script.write("\n".join(lines) + "\n")
+    result = subprocess.run(["z3", "-T:600", path], capture_output=True, text=True)
+    answers = result.stdout.split()
+    if result.returncode != 0 or len(answers) != len(ends) or set(answers) - {"sat", "unsat"}:
+        raise SystemExit(f"the solver gave no answer for every end: exit {result.returncode}, "
+                         f"{len(answers)} answers for {len(ends)} ends, {result.stderr[:200]} {result.stdout[:200]}")
+    return {end for end, answer in zip(ends, answers) if answer == "sat"}
+
+
 def key_of(instance):
     """Registers keep their RTL name. The suffix after $ names the cell type that synthesis chose."""
     return instance.split("$")[0]
@@ -222,6 +360,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco11")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--scope", nargs="+", required=True, help="units that the RTL patch changes")
     arguments = parser.parse_args()
 
     masters = netlist_module.read_lef()
@@ -245,8 +384,8 @@ def main():
     def seeds(leaf):
         if leaf not in seed_values:
             value = 0
-            for weight in WEIGHTS:
-                value = (value << BLOCK) | skewed(weight)
+            for _ in range(BLOCKS):
+                value = (value << BLOCK) | skewed(generator.choice(WEIGHTS))
             seed_values[leaf] = value
         return seed_values[leaf]
 
@@ -261,7 +400,21 @@ def main():
     floating = [leaf for leaf in seed_values if leaf[0] == "FLOATING"]
     if floating:
         raise SystemExit(f"nets without a driver in a cone: {floating[:10]}")
-    changed = sorted(end for end in old_ends if old_value(old_ends[end]) != new_value(new_ends[end]))
+    differing = {end for end in old_ends if old_value(old_ends[end]) != new_value(new_ends[end])}
+
+    # EXACT COMPARISON IN THE PATCHED UNITS
+    # Random patterns miss rare conditions, such as a count at one while a credit pulse is out.
+    # Every end inside the patched units is therefore decided by the SMT solver. An end outside
+    # them that the patterns show changed means that the units were named too narrowly.
+    outside = sorted(end for end in differing if not in_scope(end, arguments.scope))
+    if outside:
+        raise SystemExit(f"ends outside {arguments.scope} changed: {outside[:10]}")
+    inside = sorted(end for end in old_ends if in_scope(end, arguments.scope))
+    decided = exact_changes(old, new, old_ends, new_ends, inside, arguments.report + ".smt2")
+    missed = differing - decided
+    if missed:
+        raise SystemExit(f"the solver found unchanged what the patterns show changed: {sorted(missed)[:10]}")
+    changed = sorted(decided)
     if not changed:
         raise SystemExit("no end changed its function")
 
@@ -359,7 +512,7 @@ def main():
 
     with open(arguments.report, "w") as report:
         report.write(f"patterns {PATTERNS} seed {arguments.seed}\n")
-        report.write(f"ends compared {len(old_ends)}\n")
+        report.write(f"ends compared {len(old_ends)}, {len(inside)} of them in {' '.join(arguments.scope)} by the solver\n")
         report.write(f"ends changed {len(changed)}\n")
         for key, pin in changed:
             report.write(f"  changed {key}/{pin}\n")

@@ -23,37 +23,89 @@ start = "build/flow/6_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0; the listed cells are the old next-state logic of the registers whose function changed, which the patch replaced and swept"
 except = [
-  # 36 cells of the old next-state logic of u_input.event_count
-  "rebuffer1434", "u_input._1040_", "u_input._1077_", "u_input._1078_", "u_input._1079_", "u_input._1080_",
-  "u_input._1081_", "u_input._1082_", "u_input._1083_", "u_input._1084_", "u_input._1085_", "u_input._1086_",
-  "u_input._1087_", "u_input._1088_", "u_input._1089_", "u_input._1090_", "u_input._1091_", "u_input._1092_",
-  "u_input._1093_", "u_input._1094_", "u_input._1095_", "u_input._1096_", "u_input._1097_", "u_input._1098_",
-  "u_input._1099_", "u_input._1100_", "u_input._1101_", "u_input._1102_", "u_input._1103_", "u_input._1104_",
-  "u_input._1105_", "u_input._1106_", "u_input._1107_", "u_input._1108_", "u_input._1109_", "u_input._1110_",
-  # 30 cells of the old next-state logic of u_input.state
-  "rebuffer566", "remap3243", "u_input._0720_", "u_input._0727_", "u_input._1027_", "u_input._1028_",
-  "u_input._1029_", "u_input._1030_", "u_input._1031_", "u_input._1032_", "u_input._1033_", "u_input._1034_",
-  "u_input._1035_", "u_input._1036_", "u_input._1037_", "u_input._1039_", "u_input._1041_", "u_input._1042_",
-  "u_input._1043_", "u_input._1044_", "u_input._1045_", "u_input._1046_", "u_input._1047_", "u_input._1048_",
-  "u_input._1049_", "u_input._1050_", "u_input._1051_", "u_input._1052_", "u_input._1053_", "u_input._1054_",
+  # 38 cells of the old next-state logic of u_input.event_count
+  "rebuffer1434", "remap3213", "u_input._1002_", "u_input._1040_", "u_input._1077_",
+  "u_input._1078_", "u_input._1079_", "u_input._1080_", "u_input._1081_", "u_input._1082_",
+  "u_input._1083_", "u_input._1084_", "u_input._1085_", "u_input._1086_", "u_input._1087_",
+  "u_input._1088_", "u_input._1089_", "u_input._1090_", "u_input._1091_", "u_input._1092_",
+  "u_input._1093_", "u_input._1094_", "u_input._1095_", "u_input._1096_", "u_input._1097_",
+  "u_input._1098_", "u_input._1099_", "u_input._1100_", "u_input._1101_", "u_input._1102_",
+  "u_input._1103_", "u_input._1104_", "u_input._1105_", "u_input._1106_", "u_input._1107_",
+  "u_input._1108_", "u_input._1109_", "u_input._1110_",
   # 14 cells of the old next-state logic of u_input.held
-  "remap3269", "remap3270", "remap3277", "remap3282", "remap3283", "remap3423",
-  "remap3424", "u_input._1207_", "u_input._1208_", "u_input._1209_", "u_input._1238_", "u_input._1240_",
-  "u_input._1241_", "u_input._1242_"
+  "remap3269", "remap3270", "remap3277", "remap3282", "remap3283",
+  "remap3423", "remap3424", "u_input._1207_", "u_input._1208_", "u_input._1209_",
+  "u_input._1238_", "u_input._1240_", "u_input._1241_", "u_input._1242_",
+  # 11 cells of the old next-state logic of u_input.pair_index
+  "u_input._1015_", "u_input._1016_", "u_input._1017_", "u_input._1019_", "u_input._1020_",
+  "u_input._1021_", "u_input._1022_", "u_input._1023_", "u_input._1024_", "u_input._1025_",
+  "u_input._1026_",
+  # 25 cells of the old next-state logic of u_input.position
+  "rebuffer1366", "rebuffer2032", "u_input._0986_", "u_input._1055_", "u_input._1056_",
+  "u_input._1057_", "u_input._1058_", "u_input._1059_", "u_input._1060_", "u_input._1061_",
+  "u_input._1062_", "u_input._1063_", "u_input._1064_", "u_input._1065_", "u_input._1066_",
+  "u_input._1067_", "u_input._1068_", "u_input._1069_", "u_input._1070_", "u_input._1071_",
+  "u_input._1072_", "u_input._1073_", "u_input._1074_", "u_input._1075_", "u_input._1076_",
+  # 30 cells of the old next-state logic of u_input.state
+  "rebuffer566", "remap3243", "u_input._0720_", "u_input._0727_", "u_input._1027_",
+  "u_input._1028_", "u_input._1029_", "u_input._1030_", "u_input._1031_", "u_input._1032_",
+  "u_input._1033_", "u_input._1034_", "u_input._1035_", "u_input._1036_", "u_input._1037_",
+  "u_input._1039_", "u_input._1041_", "u_input._1042_", "u_input._1043_", "u_input._1044_",
+  "u_input._1045_", "u_input._1046_", "u_input._1047_", "u_input._1048_", "u_input._1049_",
+  "u_input._1050_", "u_input._1051_", "u_input._1052_", "u_input._1053_", "u_input._1054_",
+  # 16 cells of the old next-state logic of u_input.taken
+  "rebuffer1409", "u_input._1014_", "u_input._1144_", "u_input._1145_", "u_input._1147_",
+  "u_input._1148_", "u_input._1149_", "u_input._1150_", "u_input._1151_", "u_input._1153_",
+  "u_input._1154_", "u_input._1155_", "u_input._1157_", "u_input._1158_", "u_input._1159_",
+  "u_input._1160_",
+  # 74 cells of the old next-state logic of u_input.u_fifo.storage
+  "rebuffer1542", "rebuffer1607", "rebuffer1609", "rebuffer1611", "rebuffer1612",
+  "rebuffer1613", "rebuffer1614", "rebuffer1615", "rebuffer1621", "rebuffer1622",
+  "rebuffer1623", "rebuffer1624", "rebuffer1625", "rebuffer1626", "rebuffer1627",
+  "rebuffer1628", "rebuffer1631", "rebuffer1632", "rebuffer1633", "rebuffer1634",
+  "rebuffer1635", "rebuffer1636", "rebuffer1637", "rebuffer1641", "rebuffer1643",
+  "rebuffer1644", "rebuffer1645", "rebuffer1646", "rebuffer1648", "rebuffer1649",
+  "rebuffer1650", "rebuffer1654", "rebuffer1655", "rebuffer1656", "rebuffer1657",
+  "rebuffer1658", "rebuffer1661", "rebuffer1662", "rebuffer1663", "rebuffer1664",
+  "rebuffer1665", "rebuffer1667", "rebuffer1669", "rebuffer1671", "rebuffer1673",
+  "rebuffer1674", "rebuffer1675", "rebuffer1676", "rebuffer1677", "rebuffer1679",
+  "rebuffer1680", "rebuffer1684", "rebuffer1685", "rebuffer1686", "rebuffer1687",
+  "rebuffer1688", "rebuffer1689", "u_input.u_fifo._0099_", "u_input.u_fifo._0100_", "u_input.u_fifo._0101_",
+  "u_input.u_fifo._0102_", "u_input.u_fifo._0103_", "u_input.u_fifo._0104_", "u_input.u_fifo._0116_", "u_input.u_fifo._0117_",
+  "u_input.u_fifo._0118_", "u_input.u_fifo._0119_", "u_input.u_fifo._0120_", "u_input.u_fifo._0121_", "u_input.u_fifo._0122_",
+  "u_input.u_fifo._0123_", "u_input.u_fifo._0124_", "u_input.u_fifo._0125_", "u_input.u_fifo._0126_",
+  # 51 cells of the old next-state logic of u_input.u_fifo.write_binary
+  "rebuffer1408", "rebuffer1551", "rebuffer1552", "rebuffer555", "rebuffer569",
+  "remap3212", "remap3214", "remap3406", "remap3407", "remap3418",
+  "u_input._0713_", "u_input._0715_", "u_input._0717_", "u_input._0718_", "u_input._0719_",
+  "u_input._0721_", "u_input._0722_", "u_input._0723_", "u_input._0724_", "u_input._0725_",
+  "u_input._0726_", "u_input._0984_", "u_input._0985_", "u_input._0987_", "u_input._0988_",
+  "u_input._0989_", "u_input._0990_", "u_input._0994_", "u_input._0997_", "u_input._0999_",
+  "u_input._1005_", "u_input._1008_", "u_input._1009_", "u_input.u_fifo._0086_", "u_input.u_fifo._0087_",
+  "u_input.u_fifo._0088_", "u_input.u_fifo._0089_", "u_input.u_fifo._0090_", "u_input.u_fifo._0091_", "u_input.u_fifo._0092_",
+  "u_input.u_fifo._0093_", "u_input.u_fifo._0094_", "u_input.u_fifo._0095_", "u_input.u_fifo._0096_", "u_input.u_fifo._0097_",
+  "u_input.u_fifo._0138_", "u_input.u_fifo._0139_", "u_input.u_fifo._0141_", "u_input.u_fifo._0143_", "u_input.u_fifo._0146_",
+  "u_input.u_fifo._0148_",
+  # 11 cells of the old next-state logic of u_input.u_fifo.write_gray
+  "u_input.u_fifo._0098_", "u_input.u_fifo._0142_", "u_input.u_fifo._0144_", "u_input.u_fifo._0145_", "u_input.u_fifo._0147_",
+  "u_input.u_fifo._0149_", "u_input.u_fifo._0150_", "u_input.u_fifo._0151_", "u_input.u_fifo._0152_", "u_input.u_fifo._0153_",
+  "u_input.u_fifo._0154_"
 ]
 
 # ECO TARGETS
-# The patch copies 155 cells, the next-state logic of the 23 registers whose function changed
-# (u_input.state, held and the dropped-pair count), from the patched netlist. Slew repair added
-# three buffers on the new wires to the dropped-pair count. The 80 cells of the old logic are
-# removed, and no released cell moves.
+# The patch copies 258 cells from the patched netlist, the next-state logic of the 703 register
+# pins whose function changed (u_input.state, position, pair_index, held, taken, the dropped-pair
+# count, and the write pointer and enables of the input FIFO). Repair added 31 buffers on the new
+# wires, chiefly for the FIFO's eight word enables of 78 loads each. The 270 cells of the old logic
+# are removed, and no released cell moves or changes size. The router also rerouted neighbours of
+# the new wires where they met congestion.
 [[goal]]
 figure = "cells_added"
-max = 158
+max = 289
 
 [[goal]]
 figure = "cells_removed"
-max = 80
+max = 270
 
 [[goal]]
 figure = "cells_moved"
@@ -65,7 +117,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 354
+max = 716
 
 # MACROS
 # The kit's LEF states no antenna values; the flow's run-time copy gives each input pin a gate area,
