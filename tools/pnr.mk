@@ -15,7 +15,8 @@ PNR_COMMON := flow/settings.tcl flow/scan.tcl $(PNR_SDC) $(FLOW_OUT)/sky130_sram
 SRAM_TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: floorplan pdn place cts route eco final gds views pnr_picture floorplan_check
+.PHONY: floorplan pdn place cts route eco final gds views pnr_picture floorplan_check model-check \
+  model-check-bad
 
 floorplan: $(FLOW_OUT)/2_1_floorplan.odb
 pdn: $(FLOW_OUT)/2_2_pdn.odb
@@ -73,24 +74,41 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb flow/gds.py
 # model.
 PNR_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PNR_VIEWS := $(FLOW_OUT)/$(TOP).lef $(foreach corner,$(PNR_CORNERS),$(FLOW_OUT)/$(TOP)_$(corner).lib \
-  $(FLOW_OUT)/$(TOP)_shift_$(corner).lib)
+  $(FLOW_OUT)/$(TOP)_shift_$(corner).lib) $(foreach mode,func shift,$(FLOW_OUT)/$(TOP).$(mode).model.sdc)
 PNR_ARRIVALS := $(foreach mode,func shift,$(foreach corner,$(PNR_CORNERS),$(FLOW_OUT)/arrivals/$(mode)_$(corner).txt))
 views: $(PNR_VIEWS) $(PNR_ARRIVALS)
 
 $(FLOW_OUT)/$(TOP).lef: $(FLOW_OUT)/6_final.odb flow/views.tcl
 	VIEW_CORNER=lef $(PNR_RUN) -log $(FLOW_OUT)/views_lef.log $(PNR_SCRIPTS)/views.tcl
 
-# The models' SDC leaves out the driving cells, so that their arcs hold the block alone.
-VIEW_SDC := $(foreach name,func shift common,$(FLOW_OUT)/views_sdc/$(TOP).$(name).sdc)
+# The models' SDC leaves out the driving cells, so that their arcs hold the block alone. The
+# drivers come back after the model is written, to read the sign-off's reference.
+VIEW_SDC := $(foreach name,func shift common drivers,$(FLOW_OUT)/views_sdc/$(TOP).$(name).sdc)
 $(FLOW_OUT)/views_sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(FLOW_OUT)/$(TOP)_shift_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(VIEW_SDC)
-	VIEW_CORNER=$* VIEW_MODE=shift $(PNR_RUN) -log $(FLOW_OUT)/views_shift_$*.log $(PNR_SCRIPTS)/views.tcl
+$(FLOW_OUT)/views_sdc/$(TOP).drivers.sdc: constraints/$(TOP).common.sdc
+	mkdir -p $(@D)
+	grep '^set_driving_cell' $< > $@
 
-$(FLOW_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(VIEW_SDC)
+# The session writes the model as the writer leaves it, with the sign-off's reference at each port
+# beside it, in views/, and the script moves the arcs to that reference.
+VIEW_MODEL = python3 scripts/timing_model.py --model $(FLOW_OUT)/views/$(1).lib \
+  --reference $(FLOW_OUT)/views/$(1).reference --sdc $(FLOW_OUT)/views_sdc/$(TOP).common.sdc \
+  --mode-sdc $(FLOW_OUT)/views_sdc/$(TOP).$(2).sdc --out $(3)
+
+$(FLOW_OUT)/$(TOP)_shift_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(VIEW_SDC) scripts/timing_model.py
+	VIEW_CORNER=$* VIEW_MODE=shift $(PNR_RUN) -log $(FLOW_OUT)/views_shift_$*.log $(PNR_SCRIPTS)/views.tcl
+	$(call VIEW_MODEL,$(TOP)_shift_$*,shift,$@)
+
+$(FLOW_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(VIEW_SDC) scripts/timing_model.py
 	VIEW_CORNER=$* VIEW_MODE=func $(PNR_RUN) -log $(FLOW_OUT)/views_$*.log $(PNR_SCRIPTS)/views.tcl
+	$(call VIEW_MODEL,$(TOP)_$*,func,$@)
+
+# The models' own SDC, with the plain budgets and none of the block's inner cells
+$(FLOW_OUT)/$(TOP).%.model.sdc: constraints/$(TOP).%.sdc constraints/$(TOP).common.sdc scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --sdc $< --corner "any corner, with the timing models" --out $@
 
 # Mean clock arrivals of the final database, from which the hand-off SDC takes its port delays
 $(FLOW_OUT)/arrivals/%.txt: $(FLOW_OUT)/6_final.odb flow/arrivals.tcl constraints/$(TOP).func.sdc \
@@ -114,3 +132,63 @@ $(FLOW_OUT)/6_final.png: $(FLOW_OUT)/6_final.odb flow/route_picture.tcl
 # FLOORPLAN CHECK
 floorplan_check: $(FLOW_OUT)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/3_place.def --flow flow
+
+# TIMING MODEL CHECK
+# Each mode's models and model SDC at each corner against the flat block with the mode's own SDC,
+# port group by port group. The MODEL_CHECK_ variables name another flow folder's database,
+# extraction and views, such as an ECO's.
+MODEL_CHECK_FLOW ?= $(FLOW_OUT)
+MODEL_CHECK_DATABASE ?= $(MODEL_CHECK_FLOW)/6_final.odb
+MODEL_CHECK_SPEF ?= $(MODEL_CHECK_FLOW)/6_final_CORNER.spef
+MODEL_CHECK_MACRO_LIB ?= $(MODEL_CHECK_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+MODEL_CHECK_MODELS ?= $(MODEL_CHECK_FLOW)
+MODEL_CHECK_MODEL_SDC ?= $(MODEL_CHECK_FLOW)
+MODEL_CHECK_SDC ?= constraints
+MODEL_CHECK_MODES ?= func shift
+MODEL_CHECK_CORNERS ?= $(PNR_CORNERS)
+MODEL_CHECK_OUT ?= $(MODEL_CHECK_FLOW)/model_check
+MODEL_CHECK_TOOL = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
+MODEL_CHECK_CELL_LIB = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib
+
+# model_check: folder of the models, folder of the reports
+model_check = mkdir -p $(2) && \
+  for mode in $(MODEL_CHECK_MODES); do for corner in $(MODEL_CHECK_CORNERS); do \
+    model=$(1)/$(TOP)_$$([ $$mode = func ] || echo $${mode}_)$$corner.lib; \
+    spef=$$(echo $(MODEL_CHECK_SPEF) | sed "s/CORNER/$$corner/"); \
+    for file in $(MODEL_CHECK_DATABASE) $(MODEL_CHECK_MACRO_LIB) $$spef $$model $(MODEL_CHECK_SDC)/$(TOP).$$mode.sdc \
+      $(MODEL_CHECK_MODEL_SDC)/$(TOP).$$mode.model.sdc; do \
+      test -s $$file || { echo "model check input $$file is missing FAIL"; exit 1; }; \
+    done; \
+    rm -f $(2)/flat_$${mode}_$$corner.txt $(2)/model_$${mode}_$$corner.txt; \
+    SIDE=flat CELL_LIB=$(MODEL_CHECK_CELL_LIB) MACRO_LIBS=$(abspath $(MODEL_CHECK_MACRO_LIB)) \
+      DATABASE=$(abspath $(MODEL_CHECK_DATABASE)) SPEF=$$(realpath $$spef) \
+      SDC=$(abspath $(MODEL_CHECK_SDC))/$(TOP).$$mode.sdc REPORT=$(abspath $(2))/flat_$${mode}_$$corner.txt \
+      $(MODEL_CHECK_TOOL) -log $(2)/flat_$${mode}_$$corner.log $(abspath scripts/model_check.tcl) > /dev/null 2>&1; \
+    SIDE=model CELL_LIB=$(MODEL_CHECK_CELL_LIB) MODEL=$$(realpath $$model) MODEL_CELL=$(TOP) \
+      SDC=$(abspath $(MODEL_CHECK_MODEL_SDC))/$(TOP).$$mode.model.sdc REPORT=$(abspath $(2))/model_$${mode}_$$corner.txt \
+      $(MODEL_CHECK_TOOL) -log $(2)/model_$${mode}_$$corner.log $(abspath scripts/model_check.tcl) > /dev/null 2>&1; \
+  done; done; \
+  tclsh scripts/model_check.tcl $(2) "$(MODEL_CHECK_MODES)" "$(MODEL_CHECK_CORNERS)" > $(2)/table.txt; \
+  status=$$?; cat $(2)/table.txt; exit $$status
+
+model-check:
+	@$(call model_check,$(MODEL_CHECK_MODELS),$(MODEL_CHECK_OUT))
+
+# A copy of the functional model at ss whose in_credit delay is 0.1 ns short, which the check must
+# refuse.
+MODEL_CHECK_BAD := $(MODEL_CHECK_OUT)/bad
+model-check-bad:
+	@test -s $(MODEL_CHECK_MODELS)/$(TOP)_ss_100C_1v60.lib || { echo "no functional model at ss FAIL"; exit 1; }
+	@mkdir -p $(MODEL_CHECK_BAD)/models
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); a=t.index('pin(\"in_credit\")'); b=t.index('pin(',a+1); \
+	  g=t[a:b].split('timing() {'); k=[i for i in range(1,len(g)) if 'sdf_cond' not in g[i]][0]; \
+	  g[k]=re.sub(r'(cell_(rise|fall)\(\w+\) \{\s*values\()([^;]*)', lambda m: m.group(1)+re.sub(r'-?[0-9.]+', \
+	  lambda n: '%.5f' % (float(n.group())-0.1), m.group(3)), g[k]); open(sys.argv[2],'w').write(t[:a]+'timing() {'.join(g)+t[b:])" \
+	  $(MODEL_CHECK_MODELS)/$(TOP)_ss_100C_1v60.lib $(MODEL_CHECK_BAD)/models/$(TOP)_ss_100C_1v60.lib
+	@$(MAKE) --no-print-directory MODEL_CHECK_MODES=func MODEL_CHECK_CORNERS=ss_100C_1v60 \
+	  MODEL_CHECK_MODELS=$(MODEL_CHECK_BAD)/models MODEL_CHECK_OUT=$(MODEL_CHECK_BAD) model-check \
+	  > $(MODEL_CHECK_BAD)/check.txt 2>&1; status=$$?; cat $(MODEL_CHECK_BAD)/check.txt; \
+	  if [ $$status -eq 0 ]; then echo "the optimistic model passed the check"; exit 1; fi; \
+	  grep -Eq '^in_credit +func +ss_100C_1v60 +setup .* FAIL$$' $(MODEL_CHECK_BAD)/check.txt \
+	    || { echo "the check failed without the in_credit setup line"; exit 1; }; \
+	  echo "the optimistic model failed the check, as it must"
