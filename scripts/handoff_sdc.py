@@ -1,10 +1,13 @@
 """Write a mode's SDC for the hand-off with plain port delays at one corner.
 
 The project's SDC times each port budget from a register's clock arrival through the sign-off
-helper. The hand-off copy moves each budget by the final database's mean clock arrival at the
-corner instead, so that it stands alone at the chip's side.
+helper. The hand-off copy for the netlist moves each budget by the final database's mean clock
+arrival at the corner instead, so that it stands alone at the chip's side. The copy for the timing
+models keeps the plain budgets and leaves out every line that names the block's inner cells, since
+the model has none.
 """
 import argparse
+import os
 import re
 import sys
 
@@ -33,6 +36,67 @@ def statements(text):
         sys.exit("unbalanced brackets at the end of the SDC")
 
 
+# Lines that need the block's own cells, pins or nets, which a timing model does not have
+INNER = re.compile(r"\b(get_cells|get_pins|get_nets|get_lib_cells|get_fanout|all_registers|current_design)\b")
+SOURCED = re.compile(r"source \[file join \[file dirname \[info script\]\] (\S+)\]")
+
+
+def boundary(text):
+    """Keeps the statements of an SDC that act at the block's boundary, each with its comments.
+
+    A statement goes when it queries the block's inner objects, uses a variable set from them, or
+    sets such a variable, and the comment lines right above it go with it.
+    """
+    inner = set()
+    for statement in statements(text):
+        stripped = statement.strip()
+        if INNER.search(stripped) or set(re.findall(r"\$(\w+)", stripped)) & inner:
+            inner.update(re.findall(r"\b(?:set|lappend) (\w+) ", stripped))
+
+    kept = []
+    comments = []
+    for statement in statements(text):
+        stripped = statement.strip()
+        if stripped.startswith("#"):
+            comments.append(statement)
+            continue
+        if not stripped:
+            kept += comments
+            comments = []
+            if kept and kept[-1].strip():
+                kept.append("")
+            continue
+        assigned = re.match(r"(?:set|lappend) (\w+) ", stripped)
+        if (INNER.search(stripped) or set(re.findall(r"\$(\w+)", stripped)) & inner or
+                (assigned and assigned.group(1) in inner)):
+            comments = []
+            continue
+        kept += comments + [statement]
+        comments = []
+    return kept + comments
+
+
+def model_statements(path, source):
+    """The mode's statements for a timing model, with the sourced SDC in place of its line."""
+    match = SOURCED.search(source)
+    if not match:
+        sys.exit(f"{path} sources no common SDC")
+    with open(os.path.join(os.path.dirname(path), match.group(1))) as handle:
+        common = handle.read()
+    kept = boundary(source.replace(match.group(0), common))
+
+    # The model's arcs hold the block's derate already, so the level above must not add its own.
+    cell = os.path.basename(path).split(".")[0]
+    last = max(index for index, statement in enumerate(kept) if statement.startswith("set_timing_derate"))
+    kept[last + 1:last + 1] = [
+        "",
+        "# The timing model's arcs carry the block's own derate, so the model takes none here.",
+        f"set_timing_derate -early 1.0 -cell_delay [get_lib_cells */{cell}]",
+        f"set_timing_derate -late 1.0 -cell_delay [get_lib_cells */{cell}]",
+    ]
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", required=True)
@@ -41,8 +105,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Without arrivals the budgets stay as they are: the timing models' arcs already count from the
-    # mean clock arrival, so the chip times a model with the plain budgets.
+    # Without arrivals the budgets stay as they are: the timing models' arcs count from the mean
+    # clock arrival once the chip's ideal clocks take off their clock tree paths.
     if args.arrivals:
         arrivals = read_arrivals(args.arrivals)
     else:
@@ -62,9 +126,17 @@ def main():
             "# " + ", ".join(f"{name} {value:.4f} ns" for name, value in sorted(arrivals.items())),
         ]
     else:
-        lines += ["# Port delays are the plain budgets, since the timing models count from the mean clock arrival."]
+        lines += [
+            "# Port delays are the plain budgets. The clocks stay ideal: the timer then takes each clock's",
+            "# mean arrival, the model's clock tree path, off the model's arcs, so that the budgets count",
+            "# from the mean arrival as in sign-off. Lines that name the block's inner cells are left out.",
+        ]
     lines.append("")
-    for statement in statements(source):
+    if args.arrivals:
+        inputs = list(statements(source))
+    else:
+        inputs = model_statements(args.sdc, source)
+    for statement in inputs:
         stripped = statement.strip()
         if stripped == "source /opt/signoff/sdc.tcl":
             helper_seen = True
