@@ -68,14 +68,32 @@ ECO_SCOPE := u_input
 ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml -j $(THREADS)
 ECO_FINAL_CHECKS = CHECK_NETLIST=$(ECO_FLOW)/6_final.v CHECK_DATABASE=$(ECO_FLOW)/6_final.odb \
   CHECK_DEF=$(ECO_FLOW)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOW_OUT)/2_1_floorplan.def CHECKS_OUT=$(ECO_DIR)/checks \
-  RTL="$(ECO_RTL)" BENCH="$(ECO_BENCH)"
+  RTL="$(ECO_RTL)" BENCH="$(ECO_BENCH)" MODEL_CHECK_FLOW=$(ECO_FLOW)
 
-.PHONY: eco-signoff
-eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_SOURCE)/design.json
+.PHONY: eco-signoff eco-views eco-handoff
+eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_SOURCE)/design.json $(ECO_FLOW)/views.stamp
 	@status=0; \
 	$(ECO_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory $(ECO_FINAL_CHECKS) checks || status=1; \
 	exit $$status
+
+# RELEASE 1.1 VIEWS
+# The view rules of the released flow, run on the ECO's folder. The ECO's final database is made by
+# its own stages, so the inner make must not remake it, and the views are written again whenever it
+# changes.
+ECO_INNER = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb -o $(ECO_FLOW)/6_final.gds
+ECO_VIEW_FILES = $(ECO_FLOW)/$(TOP).lef $(ECO_FLOW)/$(TOP)_*.lib $(ECO_FLOW)/$(TOP).*.model.sdc $(ECO_FLOW)/arrivals
+
+$(ECO_FLOW)/views.stamp: $(ECO_FLOW)/6_final.odb flow/views.tcl flow/arrivals.tcl scripts/timing_model.py \
+  scripts/handoff_sdc.py $(wildcard constraints/*.sdc)
+	rm -rf $(ECO_VIEW_FILES)
+	$(ECO_INNER) views
+	touch $@
+
+eco-views: $(ECO_FLOW)/views.stamp
+
+eco-handoff: $(ECO_FLOW)/views.stamp $(ECO_FLOW)/6_final.gds
+	$(ECO_INNER) HANDOFF=$(ECO_DIR)/handoff handoff
 
 # HAND-OFF VIEWS
 HANDOFF := $(BUILD)/handoff
@@ -95,10 +113,7 @@ handoff: $(FLOW_OUT)/6_final.gds views
 	      --arrivals $(FLOW_OUT)/arrivals/$${mode}_$$corner.txt --out $(HANDOFF)/$(TOP).$$mode.$$corner.sdc || exit 1; \
 	  done; \
 	done
-	for mode in func shift; do \
-	  python3 scripts/handoff_sdc.py --sdc constraints/$(TOP).$$mode.sdc --corner "any corner, with the timing models" \
-	    --out $(HANDOFF)/$(TOP).$$mode.model.sdc || exit 1; \
-	done
+	cp $(FLOW_OUT)/$(TOP).func.model.sdc $(FLOW_OUT)/$(TOP).shift.model.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)
 
 # CONTINUOUS INTEGRATION
