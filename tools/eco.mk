@@ -9,13 +9,14 @@ ECO_SYNTH := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_PATCH_TCL := $(ECO_DIR)/patch/patch.tcl
+SRAM_STRICT_MODEL := $(ECO_DIR)/sim/sky130_sram_2kbyte_1rw1r_32x512_8_strict.v
 ECO_RUN = FLOW_OUT=$(abspath $(ECO_FLOW)) $(PNR_TOOL)
 ECO_COMMON := flow/settings.tcl flow/scan.tcl flow/eco_function.tcl $(ECO_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
   $(ECO_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 STAMP_eco_source = $(ECO_PATCHES) $(RTL) $(BENCH) design.json scripts/eco_source.py
 
 .PHONY: eco-source eco-synth eco-patch eco-gds eco-views
-eco-source: $(ECO_SOURCE)/design.json
+eco-source: $(ECO_SOURCE)/design.json $(SRAM_STRICT_MODEL)
 eco-synth: $(ECO_NETLIST)
 eco-patch: $(ECO_PATCH_TCL)
 eco-gds: $(ECO_FLOW)/6_final.gds
@@ -26,6 +27,17 @@ $(ECO_SOURCE)/design.json: $(BUILD)/stamps/eco_source.sha
 	cp -r rtl tb design.json $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
 	python3 scripts/eco_source.py --design $@
+
+# STRICT SRAM MODEL
+# The macro leaves a port 1 read undefined where port 0 writes that word at the same edge, and the
+# kit's model only prints a warning, so this copy of the quiet model raises an error there. A
+# two-state run starts the model's registers at zero or at random, which can select both ports on
+# one word before the first edge, so the check waits until port 1 has been idle once.
+$(SRAM_STRICT_MODEL): $(SRAM_MODEL)
+	@mkdir -p $(@D)
+	sed 's/^endmodule/  reg port1_idle_seen = 0;\n\n  always @(negedge clk1) begin\n    if (csb1_reg === 1)\n      port1_idle_seen = 1;\n    else if (port1_idle_seen \&\& !csb0_reg \&\& !web0_reg \&\& addr0_reg == addr1_reg)\n      $$error("%m: word %0d written on port 0 and read on port 1 at one edge", addr1_reg);\n  end\n\nendmodule/' $< > $@.tmp
+	grep -q "read on port 1 at one edge" $@.tmp
+	mv $@.tmp $@
 
 ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['files']))")
 ECO_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['bench']['files']))")
