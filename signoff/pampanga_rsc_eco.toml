@@ -125,6 +125,9 @@ max = 716
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/eco/flow/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+# The simulation model is the quiet kit model with an error where port 0 writes a word that port
+# 1 reads at the same edge, which the macro leaves undefined (make eco-source writes it).
+model = ["build/eco/sim/sky130_sram_2kbyte_1rw1r_32x512_8_strict.v"]
 
 # The macro's Liberty allows 40 ps of transition on its address pins, which no kit cell meets at the
 # slow corner. Each pin has its own clkinv_8 against it, whose load the SDC holds to 13 fF; that gives
