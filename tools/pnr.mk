@@ -16,7 +16,7 @@ SRAM_TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_s
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .PHONY: floorplan pdn place cts route eco final gds views pnr_picture floorplan_check model-check \
-  model-check-bad
+  model-check-bad sdc-check sdc-check-bad
 
 floorplan: $(FLOW_OUT)/2_1_floorplan.odb
 pdn: $(FLOW_OUT)/2_2_pdn.odb
@@ -110,7 +110,8 @@ $(FLOW_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(VIEW_SDC) scr
 $(FLOW_OUT)/$(TOP).%.model.sdc: constraints/$(TOP).%.sdc constraints/$(TOP).common.sdc scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py --sdc $< --corner "any corner, with the timing models" --out $@
 
-# Mean clock arrivals of the final database, from which the hand-off SDC takes its port delays
+# The sign-off's reference register of each clock, and the credit and uncertainty of each output,
+# on the final database, from which the hand-off SDC takes its port delays
 $(FLOW_OUT)/arrivals/%.txt: $(FLOW_OUT)/6_final.odb flow/arrivals.tcl constraints/$(TOP).func.sdc \
   constraints/$(TOP).shift.sdc constraints/$(TOP).common.sdc
 	@mkdir -p $(@D)
@@ -192,3 +193,75 @@ model-check-bad:
 	  grep -Eq '^in_credit +func +ss_100C_1v60 +setup .* FAIL$$' $(MODEL_CHECK_BAD)/check.txt \
 	    || { echo "the check failed without the in_credit setup line"; exit 1; }; \
 	  echo "the optimistic model failed the check, as it must"
+
+# HAND-OFF SDC CHECK
+# Each mode's hand-off SDC at each corner, read as the chip's side reads it, against the flat block
+# with the mode's own SDC, port group by port group, in the model check's table. The SDC_CHECK_
+# variables name another flow folder's database, extraction and arrivals, such as an ECO's, and
+# SDC_CHECK_HANDOFF may name a folder of hand-off SDCs as delivered.
+SDC_CHECK_FLOW ?= $(FLOW_OUT)
+SDC_CHECK_DATABASE ?= $(SDC_CHECK_FLOW)/6_final.odb
+SDC_CHECK_SPEF ?= $(SDC_CHECK_FLOW)/6_final_CORNER.spef
+SDC_CHECK_MACRO_LIB ?= $(SDC_CHECK_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+SDC_CHECK_ARRIVALS ?= $(SDC_CHECK_FLOW)/arrivals
+SDC_CHECK_SDC ?= constraints
+SDC_CHECK_MODES ?= func shift
+SDC_CHECK_CORNERS ?= $(PNR_CORNERS)
+SDC_CHECK_OUT ?= $(SDC_CHECK_FLOW)/sdc_check
+SDC_CHECK_HANDOFF ?= $(SDC_CHECK_OUT)/handoff
+SDC_CHECK_FILES = $(SDC_CHECK_HANDOFF)/$(TOP).common.sdc $(foreach mode,$(SDC_CHECK_MODES),$(foreach \
+  corner,$(SDC_CHECK_CORNERS),$(SDC_CHECK_HANDOFF)/$(TOP).$(mode).$(corner).sdc))
+
+# The hand-off SDC of each mode and corner from that folder's arrivals, as make handoff writes it
+$(SDC_CHECK_OUT)/handoff/$(TOP).common.sdc: $(SDC_CHECK_SDC)/$(TOP).common.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SDC_CHECK_OUT)/handoff/$(TOP).func.%.sdc: $(SDC_CHECK_ARRIVALS)/func_%.txt $(SDC_CHECK_SDC)/$(TOP).func.sdc \
+  scripts/handoff_sdc.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_sdc.py --sdc $(SDC_CHECK_SDC)/$(TOP).func.sdc --corner $* --arrivals $< --out $@
+
+$(SDC_CHECK_OUT)/handoff/$(TOP).shift.%.sdc: $(SDC_CHECK_ARRIVALS)/shift_%.txt $(SDC_CHECK_SDC)/$(TOP).shift.sdc \
+  scripts/handoff_sdc.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_sdc.py --sdc $(SDC_CHECK_SDC)/$(TOP).shift.sdc --corner $* --arrivals $< --out $@
+
+sdc-check: $(SDC_CHECK_FILES)
+	@mkdir -p $(SDC_CHECK_OUT) && \
+	for mode in $(SDC_CHECK_MODES); do for corner in $(SDC_CHECK_CORNERS); do \
+	  handoff=$(SDC_CHECK_HANDOFF)/$(TOP).$$mode.$$corner.sdc; \
+	  spef=$$(echo $(SDC_CHECK_SPEF) | sed "s/CORNER/$$corner/"); \
+	  for file in $(SDC_CHECK_DATABASE) $(SDC_CHECK_MACRO_LIB) $$spef $(SDC_CHECK_SDC)/$(TOP).$$mode.sdc $$handoff; do \
+	    test -s $$file || { echo "sdc check input $$file is missing FAIL"; exit 1; }; \
+	  done; \
+	  rm -f $(SDC_CHECK_OUT)/flat_$${mode}_$$corner.txt $(SDC_CHECK_OUT)/handoff_$${mode}_$$corner.txt; \
+	  SIDE=flat CELL_LIB=$(MODEL_CHECK_CELL_LIB) MACRO_LIBS=$(abspath $(SDC_CHECK_MACRO_LIB)) \
+	    DATABASE=$(abspath $(SDC_CHECK_DATABASE)) SPEF=$$(realpath $$spef) \
+	    SDC=$(abspath $(SDC_CHECK_SDC))/$(TOP).$$mode.sdc REPORT=$(abspath $(SDC_CHECK_OUT))/flat_$${mode}_$$corner.txt \
+	    $(MODEL_CHECK_TOOL) -log $(SDC_CHECK_OUT)/flat_$${mode}_$$corner.log $(abspath scripts/model_check.tcl) > /dev/null 2>&1; \
+	  SIDE=handoff CELL_LIB=$(MODEL_CHECK_CELL_LIB) MACRO_LIBS=$(abspath $(SDC_CHECK_MACRO_LIB)) \
+	    DATABASE=$(abspath $(SDC_CHECK_DATABASE)) SPEF=$$(realpath $$spef) SDC=$$(realpath $$handoff) \
+	    REPORT=$(abspath $(SDC_CHECK_OUT))/handoff_$${mode}_$$corner.txt \
+	    $(MODEL_CHECK_TOOL) -log $(SDC_CHECK_OUT)/handoff_$${mode}_$$corner.log $(abspath scripts/model_check.tcl) > /dev/null 2>&1; \
+	done; done; \
+	tclsh scripts/model_check.tcl $(SDC_CHECK_OUT) "$(SDC_CHECK_MODES)" "$(SDC_CHECK_CORNERS)" handoff > $(SDC_CHECK_OUT)/table.txt; \
+	status=$$?; cat $(SDC_CHECK_OUT)/table.txt; exit $$status
+
+# A copy of the functional hand-off SDC at ss whose input delay on in_* is 0.1 ns short, which the
+# check must refuse. The copy stays out of a folder named handoff, where make would write it again.
+SDC_CHECK_BAD := $(SDC_CHECK_OUT)/bad
+sdc-check-bad: $(SDC_CHECK_HANDOFF)/$(TOP).func.ss_100C_1v60.sdc $(SDC_CHECK_HANDOFF)/$(TOP).common.sdc
+	@mkdir -p $(SDC_CHECK_BAD)/sdc
+	cp $(SDC_CHECK_HANDOFF)/$(TOP).common.sdc $(SDC_CHECK_BAD)/sdc/
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
+	  t,n=re.subn(r'(set_input_delay -clock CK_SMP -max )([0-9.]+)( \[get_ports \{in_bin)', \
+	  lambda m: m.group(1)+'%.4f' % (float(m.group(2))-0.1)+m.group(3), t); assert n==1; open(sys.argv[2],'w').write(t)" \
+	  $(SDC_CHECK_HANDOFF)/$(TOP).func.ss_100C_1v60.sdc $(SDC_CHECK_BAD)/sdc/$(TOP).func.ss_100C_1v60.sdc
+	@$(MAKE) --no-print-directory SDC_CHECK_MODES=func SDC_CHECK_CORNERS=ss_100C_1v60 \
+	  SDC_CHECK_HANDOFF=$(SDC_CHECK_BAD)/sdc SDC_CHECK_OUT=$(SDC_CHECK_BAD) sdc-check \
+	  > $(SDC_CHECK_BAD)/check.txt 2>&1; status=$$?; cat $(SDC_CHECK_BAD)/check.txt; \
+	  if [ $$status -eq 0 ]; then echo "the optimistic hand-off SDC passed the check"; exit 1; fi; \
+	  grep -Eq '^in_\* +func +ss_100C_1v60 +setup .* FAIL$$' $(SDC_CHECK_BAD)/check.txt \
+	    || { echo "the check failed without the in_* setup line"; exit 1; }; \
+	  echo "the optimistic hand-off SDC failed the check, as it must"
