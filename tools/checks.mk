@@ -29,9 +29,9 @@ CHECK_ROUTER = laypnr -threads $(or $(THREADS),4) -no_init -no_splash -exit
 .PHONY: checks checks-bad check-scan check-scan-bad check-xprop check-xprop-bad check-clock check-clock-bad \
   check-hold check-hold-bad check-utilization check-utilization-bad
 
-checks: check-scan check-xprop check-clock check-hold check-utilization latency16 model-check
+checks: check-scan check-xprop check-clock check-hold check-utilization latency16 model-check sdc-check
 checks-bad: check-scan-bad check-xprop-bad check-clock-bad check-hold-bad check-utilization-bad latency16-bad \
-  model-check-bad
+  model-check-bad sdc-check-bad
 
 # RECIPES
 # A missing input, a crash or an exit without the expected lines fails the check.
