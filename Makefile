@@ -68,7 +68,7 @@ ECO_SCOPE := u_input
 ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml -j $(THREADS)
 ECO_FINAL_CHECKS = CHECK_NETLIST=$(ECO_FLOW)/6_final.v CHECK_DATABASE=$(ECO_FLOW)/6_final.odb \
   CHECK_DEF=$(ECO_FLOW)/6_final.def CHECK_FLOORPLAN_DEF=$(FLOW_OUT)/2_1_floorplan.def CHECKS_OUT=$(ECO_DIR)/checks \
-  RTL="$(ECO_RTL)" BENCH="$(ECO_BENCH)" MODEL_CHECK_FLOW=$(ECO_FLOW)
+  RTL="$(ECO_RTL)" BENCH="$(ECO_BENCH)" MODEL_CHECK_FLOW=$(ECO_FLOW) SDC_CHECK_FLOW=$(ECO_FLOW)
 
 .PHONY: eco-signoff eco-views eco-handoff
 eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_SOURCE)/design.json $(ECO_FLOW)/views.stamp

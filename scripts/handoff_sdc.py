@@ -1,27 +1,75 @@
 """Write a mode's SDC for the hand-off with plain port delays at one corner.
 
 The project's SDC times each port budget from a register's clock arrival through the sign-off
-helper. The hand-off copy for the netlist moves each budget by the final database's mean clock
-arrival at the corner instead, so that it stands alone at the chip's side. The copy for the timing
-models keeps the plain budgets and leaves out every line that names the block's inner cells, since
-the model has none.
+helper. The hand-off copy for the netlist moves each budget to that register's arrival at the
+corner, late or early as the sign-off takes it, and gives each output the reconvergence credit
+and the uncertainty that the sign-off gives its paths, so that it stands alone at the chip's side
+with propagated clocks. The copy for the timing models keeps the plain budgets and leaves out every line that names
+the block's inner cells, since the model has none.
 """
 import argparse
+import math
 import os
 import re
 import sys
 
 
 def read_arrivals(path):
-    arrivals = {}
+    """The reference register of each clock, and each output's credits and worst paths' uncertainty."""
+    clocks = {}
+    credits = {}
+    uncertainties = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 2:
-                arrivals[fields[0]] = float(fields[1])
-    if not arrivals:
-        sys.exit(f"no clock arrivals in {path}")
-    return arrivals
+            if not fields:
+                continue
+            if fields[0] == "clock" and len(fields) == 10 and fields[2::2] == ["mean", "reference", "late", "early"]:
+                clocks[fields[1]] = {"mean": float(fields[3]), "reference": fields[5], "late": float(fields[7]),
+                                     "early": float(fields[9])}
+            elif fields[0] == "credit" and len(fields) % 2 == 0:
+                credits[fields[1]] = {name: float(value) for name, value in zip(fields[2::2], fields[3::2])}
+            elif fields[0] == "uncertainty" and len(fields) == 6 and fields[2::2] == ["setup", "hold"]:
+                uncertainties[fields[1]] = {check: None if value == "-" else float(value)
+                                            for check, value in zip(fields[2::2], fields[3::2])}
+            else:
+                sys.exit(f"{path}: unreadable line '{line.strip()}'")
+    if not clocks or not credits:
+        sys.exit(f"no reference registers or no output credits in {path}")
+    for port, values in credits.items():
+        if set(values) != set(clocks):
+            sys.exit(f"{path}: {port} has credits for {sorted(values)}, not for every clock")
+    if set(uncertainties) != set(credits):
+        sys.exit(f"{path}: the outputs with an uncertainty are not those with credits")
+    return clocks, credits, uncertainties
+
+
+def clock_uncertainties(inputs):
+    """The clocks' own setup and hold uncertainty; lines on single pins do not reach the ports."""
+    found = {}
+    for statement in inputs:
+        match = re.fullmatch(r"set_clock_uncertainty -(setup|hold) ([0-9.]+) \[(?:all_clocks|get_clocks (\w+))\]",
+                             statement.strip())
+        if match:
+            check, value, clock = match.groups()
+            found.setdefault(check, {})[clock or "*"] = float(value)
+    return found
+
+
+def port_names(target, known):
+    """The ports of known that a get_ports list names; a pattern that matches none stops the script."""
+    match = re.fullmatch(r"\[get_ports (?:\{(.*)\}|(\S+))\]", target.strip())
+    if not match:
+        sys.exit(f"a port list that this script does not read: {target}")
+    names = []
+    for pattern in (match.group(1) or match.group(2)).split():
+        expression = re.compile("".join(".*" if char == "*" else re.escape(char) for char in pattern))
+        found = sorted((name for name in known if expression.fullmatch(name)),
+                       key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+        if not found:
+            sys.exit(f"{pattern} matches no output of the arrivals")
+        names += [name for name in found if name not in names]
+    return names
 
 
 def statements(text):
@@ -97,20 +145,63 @@ def model_statements(path, source):
     return kept
 
 
+def outward(delay, side):
+    """A delay to 0.1 ps, rounded up for -max and down for -min, so that rounding never gains slack."""
+    steps = delay * 1e4
+    steps = math.ceil(steps - 1e-6) if side == "-max" else math.floor(steps + 1e-6)
+    return f"{steps / 1e4:.4f}"
+
+
+def reference_delays(command, side, budget, clock, target, arrivals, own):
+    """Port delay lines that put a budget at the sign-off's reference register.
+
+    Input setup launches at the register's late arrival and input hold at its early one. Output
+    setup captures at the early arrival and output hold at the late one, each less the credit that
+    the timer gives the port's paths and with the register's uncertainty beyond the clock's own, so
+    outputs whose figures differ get lines of their own.
+    """
+    clocks, credits, uncertainties = arrivals
+    reference = clocks[clock]
+    if command == "set_input_delay":
+        delay = budget + reference["late" if side == "-max" else "early"]
+        return [f"{command} -clock {clock} {side} {outward(delay, side)} {target}"]
+    check = "setup" if side == "-max" else "hold"
+    clock_own = own.get(check, {}).get(clock, own.get(check, {}).get("*"))
+    if clock_own is None:
+        sys.exit(f"no {check} uncertainty for {clock}")
+    groups = {}
+    for name in port_names(target, credits):
+        credit = credits[name][clock]
+        path = uncertainties[name][check]
+        extra = 0.0 if path is None else path - clock_own
+        # On either side the credit gives slack back and the extra uncertainty takes it.
+        shift = extra - credit if side == "-max" else credit - extra
+        groups.setdefault(outward(shift, side), []).append(name)
+    lines = []
+    for shift, names in sorted(groups.items(), key=lambda item: float(item[0])):
+        if side == "-max":
+            delay = budget - reference["early"] + float(shift)
+        else:
+            delay = budget - reference["late"] + float(shift)
+        ports = target if len(groups) == 1 else f"[get_ports {{{' '.join(names)}}}]"
+        lines.append(f"{command} -clock {clock} {side} {outward(delay, side)} {ports}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--arrivals", help="clock arrivals of the final database at the corner")
+    parser.add_argument("--arrivals", help="reference registers and output figures of the final database at the corner")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     # Without arrivals the budgets stay as they are: the timing models' arcs count from the mean
     # clock arrival once the chip's ideal clocks take off their clock tree paths.
+    arrivals = None
     if args.arrivals:
         arrivals = read_arrivals(args.arrivals)
-    else:
-        arrivals = {name: 0.0 for name in ("CK_CORE", "CK_HOST", "CK_SMP")}
+        clocks = arrivals[0]
     with open(args.sdc) as handle:
         source = handle.read()
 
@@ -120,11 +211,22 @@ def main():
     budgets = 0
     lines = [f"# Generated by scripts/handoff_sdc.py from {args.sdc} for {args.corner}."]
     if args.arrivals:
+        common = re.search(r"\b(\w+\.common\.sdc)\b", source)
         lines += [
-            "# Input delays are the budgets plus the final database's mean clock arrival at this corner,",
-            "# and output delays the budgets less it:",
-            "# " + ", ".join(f"{name} {value:.4f} ns" for name, value in sorted(arrivals.items())),
+            "# It times the flat netlist with the SPEF of this corner, read after this file. It reads",
+            f"# {common.group(1) if common else 'the common SDC'} from its own folder, and the delays below "
+            "assume that file's 5%",
+            "# derates, drivers and loads. The clocks are propagated through the block's own tree, which",
+            "# this file sets.",
+            "# Each port delay moves the budget to the register that sign-off counts it from, near each",
+            "# clock's mean arrival. Input -max delays add that register's late arrival and -min delays",
+            "# its early one. Output -max delays take off its early arrival and -min delays its late one,",
+            "# and each gives back the least reconvergence credit between that register and the port's own",
+            "# registers and keeps that register's clock uncertainty beyond its clock's own, such as an",
+            "# SRAM margin. Every delay is rounded outward to 0.1 ps.",
         ]
+        lines += [f"# {name} at {values['reference']}, late {values['late']:.4f} ns, early {values['early']:.4f} ns, "
+                  f"mean of all registers {values['mean']:.4f} ns" for name, values in sorted(clocks.items())]
     else:
         lines += [
             "# Port delays are the plain budgets. The clocks stay ideal: the timer then takes each clock's",
@@ -134,18 +236,22 @@ def main():
     lines.append("")
     if args.arrivals:
         inputs = list(statements(source))
+        own = clock_uncertainties(inputs)
     else:
         inputs = model_statements(args.sdc, source)
     for statement in inputs:
         stripped = statement.strip()
         if stripped == "source /opt/signoff/sdc.tcl":
             helper_seen = True
+            if args.arrivals:
+                lines += ["# The port delays hold the block's clock tree, so the clocks are propagated.",
+                          "set_propagated_clock [all_clocks]"]
             continue
         match = re.fullmatch(r"set outside \[at_mean_arrival (\w+)\]", stripped)
         if match:
             clock = match.group(1)
-            if clock not in arrivals:
-                sys.exit(f"no arrival for {clock}")
+            if arrivals is not None and clock not in clocks:
+                sys.exit(f"no reference register for {clock}")
             continue
         match = re.fullmatch(r"set (inputs|outputs) (\[get_ports .*\])", stripped)
         if match:
@@ -161,13 +267,10 @@ def main():
                 if name not in variables:
                     sys.exit(f"unknown port list {target}")
                 target = variables[name]
-            # The chip launches and captures at the mean arrival: an input budget starts there,
-            # and an output budget ends there, so the arrival counts once each way.
-            if command == "set_input_delay":
-                delay = float(value) + arrivals[clock]
+            if arrivals is None:
+                lines.append(f"{command} -clock {clock} {side} {float(value):.4f} {target}")
             else:
-                delay = float(value) - arrivals[clock]
-            lines.append(f"{command} -clock {clock} {side} {delay:.4f} {target}")
+                lines += reference_delays(command, side, float(value), clock, target, arrivals, own)
             budgets += 1
             continue
         if "at_mean_arrival" in stripped or "$outside" in stripped:

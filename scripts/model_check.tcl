@@ -1,4 +1,4 @@
-# Largest excess of the model's slack over the flat block's, in ns
+# Largest excess of the model's or the hand-off SDC's slack over the flat block's, in ns
 set tolerance 0.020
 
 # Ports by group, in the order of the table, with buses by their names. A port that matches no
@@ -31,6 +31,18 @@ proc read_flat {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+}
+
+# The hand-off SDC times the same database alone, as the chip's side reads it: the SDC, which
+# propagates the clocks itself, and then the extraction.
+proc read_handoff {} {
+  read_liberty $::env(CELL_LIB)
+  foreach library $::env(MACRO_LIBS) {
+    read_liberty $library
+  }
+  read_db $::env(DATABASE)
+  read_sdc $::env(SDC)
   read_spef $::env(SPEF)
 }
 
@@ -151,20 +163,21 @@ proc slack_text {value} {
   return [expr {$value eq "INF" ? "none" : [format %+.3f $value]}]
 }
 
-# A row fails where the model has more slack than the flat block, or keeps no path where the
-# flat block has one. A port whose own slack is optimistic fails its row too, since a group's worst
-# port can hide it, and the worst such port of the row is named below the table.
-proc compare {folder modes corners} {
+# A row fails where the model, or the hand-off SDC, has more slack than the flat block, or keeps
+# no path where the flat block has one. A port whose own slack is optimistic fails its row too,
+# since a group's worst port can hide it, and the worst such port of the row is named below the
+# table.
+proc compare {folder modes corners side} {
   set rows 0
   set failures 0
   set port_lines {}
-  puts [format "%-10s %-6s %-13s %-6s %9s %9s %9s" "port group" mode corner check flat model difference]
+  puts [format "%-10s %-6s %-13s %-6s %9s %9s %9s" "port group" mode corner check flat $side difference]
   foreach mode $modes {
     foreach corner $corners {
       set flat [read_report $folder/flat_${mode}_$corner.txt]
-      set model [read_report $folder/model_${mode}_$corner.txt]
-      if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
-        error "$mode $corner: the flat block and the model have different ports"
+      set other [read_report $folder/${side}_${mode}_$corner.txt]
+      if {[lsort [dict keys $flat]] ne [lsort [dict keys $other]]} {
+        error "$mode $corner: the flat block and the $side have different ports"
       }
       set members [dict create]
       dict for {port values} $flat {
@@ -176,43 +189,43 @@ proc compare {folder modes corners} {
         }
         foreach check {setup hold} {
           set flat_values {}
-          set model_values {}
+          set other_values {}
           set optimistic {}
           foreach port [dict get $members $group] {
             set flat_slack [dict get $flat $port $check]
-            set model_slack [dict get $model $port $check]
+            set other_slack [dict get $other $port $check]
             lappend flat_values $flat_slack
-            lappend model_values $model_slack
+            lappend other_values $other_slack
             if {$flat_slack eq "INF"} {
               continue
             }
-            set excess [expr {$model_slack eq "INF" ? "INF" : $model_slack - $flat_slack}]
+            set excess [expr {$other_slack eq "INF" ? "INF" : $other_slack - $flat_slack}]
             if {$excess eq "INF" || $excess > $::tolerance} {
-              lappend optimistic [list $excess $port $flat_slack $model_slack]
+              lappend optimistic [list $excess $port $flat_slack $other_slack]
             }
           }
           set flat_worst [worst $flat_values]
-          set model_worst [worst $model_values]
+          set other_worst [worst $other_values]
           if {$flat_worst eq "INF"} {
             set difference "-"
             set pass 1
-          } elseif {$model_worst eq "INF"} {
+          } elseif {$other_worst eq "INF"} {
             set difference "-"
             set pass 0
           } else {
-            set difference [format %+.3f [expr {$model_worst - $flat_worst}]]
-            set pass [expr {$model_worst <= $flat_worst + $::tolerance}]
+            set difference [format %+.3f [expr {$other_worst - $flat_worst}]]
+            set pass [expr {$other_worst <= $flat_worst + $::tolerance}]
           }
           if {[llength $optimistic]} {
             set pass 0
             lassign [lindex [lsort -real -decreasing -index 0 [lmap item $optimistic {
               lreplace $item 0 0 [expr {[lindex $item 0] eq "INF" ? 1e9 : [lindex $item 0]}]
-            }]] 0] excess port flat_slack model_slack
-            lappend port_lines [format "%s %s %s %s: %d ports optimistic, worst %s flat %s model %s FAIL" $group \
-              $mode $corner $check [llength $optimistic] $port [slack_text $flat_slack] [slack_text $model_slack]]
+            }]] 0] excess port flat_slack other_slack
+            lappend port_lines [format "%s %s %s %s: %d ports optimistic, worst %s flat %s %s %s FAIL" $group \
+              $mode $corner $check [llength $optimistic] $port [slack_text $flat_slack] $side [slack_text $other_slack]]
           }
           puts [format "%-10s %-6s %-13s %-6s %9s %9s %9s %s" $group $mode $corner $check \
-            [slack_text $flat_worst] [slack_text $model_worst] $difference [expr {$pass ? "PASS" : "FAIL"}]]
+            [slack_text $flat_worst] [slack_text $other_worst] $difference [expr {$pass ? "PASS" : "FAIL"}]]
           incr rows
           if {!$pass} {
             incr failures
@@ -224,26 +237,36 @@ proc compare {folder modes corners} {
   foreach line $port_lines {
     puts $line
   }
-  puts [format "model check: %d rows, %d failed, tolerance %.3f ns %s" $rows $failures $::tolerance \
-    [expr {$failures ? "FAIL" : "PASS"}]]
+  puts [format "%s check: %d rows, %d failed, tolerance %.3f ns %s" [dict get $::check_names $side] $rows $failures \
+    $::tolerance [expr {$failures ? "FAIL" : "PASS"}]]
   return [expr {$failures == 0}]
 }
 
 # RUN
-# In tclsh the file compares the reports of a folder: tclsh model_check.tcl FOLDER MODES CORNERS.
-# In the timer it writes one side's report to REPORT, the flat block's (SIDE flat) or the model's.
+# In tclsh the file compares the reports of a folder against the flat block's:
+# tclsh model_check.tcl FOLDER MODES CORNERS [model|handoff]. In the timer it writes one side's
+# report to REPORT, the flat block's (SIDE flat), the model's (model) or the hand-off SDC's (handoff).
+set check_names {model model handoff sdc}
 if {[info commands read_liberty] eq ""} {
-  lassign $argv folder modes corners
-  if {[catch {compare $folder $modes $corners} passed]} {
-    puts "model check: $passed FAIL"
+  lassign $argv folder modes corners side
+  if {$side eq ""} {
+    set side model
+  }
+  if {![dict exists $check_names $side]} {
+    puts "model check: no side '$side' FAIL"
+    exit 1
+  }
+  if {[catch {compare $folder $modes $corners $side} passed]} {
+    puts "[dict get $check_names $side] check: $passed FAIL"
     exit 1
   }
   exit [expr {$passed ? 0 : 1}]
 }
 
-if {$::env(SIDE) eq "flat"} {
-  read_flat
-} else {
-  read_model
+switch $::env(SIDE) {
+  flat {read_flat}
+  model {read_model}
+  handoff {read_handoff}
+  default {error "no side $::env(SIDE)"}
 }
 write_port_slacks

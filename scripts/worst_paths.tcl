@@ -6,6 +6,10 @@
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$::env(CORNER).lib
 read_liberty $::env(SRAM_LIB)
 read_db $::env(DATABASE)
+
+# As in sign-off, the SDC is read on the extracted wires, so that the helper picks the register at
+# the mean arrival from the final delays. The second read times the SDC's loads.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
