@@ -9,7 +9,9 @@ concrete failing case, and the fix is now part of *Pampanga-RSC specification*. 
 DR-18 were found on a second reading of the plan, after the first fixes. DR-19 arose
 with the RTL of the result and register ports. DR-20 to DR-25 come from a separate
 review of the clock trees of R13 (inverter stages, leaves sized from the slew limit),
-worked case by case from the requirements and the specification alone.
+worked case by case from the requirements and the specification alone. DR-26 is the
+defect that release 1.1 corrects, and DR-27 was found while its bench case was
+written.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
 reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
@@ -126,8 +128,9 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - medium
      - The peak unit ignores lanes beyond k = 63 and takes k = 63 as the window end.
      - extremes at 14 lanes, with steps of +33, +35 and +37, where the last pass
-       has six lanes beyond k = 63. Not run at 12 or 15 lanes, since the bench runs
-       at the design's own lane count.
+       has six lanes beyond k = 63. ``make extremes-lanes`` runs it at 12, 14, 15 and
+       16 lanes, outside CI (R16): all pass, and an RTL copy with the fix undone fails
+       at 12, 14 and 15 lanes. At 16 lanes no lane lies beyond k = 63.
    * - DR-11
      - With ``scan_en`` held constant in both modes its buffer tree is never timed,
        and an inserted enable that keeps one value in every mode fails the
@@ -256,8 +259,9 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - medium
      - Gate clock pins count as sinks in the split. A leaf whose only sink is one
        gate cannot be split and stays as built.
-     - R14, a query of the 22 gates on the flow's extraction: worst gate clock pin
-       slew 0.136 ns at tt. Not part of any check.
+     - Own clock check, gate clock pin item (0.136 ns at tt on the 1.0 database, 22
+       pins; ss and ff reported), and its bad input, a clkbuf_1 in front of one gate
+       (0.564 ns, fails).
    * - DR-25
      - Nothing guarded the polarity of the inverter trees. A sink behind an odd
        number of inverters would take the port's falling edge; above a latch-based
@@ -267,6 +271,33 @@ run's figures, and the sign-off checks behind them passed again in R14.
        and macros included, and fails any odd count. A database with one inverter
        before a register must fail it.
      - R14 own clock check (0 odd sinks in each clock) and its bad input.
+   * - DR-26
+     - An upstream sends pair A's reference on a credit, loses A's measurement and
+       sends pair B's reference on its next credit. Release 1.0 takes B's first beat
+       as A's measurement, spends no credit on it and counts B's measurement as a
+       protocol error. ``held`` then stays one above the upstream's count, and after
+       twelve such cases the input port grants no credit until ``RST_SMP_N``.
+     - high
+     - Release 1.1 (ECO): every first beat with ``in_type`` 0 spends a held
+       credit. In the place of a measurement it ends the waiting pair bad and starts
+       a pair that is dropped, whose credit is granted again at once, or at the end
+       of a clear. The port keeps a state for the place of a dropped pair's
+       measurement, so a reference there is seen too.
+     - lost_measurement (twelve such cases among good pairs, chains of two, a core
+       reset while A waits, then a full ring and every credit back) fails on the 1.0
+       RTL (upstream holds 5 credits, expected 12) and passes on 1.1; errors, with its
+       measurement of ``in_type`` 0 at the new rule (R16).
+   * - DR-27
+     - A first beat sampled at the CK_SMP edge that raises ``in_credit`` finds the
+       new credit already counted. A reference sent without a credit one cycle before
+       a grant is then taken, and the upstream holds one credit more than the block
+       counts, so credits, pairs in flight and occupied slots can reach thirteen.
+     - medium
+     - Release 1.1 (ECO): a beat counts a credit only from the cycle after its
+       pulse (``held > in_credit``).
+     - The credit-edge case of the bench (one-beat references without a credit in
+       every cycle across a grant) fails on the RTL without the fix and passes on
+       1.1 (R16).
 
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
 root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock
@@ -276,3 +307,55 @@ hybrid tree of R12, the builder's tree in the middle and a trunk for the far sin
 brought the latest sink to 3.33 ns at ss, but its clock pin slew at tt was 241 ps
 against 150 ps. With inverter stages and leaves sized from the slew limit (R13, R14)
 the latest sink is at 3.27 ns at ss and the worst clock pin slew at tt is 120 ps.
+
+Surviving mutants
+=================
+
+The sign-off's mutants check passes its bars in both releases, but a few mutants have
+survived a draw. Each is listed with why no test at the ports sees it. Each was applied
+by hand to a copy of the RTL and run through the bench's runs in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 36 28
+
+   * - Mutant
+     - Module and change
+     - Why no test sees it
+     - Better test
+   * - 28, default draw
+     - ``rsc_peak_unit``, ``lookup_conflict`` stuck at 0 in the condition of
+       ``lookup_start``, so a table lookup starts in the cycle in which a host write
+       reaches the same word, where it should wait one cycle.
+     - No run of release 1.0 made the two meet in one CK_CORE cycle (the wait was
+       taken 0 times). Where they meet, the kit's SRAM model returns the old entry
+       and only prints a warning, and the interface allows the old or the new entry
+       for a host write in nearby cycles.
+     - Release 1.1 bench: table_race sweeps the host write in one-cycle steps
+       against 36 lookups, and the macros are simulated with a model that raises an
+       error on a write and a read of one word at one edge. The mutant fails at
+       seeds 1 to 3 and is caught in the 1.1 sign-off draw (R16). Release 1.0 keeps
+       its bench, so the survivor stands there.
+   * - 99, default draw, control
+     - ``rsc_peak_unit``, the condition ``finish_step == 5'd0`` inverted for the load
+       of ``fraction_negative`` alone, so the sign of C(L-1) - C(L+1) is loaded in
+       finish steps 1 to 23 instead of step 0.
+     - Equivalent in every reachable state. The register's input moves only with a
+       lag, and the next pair's first lag comes at least 256 - LANES cycles after a
+       pair's last one, while the finish takes 24 cycles and uses the sign at step 24
+       only. In all 146 finishes of the bench the neighbours of the maximum were
+       unchanged from step 0 to step 23 (at 12, 14 and 16 lanes). The proof from
+       zeros needs over 240 cycles of depth and did not finish.
+     - None can be written, since no input brings a lag into the finish. It survives
+       in both releases.
+   * - 32, seed 2
+     - ``rsc_register_port``, ``table_done_seen_xing`` loses its reset on
+       ``RST_HOST_N``.
+     - Its reset value is masked. In the first CK_HOST cycle after the reset,
+       ``table_busy_seen_xing`` is 1 from its own reset, so no table access can
+       start, and ``table_request_xing`` is 0, so none can finish. From the first edge
+       on the register copies the core's ``table_done_xing`` in both designs.
+     - None can tell it apart. The case that comes nearest, host resets 0 to 13
+       CK_CORE cycles into a TABLE_DATA write with a read in the first cycle after, is
+       in the 1.1 reset_host run, and it passes with and without the mutation.
+

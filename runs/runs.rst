@@ -155,6 +155,15 @@ and is an estimate.
      - none
      - 0
      - 476,572 um2
+   * - R16
+     - d330539, ECO of release 1.1
+     - functional ECO on the R15 database, full sign-off of the ECO configuration
+     - +0.328 ns (sign-off, worst)
+     - 0
+     - +0.065 ns (shift, ff)
+     - 7 at the patch's first global route pass, then none
+     - 0
+     - 477,020 um2
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
@@ -163,4 +172,5 @@ slew passed at tt, and the own clock check failed CK_CORE insertion at 4.13 ns a
 were not written down.
 R12 failed only the clock pin slew at tt. R13 passed on trees whose leaf split had also copied
 data-path drivers, and R14, on the corrected flow, is the closing run. R15 rebuilt it from a clean
-checkout for release 1.0.
+checkout for release 1.0. R16 is the ECO of release 1.1 on that database, with the same locked
+limits and its own frozen table.

@@ -19,3 +19,23 @@ pampanga_rsc,setup_slack_ns,0.328685
 pampanga_rsc,synth_cells,34917
 pampanga_rsc,timed_endpoints,50001
 pampanga_rsc,wire_length_um,1.99214e+06
+pampanga_rsc_eco,bench_idle_latency_cycles,1367
+pampanga_rsc_eco,bench_lane_passes,5
+pampanga_rsc_eco,bench_same_index_segment_cycles,1308
+pampanga_rsc_eco,bench_segment_cycles,1294
+pampanga_rsc_eco,cell_area_um2,477020
+pampanga_rsc_eco,core_area_um2,5.92687e+06
+pampanga_rsc_eco,die_area_um2,6.0629e+06
+pampanga_rsc_eco,excepted_endpoints,3140
+pampanga_rsc_eco,exceptions,9
+pampanga_rsc_eco,hold_slack_ns,0.064989
+pampanga_rsc_eco,idle_latency_overhead_cycles,87
+pampanga_rsc_eco,max_delays_ns,10
+pampanga_rsc_eco,period_ns,13.333
+pampanga_rsc_eco,power_mw,116.357
+pampanga_rsc_eco,same_index_overhead_cycles,28
+pampanga_rsc_eco,segment_overhead_cycles,14
+pampanga_rsc_eco,setup_slack_ns,0.328347
+pampanga_rsc_eco,synth_cells,34741
+pampanga_rsc_eco,timed_endpoints,50001
+pampanga_rsc_eco,wire_length_um,1.99959e+06
