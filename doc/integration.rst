@@ -8,9 +8,14 @@ range-transform engine to the north and the host subsystem to the south. Its die
 "Floorplan". These notes give what the chip must provide around it and what it
 receives. The ports, protocols and registers are given in *Pampanga-RSC
 interface*. Figures marked with a run, such as R14, come from that run's record in
-``runs/``, and R14 made the database from which the views below are taken.
+``runs/``.
 
-The block is signed off by R14. What stays open is listed at the end.
+These notes are for release 1.1, a functional ECO on the routed database of release 1.0
+(R16). It corrects the credit of a reference that arrives in the place of a measurement
+(*Pampanga-RSC interface*, section "Changes from release 1.0"). Placement, clock trees,
+pins and outline are those of 1.0, so the pins, clocks, insertion, scan and power figures
+of 1.0 (R14) hold for 1.1, and the sign-off of 1.1 (R16, R17) repeats them. The views
+below are taken from the 1.1 database. What stays open is listed at the end.
 
 Pins and sides
 ==============
@@ -159,8 +164,10 @@ What the chip provides
 - The three reset pins, asserted low and asynchronous. Each must stay low for at least
   213 ns (16 CK_CORE cycles) with all three clocks running, and all three must be
   asserted together at power-up. They may be released in any order.
-- An upstream engine that clears its credit count with ``RST_SMP_N`` and starts a
-  pair only with a credit in hand.
+- An upstream engine that clears its credit count with ``RST_SMP_N``, starts a pair
+  only with a credit in hand, and counts one credit spent for every first beat with
+  ``in_type`` 0 that it sends while it holds one. A 1.0 block counts none for such a
+  beat where a measurement is due.
 - The power and ground of the chip grid on met5, reaching the block at its west and
   east edges, where the block's met5 straps join it.
 - A scan controller that drives ``test_mode`` high and holds the reset pins inactive
@@ -216,15 +223,16 @@ of its met5 straps, and the block's own drop must stay within the specification'
 on each rail. That 3% is the block's share, so the chip's budget must keep the
 grid's drop up to those edges within what is left of the chip's total. The analysis
 counts 5 mW for each of the eight macros and takes the activity of the bench's
-workload run at tt. The final database draws 116.3 mW, 11.8 mW of it in the clock
-trees and 73.3 mW in the macros, and its worst static drop is 15.3 mV (0.85%) on VDD and
-15.9 mV (0.88%) on VSS, both in the correlator's clock tree near x 2,100 um (R14).
+workload run at tt. The 1.1 database draws 116.4 mW, 11.8 mW of it in the clock
+trees and 73.3 mW in the macros, and its worst static drop is 15.9 mV (0.88%) (R16). In
+1.0 the figures were 116.3 mW, 15.3 mV (0.85%) on VDD and 15.9 mV (0.88%) on VSS, both in
+the correlator's clock tree near x 2,100 um (R14).
 
 Timing results
 ==============
 
-Sign-off's slack check on the final database (R14), with extracted parasitics and 5%
-OCV:
+Sign-off's slack check on the 1.1 database (R16), with extracted parasitics and 5%
+OCV. The 1.0 figures of R14 differ by at most 0.065 ns, in ``func`` setup at tt.
 
 .. list-table::
    :header-rows: 1
@@ -235,13 +243,13 @@ OCV:
      - tt
      - ff
    * - setup, ``func``
-     - +0.329 ns
-     - +3.751 ns
-     - +4.445 ns
+     - +0.328 ns
+     - +3.686 ns
+     - +4.403 ns
    * - setup, ``shift``
-     - +4.334 ns
-     - +6.936 ns
-     - +7.973 ns
+     - +4.331 ns
+     - +6.934 ns
+     - +7.972 ns
    * - hold, ``func``
      - +0.441 ns
      - +0.223 ns
@@ -252,13 +260,14 @@ OCV:
      - +0.065 ns
 
 Every path that touches an SRAM pin rests on the macro's typical model, so these
-figures are estimates where such a path is the worst. Global routing had no overflow,
-and the router left 0 violations and 0 antenna violations (R14).
+figures are estimates where such a path is the worst. The router left 0 violations
+and 0 antenna violations (R16).
 
 Hand-off views
 ==============
 
-``make handoff`` gathers the views of the final database into ``build/handoff``.
+``make eco-handoff`` gathers the views of the 1.1 database into ``build/eco/handoff``, and
+``make handoff`` those of 1.0 into ``build/handoff``, with the same content.
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +286,8 @@ Hand-off views
      - ``pampanga_rsc_ss_100C_1v60.lib``, ``pampanga_rsc_tt_025C_1v80.lib`` and
        ``pampanga_rsc_ff_n40C_1v95.lib`` for ``func``, and
        ``pampanga_rsc_shift_*.lib`` for scan shift, one session a corner and mode.
-       The arcs count from the mean clock arrival inside the block. Arcs that pass
-       through an SRAM macro rest on its typical model and are estimates.
+       Arcs that pass through an SRAM macro rest on its typical model and are
+       estimates.
    * - Netlist
      - ``pampanga_rsc.v``, Verilog of the final database with the scan chains
        stitched
@@ -287,20 +296,70 @@ Hand-off views
        ``pampanga_rsc_ff_n40C_1v95.spef``, extracted with the sign-off rules
    * - SDC
      - ``pampanga_rsc.func.CORNER.sdc`` and ``pampanga_rsc.shift.CORNER.sdc`` for the
-       netlist and SPEF, with the port budgets moved by the block's mean clock arrival
-       at that corner, and ``pampanga_rsc.func.model.sdc`` and
-       ``pampanga_rsc.shift.model.sdc`` with the plain budgets, for the timing models.
-       Each reads ``pampanga_rsc.common.sdc`` and names no machine path.
+       netlist and SPEF, read with ``pampanga_rsc.common.sdc``, and
+       ``pampanga_rsc.func.model.sdc`` and ``pampanga_rsc.shift.model.sdc`` for the
+       timing models, which stand alone. None names a machine path.
 
-Each view was read back once from ``build/handoff`` (R14): the LEF in OpenROAD beside
-the kit's LEFs (191 pins, 5,183.74 x 1,169.6 um, no message), and every Liberty file
-alone in OpenSTA (no message). The ``func`` models, instanced alone and timed with
-``pampanga_rsc.func.model.sdc``, were compared with the flat netlist and SPEF timed with
-``pampanga_rsc.func.CORNER.sdc``, at the worst setup and hold slack of each port group.
-Inputs agree within 0.10 ns. At the outputs the model is optimistic by up to 0.40 ns
-(``res_*`` and ``reg_*`` setup at ss, 9.95 ns flat against 10.35 ns), and by 0.34 ns on
-``in_credit`` setup at ss, so the chip must keep that margin at the block's outputs or
-time the block flat. The shift models were loaded but not compared.
+Timing convention
+-----------------
+
+Both kinds of view follow the sign-off's convention, so that a chip session gives the
+block's ports the slack that the block's sign-off gives them.
+
+- Every budget counts from the clock edge at the block's pin, with the block's registers at
+  the mean clock arrival of the corner. The sign-off's helper takes one register near that
+  mean as the reference, at its late arrival where a port launches into the block and at
+  its early arrival, less the clock reconvergence credit, where the block launches a port.
+  The 5% derate of the common SDC applies throughout.
+- The timing models hold the block's own insertion in every arc, and each clock pin's clock
+  tree path is that clock's mean arrival. They are timed with ideal clocks and the model
+  SDC, which gives the plain budgets, the same ``buf_4`` drivers and 20 fF loads, and a
+  derate of 1.0 on the block's cell, since the arcs carry its 5% already. With propagated
+  clocks at the chip, its tree must reach the block's clock pins that much ahead of the
+  registers that it balances them with.
+- The netlist SDC of each mode and corner sets the clocks propagated itself and holds the
+  delays as plain numbers: inputs add the reference register's late arrival to the budget
+  for ``-max`` and its early arrival for ``-min``, outputs take off the early arrival for
+  ``-max`` and the late one for ``-min`` and give back the least reconvergence credit of
+  the output's registers. Its header names each clock's reference register with both
+  arrivals. The SPEF of the same corner must be read after it.
+- Both keep the extra uncertainty of the SRAM read-capture registers where it applies to a
+  port (0.8 ns setup and 0.2 ns hold in ``func``, 1.5 ns and 0.2 ns in ``shift``) and the
+  whole path behind each reset bound.
+
+``make model-check`` and ``make sdc-check`` time the final database with its extraction and
+the mode's own SDC, as the sign-off does, against the models with the model SDC and against
+the database with the netlist SDC. Each compares the worst setup and hold slack of every
+port group and of every port, at ss, tt and ff in both modes, and fails where the view's
+slack exceeds the flat block's by more than 20 ps. On the 1.1 database (R17) both pass
+every one of their 132 rows. The models are within 1 ps on every input and pessimistic by at
+most 17 ps on outputs and on the reset bounds, because a model carries one reconvergence
+credit an output. The netlist SDC is pessimistic by at most 0.2 ps, from rounding each delay
+outward to 0.1 ps. The full tables are in the R17 record. At ss:
+
+.. list-table:: Worst slack at ss in ns, flat block, timing model and netlist SDC (R17)
+   :header-rows: 1
+   :widths: 16 10 12 12 12 12 12 12
+
+   * - Port group
+     - Check
+     - ``func`` flat
+     - model
+     - SDC
+     - ``shift`` flat
+     - model
+     - SDC
+@SSTABLE@
+
+The first views of 1.0 were optimistic. Its models, timed with ideal clocks and no derate,
+read up to 0.40 ns more slack at the outputs and 0.34 ns at ``in_credit``, and 2.57 ns on
+the reset bounds once derated. The model writer gives each clock tree path as the earliest
+and latest register, leaves the derate off its delay arcs and drops the uncertainty set on
+single clock pins, so ``flow/views.tcl`` records the sign-off's reference and
+``scripts/timing_model.py`` moves the arcs to it. Its netlist SDC added the mean arrival to
+both ``-max`` and ``-min``, the midpoint of the early and late arrivals, which was 0.074 ns
+optimistic on CK_SMP inputs and 0.137 ns on CK_HOST inputs at ss, and it set no propagated
+clocks. The views of 1.0 are now written the same way as those of 1.1.
 
 Hold-fix area by cause
 ======================

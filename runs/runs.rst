@@ -156,7 +156,7 @@ and is an estimate.
      - 0
      - 476,572 um2
    * - R16
-     - d330539, ECO of release 1.1
+     - d1954cd, ECO of release 1.1
      - functional ECO on the R15 database, full sign-off of the ECO configuration
      - +0.328 ns (sign-off, worst)
      - 0
