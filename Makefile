@@ -71,7 +71,7 @@ ECO_FINAL_CHECKS = CHECK_NETLIST=$(ECO_FLOW)/6_final.v CHECK_DATABASE=$(ECO_FLOW
   RTL="$(ECO_RTL)" BENCH="$(ECO_BENCH)" MODEL_CHECK_FLOW=$(ECO_FLOW) SDC_CHECK_FLOW=$(ECO_FLOW)
 
 .PHONY: eco-signoff eco-views eco-handoff
-eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_SOURCE)/design.json $(ECO_FLOW)/views.stamp
+eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_SOURCE)/design.json $(SRAM_STRICT_MODEL) $(ECO_FLOW)/views.stamp
 	@status=0; \
 	$(ECO_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory $(ECO_FINAL_CHECKS) checks || status=1; \
