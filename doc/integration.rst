@@ -112,7 +112,9 @@ Clocks
      - 0.03 ns
 
 The CK_CORE registers spread over 0.49 ns at ss (0.32 at tt, 0.23 at ff), CK_HOST's over
-0.01 ns and CK_SMP's over 0.13 ns.
+0.01 ns and CK_SMP's over 0.13 ns. On the 1.1 database, whose clock trees are those of 1.0, the latest CK_CORE
+and CK_SMP registers arrive 0.01 ns later at ss (3.28 and 1.62 ns), the CK_CORE spread is
+0.50 ns and the crossing gap 0.10 ns at ss, and the tt and ff figures are unchanged (R17).
 
 Port budgets
 ============
@@ -349,7 +351,158 @@ outward to 0.1 ps. The full tables are in the R17 record. At ss:
      - ``shift`` flat
      - model
      - SDC
-@SSTABLE@
+   * - ``in_*``
+     - setup
+     - 3.851
+     - 3.850
+     - 3.851
+     - 26.951
+     - 26.950
+     - 26.951
+   * - ``in_*``
+     - hold
+     - 0.689
+     - 0.690
+     - 0.689
+     - 0.389
+     - 0.390
+     - 0.389
+   * - ``in_credit``
+     - setup
+     - 1.767
+     - 1.758
+     - 1.767
+     - 24.867
+     - 24.858
+     - 24.867
+   * - ``in_credit``
+     - hold
+     - 2.831
+     - 2.826
+     - 2.831
+     - 3.331
+     - 3.326
+     - 3.331
+   * - ``res_*``
+     - setup
+     - 10.206
+     - 10.200
+     - 10.206
+     - 25.140
+     - 25.134
+     - 25.140
+   * - ``res_*``
+     - hold
+     - 2.100
+     - 2.098
+     - 2.100
+     - 2.600
+     - 2.598
+     - 2.600
+   * - ``res_ready``
+     - setup
+     - 9.444
+     - 9.444
+     - 9.444
+     - 23.078
+     - 23.078
+     - 23.078
+   * - ``res_ready``
+     - hold
+     - 0.783
+     - 0.783
+     - 0.783
+     - 0.783
+     - 0.783
+     - 0.783
+   * - ``reg_*``, inputs
+     - setup
+     - 9.924
+     - 9.924
+     - 9.924
+     - 23.558
+     - 23.558
+     - 23.558
+   * - ``reg_*``, inputs
+     - hold
+     - 0.638
+     - 0.638
+     - 0.638
+     - 0.638
+     - 0.638
+     - 0.638
+   * - ``reg_*``, outputs
+     - setup
+     - 10.047
+     - 10.041
+     - 10.047
+     - 24.981
+     - 24.975
+     - 24.981
+   * - ``reg_*``, outputs
+     - hold
+     - 2.067
+     - 2.065
+     - 2.067
+     - 2.567
+     - 2.565
+     - 2.567
+   * - ``scan_in``
+     - setup
+     - 5.655
+     - 5.654
+     - 5.654
+     - 26.190
+     - 26.190
+     - 26.190
+   * - ``scan_in``
+     - hold
+     - 0.679
+     - 0.679
+     - 0.679
+     - 0.679
+     - 0.679
+     - 0.679
+   * - ``scan_out``
+     - setup
+     - 5.764
+     - 5.758
+     - 5.764
+     - 25.176
+     - 25.165
+     - 25.176
+   * - ``scan_out``
+     - hold
+     - 1.054
+     - 1.048
+     - 1.054
+     - 1.054
+     - 1.048
+     - 1.054
+   * - ``scan_en``
+     - setup
+     - --
+     - --
+     - --
+     - 21.612
+     - 21.611
+     - 21.612
+   * - ``scan_en``
+     - hold
+     - --
+     - --
+     - --
+     - 0.702
+     - 0.703
+     - 0.702
+   * - ``RST_*``
+     - setup
+     - 8.744
+     - 8.727
+     - 8.744
+     - 4.196
+     - 4.196
+     - 4.196
 
 The first views of 1.0 were optimistic. Its models, timed with ideal clocks and no derate,
 read up to 0.40 ns more slack at the outputs and 0.34 ns at ``in_credit``, and 2.57 ns on
@@ -364,7 +517,8 @@ clocks. The views of 1.0 are now written the same way as those of 1.1.
 Hold-fix area by cause
 ======================
 
-The final database's hold buffers and delay cells, split by cause (R14). A cell
+The final database's hold buffers and delay cells, split by cause (R14). The 1.1 ECO swept
+none of them and added none, and its own hold check gives the same table (R17). A cell
 counts under the cause of the endpoint whose hold it fixes, and a cell that serves
 endpoints of more than one cause counts under the first of them in the order of the
 table.
@@ -405,7 +559,7 @@ table.
      - 0.0 um2
      - 0.00%
    * - total
-     - against 8% of the 476,572 um2 of standard cells
+     - against 8% of the 476,572 um2 of standard cells (477,020 um2 in 1.1)
      - 582
      - 3,537.1 um2
      - 0.74%
@@ -426,3 +580,8 @@ Open points
   with that listing (R14).
 - Every figure that touches an SRAM pin rests on the macro's typical timing view and
   is an estimate.
+- The views were compared with the flat block only with the ``buf_4`` drivers and 20 fF
+  loads of the block's SDC, and the models only in sessions with ideal clocks.
+- A 1.0 block and a 1.1 block count the credit of a reference in the place of a
+  measurement differently. Each time an upstream loses a measurement, a 1.0 block counts
+  one credit more than the upstream holds and grants one fewer from then on.

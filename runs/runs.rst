@@ -164,6 +164,15 @@ and is an estimate.
      - 7 at the patch's first global route pass, then none
      - 0
      - 477,020 um2
+   * - R17
+     - c01ed8f
+     - release 1.1: clean checkout, both sign-offs, ECO hand-off, release run
+     - +0.328 ns (sign-off, worst)
+     - 0
+     - +0.065 ns (shift, ff)
+     - as R16
+     - 0
+     - 477,020 um2
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
@@ -173,4 +182,4 @@ were not written down.
 R12 failed only the clock pin slew at tt. R13 passed on trees whose leaf split had also copied
 data-path drivers, and R14, on the corrected flow, is the closing run. R15 rebuilt it from a clean
 checkout for release 1.0. R16 is the ECO of release 1.1 on that database, with the same locked
-limits and its own frozen table.
+limits and its own frozen table, and R17 rebuilt both releases from a clean checkout.

@@ -17,7 +17,7 @@ the corridor between the macro groups.
 
 **Release 1.1: signed off.** Release 1.1 corrects the input port's credit count where a reference
 arrives in the place of a measurement, and a one-cycle credit hole at the edge of a grant. It is a
-functional ECO on the routed database of release 1.0, with all its figures from commit @COMMIT@
+functional ECO on the routed database of release 1.0, with all its figures from commit c01ed8f
 (R17): from a clean checkout with an empty build folder, `make signoff` gave SIGNOFF PASS on 1.0
 with every own check passing, `make eco-signoff` gave SIGNOFF PASS on 1.1 with every own check
 passing, `frozen` and equivalence included, `make eco-handoff` built every view, and
@@ -25,7 +25,8 @@ passing, `frozen` and equivalence included, `make eco-handoff` built every view,
 which tool runs each step are in `tools/README.rst`.
 
 - Release 1.0 is built by `make gds` and signed off by `make signoff`, from `rtl/`, `tb/` and the
-  flow as they were released (commit f4e7cc1, R15); the rebuild gives the same layout.
+  flow as they were released (commit f4e7cc1, R15); the rebuild gives the same layout, and its
+  views are now written as those of 1.1.
 - Release 1.1 is built by `make eco-gds`: `eco/` holds the RTL and bench patches, which make
   applies to a copy in `build/eco/source`. The patched copy is synthesized, the changed registers'
   next-state logic (258 cells) is copied into the 1.0 final database, 270 old cells are swept, and
@@ -52,25 +53,25 @@ the 1.1 ECO keeps the 1.0 clock trees.
 |---|---|---|---|---|
 | Setup, both modes, ss, tt and ff | slack >= 0 | +0.328 ns worst, func at ss (1.0: +0.329) | R16, R17 | met |
 | Hold, both modes, ss, tt and ff | slack >= 0 | +0.065 ns worst, shift at ff (1.0: the same) | R16, R17 | met |
-| Hold buffers and delay cells | < 8% of cell area | @HOLD@ | R17 | met |
+| Hold buffers and delay cells | < 8% of cell area | 0.74% (crossing 4, macro 0, scan 350, other 228 cells; 1.0 the same) | R17 | met |
 | ECO cells added, removed, moved, resized | what the patched cone needs | 289 (258 copied, 31 repair buffers), 270, 0, 0 | R16, R17 | met |
 | ECO nets rerouted | counted | 716 | R16, R17 | stated |
 | Credits after twelve references in the place of a measurement | every credit back | 12 of 12 (lost_measurement; 1.0 RTL: 5) | bench, R16 | met |
 | Timing models against the flat block | at most 20 ps more slack | 132 of 132 rows, worst +0.9 ps on a port | R17 | met |
 | Netlist SDC against the flat block | at most 20 ps more slack | 132 of 132 rows, never optimistic | R17 | met |
-| CK_CORE insertion | 3.5 ns | 3.27 / 1.85 / 1.25 ns at ss / tt / ff | R14, R17 | met |
-| CK_HOST insertion | 3.5 ns | 2.87 / 1.61 / 1.09 ns | R14, R17 | met |
-| CK_SMP insertion | 3.0 ns | 1.61 / 0.93 / 0.64 ns | R14, R17 | met |
-| CK_CORE skew | 0.6 ns | 0.49 / 0.32 / 0.23 ns | R14, R17 | met |
-| CK_HOST skew | 0.6 ns | 0.01 / 0.01 / 0.01 ns | R14, R17 | met |
-| CK_SMP skew | 0.6 ns | 0.13 / 0.08 / 0.06 ns | R14, R17 | met |
-| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.09 / 0.05 / 0.03 ns | R14, R17 | met |
-| Clock pin slew at tt | 150 ps | 120 ps worst (CK_CORE), 110 (CK_HOST), 106 (CK_SMP); clock gates 136 ps | R14, R17 | met |
+| CK_CORE insertion | 3.5 ns | 3.28 / 1.85 / 1.25 ns at ss / tt / ff (1.0: 3.27 at ss) | R17 | met |
+| CK_HOST insertion | 3.5 ns | 2.87 / 1.61 / 1.09 ns | R17 | met |
+| CK_SMP insertion | 3.0 ns | 1.62 / 0.93 / 0.64 ns (1.0: 1.61 at ss) | R17 | met |
+| CK_CORE skew | 0.6 ns | 0.50 / 0.32 / 0.23 ns (1.0: 0.49 at ss) | R17 | met |
+| CK_HOST skew | 0.6 ns | 0.01 / 0.01 / 0.01 ns | R17 | met |
+| CK_SMP skew | 0.6 ns | 0.13 / 0.08 / 0.06 ns | R17 | met |
+| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.10 / 0.05 / 0.03 ns (1.0: 0.09 at ss) | R17 | met |
+| Clock pin slew at tt | 150 ps | 120 ps worst (sign-off, all register and macro clock pins); clock gates 136 ps (own check) | R17 | met |
 | SRAM margin of 0.3 ns setup and 0.15 ns hold, both ends of each macro path | in the SDC | 0.4 ns and 0.15 ns beyond CK_CORE's own, at the macro clock pins and at the 235 registers that capture read data | SDC | met |
 | SRAM address pin transition | 40 ps (macro view) | 57 ps at ss, 36 at tt, 27 at ff; the pins are held to the SDC's load limit | R14 | listed under `[[timing.macro_pin]]` |
 | Segment time | 256 x PASSES + 64 | 1,294 cycles at 14 lanes (+14) | bench, R16 | met |
 | Same-index segment time (goal) | overhead <= 64 cycles | 1,308 cycles, +28 | bench, R16 | met |
-| Idle latency at 16 lanes | 1,200 cycles | 1,119 cycles (`make latency16`); 1,367 at the chosen 14 lanes (+87 over five passes) | own check, R17 | met |
+| Idle latency at 16 lanes | 1,200 cycles | 1,119 cycles (`make latency16` on the patched RTL); 1,367 at the chosen 14 lanes (+87 over five passes) | own check, R17 | met |
 | Window end at 12 to 16 lanes | peak within the 64-lag window | extremes passes at 12, 14, 15 and 16 lanes (`make extremes-lanes`) | R16 | met |
 | Cells | about 35,000 | 34,639 logic cells after synthesis of the patched RTL (1.0: 34,786) | R16 | met |
 | Starting utilization | 45% | 45.9% at the floorplan | R14 | met |
@@ -78,8 +79,8 @@ the 1.1 ECO keeps the 1.0 clock trees.
 | Signals on met1 to met4 | met5 for the grid only | router limited to met4 | R08 | met |
 | Static IR drop | 3% per rail | 15.9 mV (0.88%) at 116.4 mW, 11.8 mW of it in the clock trees | R16 | met |
 | DRC, LVS, antenna | clean | clean | R16, R17 | met |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.8% of branches | R16 | met |
-| Mutants | sign-off bars | passed; survivor 99 (equivalent) | R16 | met |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches (1.0: 99.1%, 98.2%) | R17 | met |
+| Mutants | sign-off bars | 30 of 30 and 19 of 20 in control logic; survivor 99 (equivalent) | R17 | met |
 
 ## Building and testing
 
