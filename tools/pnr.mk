@@ -37,13 +37,13 @@ $(FLOW_OUT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: $(SRAM_KIT_LEF)
 	mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-$(FLOW_OUT)/2_1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST)
+$(FLOW_OUT)/2_1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $(PIN_TABLE)
 	$(PNR_RUN) -log $(FLOW_OUT)/2_1_floorplan.log $(PNR_SCRIPTS)/floorplan.tcl
 
 $(FLOW_OUT)/2_2_pdn.odb: flow/pdn.tcl $(PNR_COMMON) $(FLOW_OUT)/2_1_floorplan.odb
 	$(PNR_RUN) -log $(FLOW_OUT)/2_2_pdn.log $(PNR_SCRIPTS)/pdn.tcl
 
-$(FLOW_OUT)/3_place.odb: flow/place.tcl $(PNR_COMMON) $(FLOW_OUT)/2_2_pdn.odb
+$(FLOW_OUT)/3_place.odb: flow/place.tcl $(PNR_COMMON) $(FLOW_OUT)/2_2_pdn.odb $(SPARE_PLAN)
 	$(PNR_RUN) -log $(FLOW_OUT)/3_place.log $(PNR_SCRIPTS)/place.tcl
 
 $(FLOW_OUT)/4_cts.odb: flow/cts.tcl flow/trunk.tcl flow/leaves.tcl $(PNR_COMMON) $(FLOW_OUT)/3_place.odb
