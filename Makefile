@@ -31,6 +31,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/grade.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)

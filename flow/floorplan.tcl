@@ -56,6 +56,34 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_x1 + $margin_x}]
 set die_height [expr {$core_y1 + $margin_y}]
 
+# FIXED OUTLINE
+# A design that drops into the place of an earlier one takes that one's die, core and pins from its
+# pin table (PIN_TABLE), and its utilization follows from its cells.
+set pin_table {}
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+  set file [open $::env(PIN_TABLE)]
+  foreach line [split [read $file] "\n"] {
+    set fields [regexp -inline -all {\S+} $line]
+    switch -- [lindex $fields 0] {
+      die { lassign [lrange $fields 1 end] die_x0 die_y0 die_x1 die_y1 }
+      core { lassign [lrange $fields 1 end] table_x0 table_y0 table_x1 table_y1 }
+      pin { lappend pin_table [lrange $fields 1 end] }
+    }
+  }
+  close $file
+  if {![info exists die_x1] || ![info exists table_x1] || [llength $pin_table] == 0} {
+    error "pin table $::env(PIN_TABLE) lacks its die, core or pins"
+  }
+  set die_width [expr {$die_x1 / double($dbu)}]
+  set die_height [expr {$die_y1 / double($dbu)}]
+  set core_x0 [expr {$table_x0 / double($dbu)}]
+  set core_y0 [expr {$table_y0 / double($dbu)}]
+  set core_x1 [expr {$table_x1 / double($dbu)}]
+  set core_y1 [expr {$table_y1 / double($dbu)}]
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+}
+
 puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -315,35 +343,54 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-place_pin -pin_name CK_SMP -layer met2 -location [list $centre_x $die_height] -force_to_die_boundary
-place_pin -pin_name RST_SMP_N -layer met2 -location [list [expr {$centre_x + 10}] $die_height] -force_to_die_boundary
-place_pin -pin_name {scan_in[0]} -layer met2 -location [list [expr {$centre_x - 300}] $die_height] -force_to_die_boundary
-place_pin -pin_name {scan_out[0]} -layer met2 -location [list [expr {$centre_x + 300}] $die_height] -force_to_die_boundary
+if {[llength $pin_table]} {
+  # Each pin takes its layer and box from the table, fixed.
+  foreach entry $pin_table {
+    lassign $entry name layer x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin table names $name, which the netlist lacks"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$block getTech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+      error "port [$bterm getName] is not in the pin table"
+    }
+  }
+} else {
+  place_pin -pin_name CK_SMP -layer met2 -location [list $centre_x $die_height] -force_to_die_boundary
+  place_pin -pin_name RST_SMP_N -layer met2 -location [list [expr {$centre_x + 10}] $die_height] -force_to_die_boundary
+  place_pin -pin_name {scan_in[0]} -layer met2 -location [list [expr {$centre_x - 300}] $die_height] -force_to_die_boundary
+  place_pin -pin_name {scan_out[0]} -layer met2 -location [list [expr {$centre_x + 300}] $die_height] -force_to_die_boundary
 
-place_pin -pin_name CK_CORE -layer met2 -location [list $centre_x 0] -force_to_die_boundary
-place_pin -pin_name CK_HOST -layer met2 -location [list [expr {$centre_x + 10}] 0] -force_to_die_boundary
-place_pin -pin_name RST_CORE_N -layer met2 -location [list [expr {$centre_x - 10}] 0] -force_to_die_boundary
-place_pin -pin_name RST_HOST_N -layer met2 -location [list [expr {$centre_x + 20}] 0] -force_to_die_boundary
-place_pin -pin_name {scan_in[1]} -layer met2 -location [list [expr {$centre_x - 40}] 0] -force_to_die_boundary
-place_pin -pin_name {scan_out[1]} -layer met2 -location [list [expr {$centre_x + 40}] 0] -force_to_die_boundary
-place_pin -pin_name scan_en -layer met2 -location [list [expr {$centre_x - 20}] 0] -force_to_die_boundary
-place_pin -pin_name test_mode -layer met2 -location [list [expr {$centre_x - 30}] 0] -force_to_die_boundary
+  place_pin -pin_name CK_CORE -layer met2 -location [list $centre_x 0] -force_to_die_boundary
+  place_pin -pin_name CK_HOST -layer met2 -location [list [expr {$centre_x + 10}] 0] -force_to_die_boundary
+  place_pin -pin_name RST_CORE_N -layer met2 -location [list [expr {$centre_x - 10}] 0] -force_to_die_boundary
+  place_pin -pin_name RST_HOST_N -layer met2 -location [list [expr {$centre_x + 20}] 0] -force_to_die_boundary
+  place_pin -pin_name {scan_in[1]} -layer met2 -location [list [expr {$centre_x - 40}] 0] -force_to_die_boundary
+  place_pin -pin_name {scan_out[1]} -layer met2 -location [list [expr {$centre_x + 40}] 0] -force_to_die_boundary
+  place_pin -pin_name scan_en -layer met2 -location [list [expr {$centre_x - 20}] 0] -force_to_die_boundary
+  place_pin -pin_name test_mode -layer met2 -location [list [expr {$centre_x - 30}] 0] -force_to_die_boundary
 
-# Chains 2 to 7 each cover one sixth of the strip, entered and left under their band.
-set band_width [expr {$core_width / 6}]
-for {set chain 2} {$chain <= 7} {incr chain} {
-  set band_x0 [expr {$core_x0 + ($chain - 2) * $band_width}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer met2 \
-    -location [list [expr {$band_x0 + $band_width / 4}] 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer met2 \
-    -location [list [expr {$band_x0 + 3 * $band_width / 4}] 0] -force_to_die_boundary
+  # Chains 2 to 7 each cover one sixth of the strip, entered and left under their band.
+  set band_width [expr {$core_width / 6}]
+  for {set chain 2} {$chain <= 7} {incr chain} {
+    set band_x0 [expr {$core_x0 + ($chain - 2) * $band_width}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer met2 \
+      -location [list [expr {$band_x0 + $band_width / 4}] 0] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer met2 \
+      -location [list [expr {$band_x0 + 3 * $band_width / 4}] 0] -force_to_die_boundary
+  }
+
+  set input_span "top:[expr {round($centre_x - $corridor / 2 + 20)}]-[expr {round($centre_x + $corridor / 2 - 20)}]"
+  set host_span "bottom:[expr {round($centre_x - $corridor / 2 + 20)}]-[expr {round($centre_x + $corridor / 2 - 20)}]"
+  set_io_pin_constraint -pin_names [lsearch -all -inline -regexp $north_ports {^in_}] -region $input_span
+  set_io_pin_constraint -pin_names [lsearch -all -inline -regexp $south_ports {^re[sg]_}] -region $host_span
+  place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
 }
-
-set input_span "top:[expr {round($centre_x - $corridor / 2 + 20)}]-[expr {round($centre_x + $corridor / 2 - 20)}]"
-set host_span "bottom:[expr {round($centre_x - $corridor / 2 + 20)}]-[expr {round($centre_x + $corridor / 2 - 20)}]"
-set_io_pin_constraint -pin_names [lsearch -all -inline -regexp $north_ports {^in_}] -region $input_span
-set_io_pin_constraint -pin_names [lsearch -all -inline -regexp $south_ports {^re[sg]_}] -region $host_span
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
 
 # SCAN FLOPS
 swap_scan_flops
