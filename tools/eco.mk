@@ -81,3 +81,12 @@ $(ECO_FLOW)/6_final.odb: flow/finish.tcl $(ECO_COMMON) $(ECO_FLOW)/5_3_eco_shift
 
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb flow/gds.py
 	KIT_REF=$(KIT_REF) FLOW_OUT=$(abspath $(ECO_FLOW)) python3 flow/gds.py
+
+# PICTURE
+# The ECO's final layout with the patch's cells and the repair buffers highlighted, drawn by
+# OpenROAD from the DEF
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/6_final_eco.png
+
+$(ECO_FLOW)/6_final_eco.png: $(ECO_FLOW)/6_final.odb flow/eco_picture.tcl
+	FLOW_OUT=$(abspath $(ECO_FLOW)) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(PNR_SCRIPTS)/eco_picture.tcl
