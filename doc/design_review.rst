@@ -312,8 +312,12 @@ Surviving mutants
 =================
 
 The sign-off's mutants check passes its bars in both releases, but a few mutants have
-survived a draw. Each is listed with why no test at the ports sees it. Each was applied
-by hand to a copy of the RTL and run through the bench's runs in the simulator.
+survived a draw. Each is listed with why no test at the ports sees it. Each is one of the
+check's own mutants, which it draws and applies to the RTL as Yosys reads it before it
+repeats the bench's runs, and its number is its place in that draw: 28 and 99 come from
+the default draw and 32 from the draw with seed 2. The records do not say how the runs
+with a mutant in place that the last column names were made, such as those of mutant 28
+at seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
