@@ -174,7 +174,7 @@ worst-paths: $(CHECK_SRAM_LIB)
 	@for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  test -s $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "no sign-off parasitics for $$corner"; exit 1; }; \
 	  DATABASE=$(abspath $(CHECK_DATABASE)) CORNER=$$corner SPEF=$(abspath $(SIGNOFF_PARASITICS))/$$corner.spef \
-	    SDC=$(abspath constraints/$(TOP).$$mode.sdc) MODE=$$mode SRAM_LIB=$(abspath $(CHECK_SRAM_LIB)) \
+	    SDC=$(abspath $(or $(SDC_DIR),constraints)/$(TOP).$$mode.sdc) MODE=$$mode SRAM_LIB=$(abspath $(CHECK_SRAM_LIB)) \
 	    $(CHECK_ROUTER) -log $(CHECKS_OUT)/worst_paths_$${mode}_$$corner.log $(abspath scripts/worst_paths.tcl) > /dev/null 2>&1 \
 	    || { tail -n 20 $(CHECKS_OUT)/worst_paths_$${mode}_$$corner.log; exit 1; }; \
 	  grep -E "^$$mode $$corner (setup|hold) " $(CHECKS_OUT)/worst_paths_$${mode}_$$corner.log >> $(CHECKS_OUT)/worst_paths.txt \

@@ -3,6 +3,8 @@ FLOW_OUT ?= $(or $(BUILD),build)/flow
 PNR_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/pampanga_rsc.v)
 PNR_SDC ?= $(or $(SDC_FUNC),constraints/pampanga_rsc.func.sdc)
 PNR_THREADS ?= 4
+# Folder of the mode SDCs that the views, arrivals and comparisons read
+SDC_DIR ?= constraints
 
 PNR_SCRIPTS := $(abspath flow)
 PNR_SDC_SHIFT ?= $(or $(SDC_SHIFT),constraints/pampanga_rsc.shift.sdc)
@@ -84,11 +86,11 @@ $(FLOW_OUT)/$(TOP).lef: $(FLOW_OUT)/6_final.odb flow/views.tcl
 # The models' SDC leaves out the driving cells, so that their arcs hold the block alone. The
 # drivers come back after the model is written, to read the sign-off's reference.
 VIEW_SDC := $(foreach name,func shift common drivers,$(FLOW_OUT)/views_sdc/$(TOP).$(name).sdc)
-$(FLOW_OUT)/views_sdc/%.sdc: constraints/%.sdc
+$(FLOW_OUT)/views_sdc/%.sdc: $(SDC_DIR)/%.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(FLOW_OUT)/views_sdc/$(TOP).drivers.sdc: constraints/$(TOP).common.sdc
+$(FLOW_OUT)/views_sdc/$(TOP).drivers.sdc: $(SDC_DIR)/$(TOP).common.sdc
 	mkdir -p $(@D)
 	grep '^set_driving_cell' $< > $@
 
@@ -107,17 +109,17 @@ $(FLOW_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(VIEW_SDC) scr
 	$(call VIEW_MODEL,$(TOP)_$*,func,$@)
 
 # The models' own SDC, with the plain budgets and none of the block's inner cells
-$(FLOW_OUT)/$(TOP).%.model.sdc: constraints/$(TOP).%.sdc constraints/$(TOP).common.sdc scripts/handoff_sdc.py
+$(FLOW_OUT)/$(TOP).%.model.sdc: $(SDC_DIR)/$(TOP).%.sdc $(SDC_DIR)/$(TOP).common.sdc scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py --sdc $< --corner "any corner, with the timing models" --out $@
 
 # The sign-off's reference register of each clock, and the credit and uncertainty of each output,
 # on the final database, from which the hand-off SDC takes its port delays
-$(FLOW_OUT)/arrivals/%.txt: $(FLOW_OUT)/6_final.odb flow/arrivals.tcl constraints/$(TOP).func.sdc \
-  constraints/$(TOP).shift.sdc constraints/$(TOP).common.sdc
+$(FLOW_OUT)/arrivals/%.txt: $(FLOW_OUT)/6_final.odb flow/arrivals.tcl $(SDC_DIR)/$(TOP).func.sdc \
+  $(SDC_DIR)/$(TOP).shift.sdc $(SDC_DIR)/$(TOP).common.sdc
 	@mkdir -p $(@D)
 	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2-); \
 	VIEW_CORNER=$$corner ARRIVALS=$(abspath $@) FLOW_OUT=$(abspath $(FLOW_OUT)) \
-	  SDC=$(abspath constraints/$(TOP).$$mode.sdc) $(PNR_TOOL) -log $(FLOW_OUT)/arrivals/$*.log $(PNR_SCRIPTS)/arrivals.tcl
+	  SDC=$(abspath $(SDC_DIR)/$(TOP).$$mode.sdc) $(PNR_TOOL) -log $(FLOW_OUT)/arrivals/$*.log $(PNR_SCRIPTS)/arrivals.tcl
 	@test -s $@
 
 # PICTURE
@@ -144,7 +146,7 @@ MODEL_CHECK_SPEF ?= $(MODEL_CHECK_FLOW)/6_final_CORNER.spef
 MODEL_CHECK_MACRO_LIB ?= $(MODEL_CHECK_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 MODEL_CHECK_MODELS ?= $(MODEL_CHECK_FLOW)
 MODEL_CHECK_MODEL_SDC ?= $(MODEL_CHECK_FLOW)
-MODEL_CHECK_SDC ?= constraints
+MODEL_CHECK_SDC ?= $(SDC_DIR)
 MODEL_CHECK_MODES ?= func shift
 MODEL_CHECK_CORNERS ?= $(PNR_CORNERS)
 MODEL_CHECK_OUT ?= $(MODEL_CHECK_FLOW)/model_check
@@ -204,7 +206,7 @@ SDC_CHECK_DATABASE ?= $(SDC_CHECK_FLOW)/6_final.odb
 SDC_CHECK_SPEF ?= $(SDC_CHECK_FLOW)/6_final_CORNER.spef
 SDC_CHECK_MACRO_LIB ?= $(SDC_CHECK_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 SDC_CHECK_ARRIVALS ?= $(SDC_CHECK_FLOW)/arrivals
-SDC_CHECK_SDC ?= constraints
+SDC_CHECK_SDC ?= $(SDC_DIR)
 SDC_CHECK_MODES ?= func shift
 SDC_CHECK_CORNERS ?= $(PNR_CORNERS)
 SDC_CHECK_OUT ?= $(SDC_CHECK_FLOW)/sdc_check

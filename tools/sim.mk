@@ -29,10 +29,11 @@ bench-%: $(SRAM_MODEL)
 # The same RTL and bench built with 16 lanes: the idle run must give its results within the
 # specification's 1,200 CK_CORE cycles, which the bench's limit is at this lane count. The bad input
 # is the same run with its limit set under the figure, which must fail.
+LANES16_PERIOD ?= 13.333
 LANES16_RUN = mkdir -p $(BUILD)/sim16 && \
   poppy sim -DFUNCTIONAL -DUNIT_DELAY= -DRSC_LANES=16 --timescale 1ns/1ps --seed $(SEED) \
   $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) \
-  $(RTL) $(BENCH) --top $(BENCH_TOP) +test=idle +period_ns=13.333 $(1) > $(BUILD)/sim16/$(2).log 2> $(BUILD)/sim16/$(2).err
+  $(RTL) $(BENCH) --top $(BENCH_TOP) +test=idle +period_ns=$(LANES16_PERIOD) $(1) > $(BUILD)/sim16/$(2).log 2> $(BUILD)/sim16/$(2).err
 
 .PHONY: latency16 latency16-bad
 

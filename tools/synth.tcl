@@ -48,6 +48,14 @@ set_keep_hierarchy -all -across
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# LAYOUT ESTIMATE
+# gatesyn builds each path to just meet its estimate, which leaves out the SDC's derates. A design may
+# give it figures (SYNTH_FIGURES, names and values), such as the late derate and a share of the
+# period to aim at, which leave the layout its margin.
+if {[info exists ::env(SYNTH_FIGURES)] && $::env(SYNTH_FIGURES) ne ""} {
+  set_layout_estimate -figures $::env(SYNTH_FIGURES)
+}
+
 # The clock gates and the strong inverters in front of the macro address pins stay as written.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__clkinv_8"]
