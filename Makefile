@@ -105,12 +105,12 @@ handoff: $(FLOW_OUT)/6_final.gds views
 	cp $(FLOW_OUT)/6_final.gds $(HANDOFF)/$(TOP).gds
 	cp $(FLOW_OUT)/6_final.v $(HANDOFF)/$(TOP).v
 	cp $(FLOW_OUT)/$(TOP).lef $(HANDOFF)/$(TOP).lef
-	cp constraints/$(TOP).common.sdc $(HANDOFF)/
+	cp $(SDC_DIR)/$(TOP).common.sdc $(HANDOFF)/
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	  cp $(FLOW_OUT)/$(TOP)_$$corner.lib $(FLOW_OUT)/$(TOP)_shift_$$corner.lib $(HANDOFF)/; \
 	  cp $(FLOW_OUT)/6_final_$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef; \
 	  for mode in func shift; do \
-	    python3 scripts/handoff_sdc.py --sdc constraints/$(TOP).$$mode.sdc --corner $$corner \
+	    python3 scripts/handoff_sdc.py --sdc $(SDC_DIR)/$(TOP).$$mode.sdc --corner $$corner \
 	      --arrivals $(FLOW_OUT)/arrivals/$${mode}_$$corner.txt --out $(HANDOFF)/$(TOP).$$mode.$$corner.sdc || exit 1; \
 	  done; \
 	done
