@@ -16,6 +16,8 @@ GRADE_SPARES := flow/spares.tcl
 # Synthesis counts the late derate of the SDC and aims at a share of the period, for the margin
 # that placement reads (run records)
 GRADE_FIGURES ?= derate 0.05 aim 0.95
+# The ECO rounds repair setup up to this slack, in ns, for the difference of sign-off's extraction
+GRADE_ECO_MARGIN ?= 0.15
 STAMP_grade_source = $(ECO_PATCHES) $(GRADE_PATCHES) $(RTL) $(BENCH) design.json scripts/eco_source.py
 STAMP_grade_synth = $(GRADE_SOURCE)/design.json $(sort $(wildcard $(GRADE_SOURCE)/rtl/*.sv)) $(GRADE_SDC_FUNC) constraints/$(TOP).common.sdc tools/synth.tcl tools/grade.mk
 
@@ -48,7 +50,8 @@ $(GRADE_NETLIST): $(BUILD)/stamps/grade_synth.sha
 # The released stages on the grade's folder, netlist and constraints
 GRADE_INNER = $(MAKE) --no-print-directory FLOW_OUT=$(GRADE_FLOW) PNR_NETLIST=$(GRADE_NETLIST) \
   PNR_SDC=$(GRADE_SDC_FUNC) SDC_FUNC=$(GRADE_SDC_FUNC) SDC_DIR=$(GRADE_SDC_DIR) \
-  PIN_TABLE=$(abspath $(GRADE_PIN_TABLE)) SPARE_PLAN=$(abspath $(GRADE_SPARES))
+  PIN_TABLE=$(abspath $(GRADE_PIN_TABLE)) SPARE_PLAN=$(abspath $(GRADE_SPARES)) ECO_SETUP_MARGIN=$(GRADE_ECO_MARGIN) \
+  CLOCK_GATE_DRIVERS=1
 
 # The views, arrivals and comparisons read a folder of mode SDCs named after the block. The grade's
 # holds its functional SDC under that name, beside copies of the shift and common SDCs.
@@ -115,3 +118,7 @@ grade-bench-%: $(GRADE_SOURCE)/design.json $(SRAM_STRICT_MODEL)
 	  || { tail -n 20 $(GRADE_SIM)/$*.log; exit 1; }
 	@grep -h "^FIGURE" $(GRADE_SIM)/$*.log | sed "s/^/bench $*: /" || true
 	@echo "bench $*: BENCH PASS"
+
+# A check of tools/checks.mk on the grade's placed stage, by its target's name
+grade-placed-%: $(GRADE_NETLIST) $(GRADE_SDC_COPIES)
+	$(GRADE_CHECKS) $(GRADE_PLACED_CHECKS) $*
