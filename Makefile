@@ -96,6 +96,72 @@ eco-views: $(ECO_FLOW)/views.stamp
 eco-handoff: $(ECO_FLOW)/views.stamp $(ECO_FLOW)/6_final.gds
 	$(ECO_INNER) HANDOFF=$(ECO_DIR)/handoff handoff
 
+# RELEASE 2.0 SIGN-OFF
+# The grade's own configuration on its final layout, then the own checks on it with the grade's
+# sources, constraints and period, and the spare pool's check. The drop-in table of the
+# configuration starts from the final layout of release 1.0.
+GRADE_SIGNOFF := signoff run signoff/$(TOP)_90.toml -j $(THREADS)
+GRADE_FINAL_CHECKS = CHECK_NETLIST=$(GRADE_FLOW)/6_final.v CHECK_DATABASE=$(GRADE_FLOW)/6_final.odb \
+  CHECK_DEF=$(GRADE_FLOW)/6_final.def CHECK_FLOORPLAN_DEF=$(GRADE_FLOW)/2_1_floorplan.def
+GRADE_PLACED_CHECKS = CHECK_NETLIST=$(GRADE_FLOW)/3_place.v CHECK_DEF=$(GRADE_FLOW)/3_place.def \
+  CHECK_FLOORPLAN_DEF=$(GRADE_FLOW)/2_1_floorplan.def
+
+.PHONY: grade-early grade-signoff grade-handoff grade-floorplan-check
+# A check of tools/checks.mk on the grade's final stage, by its target's name
+grade-final-%:
+	$(GRADE_CHECKS) $(GRADE_FINAL_CHECKS) $*
+
+grade-early: grade-place
+	$(GRADE_SIGNOFF) --early $(GRADE_FLOW)/3_place.def --out $(GRADE_DIR)/signoff/early
+
+grade-floorplan-check: grade-place
+	python3 scripts/check_floorplan.py --def $(GRADE_FLOW)/3_place.def --flow flow
+	python3 scripts/pin_table.py --def $(GRADE_FLOW)/3_place.def --table $(GRADE_PIN_TABLE) --check
+
+grade-signoff: grade-gds grade-views $(SRAM_STRICT_MODEL) $(FLOW_OUT)/6_final.odb
+	@status=0; \
+	$(GRADE_SIGNOFF) || status=1; \
+	$(GRADE_CHECKS) $(GRADE_FINAL_CHECKS) checks || status=1; \
+	$(MAKE) --no-print-directory SPARES_DEF=$(GRADE_FLOW)/6_final.def spares-check || status=1; \
+	exit $$status
+
+grade-handoff: grade-gds grade-views
+	$(GRADE_INNER) HANDOFF=$(GRADE_DIR)/handoff handoff
+
+# SPARE CELLS
+# The grade's spare pool on a placed or later design, against the plan that the placement wrote
+# beside it, and the free spares listed for a metal-only ECO.
+SPARES_DEF ?= $(GRADE_FLOW)/4_cts.def
+SPARES_PLAN ?= $(dir $(SPARES_DEF))spare_plan.txt
+SPARES_BAD := $(GRADE_DIR)/checks/bad
+
+.PHONY: spares-check spares-check-bad spares-list
+spares-check:
+	@$(call need_file,$(SPARES_DEF),spare DEF)
+	@$(call need_file,$(SPARES_PLAN),spare plan)
+	python3 scripts/spare_list.py --def $(SPARES_DEF) --plan $(SPARES_PLAN) --check
+
+spares-list:
+	@$(call need_file,$(SPARES_DEF),spare DEF)
+	python3 scripts/spare_list.py --def $(SPARES_DEF)
+
+# One copy of the design has a spare's output on the in_valid net, another has lost a spare, and a
+# third has a spare flop's data on in_valid, which the floorplan check must then count as a flop
+# without a scan twin.
+spares-check-bad:
+	@$(call need_file,$(SPARES_DEF),spare DEF)
+	@$(call need_file,$(SPARES_PLAN),spare plan)
+	mkdir -p $(SPARES_BAD)
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r'(- in_valid \( PIN in_valid \))', r'\1 ( spare_input_nand2_0 Y )', t); assert n==1; open(sys.argv[2],'w').write(t)" \
+	  $(SPARES_DEF) $(SPARES_BAD)/spare_output.def
+	@$(call expect_failure,python3 scripts/spare_list.py --def $(SPARES_BAD)/spare_output.def --plan $(SPARES_PLAN) --check,$(SPARES_BAD)/spare_output.txt,^spare spare_input_nand2_0: output Y drives net in_valid FAIL$$)
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r'\n *- spare_peak_mux2_0 [^;]*;', '', t); t,m=re.subn(r' \( spare_peak_mux2_0 \w+ \)', '', t); assert n==1 and m>0; open(sys.argv[2],'w').write(t)" \
+	  $(SPARES_DEF) $(SPARES_BAD)/spare_missing.def
+	@$(call expect_failure,python3 scripts/spare_list.py --def $(SPARES_BAD)/spare_missing.def --plan $(SPARES_PLAN) --check,$(SPARES_BAD)/spare_missing.txt,^spare spare_peak_mux2_0 \(sky130_fd_sc_hd__mux2_2\) is missing FAIL$$)
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r' \( spare_input_dfrtp_0 D \)', '', t); t,m=re.subn(r'(- in_valid \( PIN in_valid \))', r'\1 ( spare_input_dfrtp_0 D )', t); assert n==1 and m==1; open(sys.argv[2],'w').write(t)" \
+	  $(SPARES_DEF) $(SPARES_BAD)/spare_flop.def
+	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(SPARES_BAD)/spare_flop.def --flow flow,$(SPARES_BAD)/spare_flop.txt,FAIL: 1 flops have no scan twin. such as spare_input_dfrtp_0)
+
 # HAND-OFF VIEWS
 HANDOFF := $(BUILD)/handoff
 

@@ -722,6 +722,71 @@ true peak near its middle, and the clamp at plus or minus 96 bounds how much the
 overlap changes across the window. Per-lag normalization would also need an overlap
 energy and a division for each of the 64 lags.
 
+Speed grade of 90 MHz (release 2.0)
+====================================
+
+Release 2.0 has the function of release 1.1 at 14 lanes, with CK_CORE at 90 MHz (11.111 ns)
+and CK_HOST at 45 MHz (22.222 ns, CK_CORE divided by two outside the block, rising edges
+aligned at the ports). CK_SMP stays at 100 MHz and scan shift at 25 MHz. Setup uncertainty is
+3% of each period (0.333 ns, 0.667 ns and 0.3 ns) and hold uncertainty 50 ps. The port budgets
+in ns, the outline, the pins with their layers and order, and the eight macros are those of
+release 1.0, so the grade takes the same place in the chip. Its own SDC is
+``constraints/pampanga_rsc_90.func.sdc``, and shift uses the released one.
+
+Fixed latencies
+---------------
+
+The bench checks these edges exactly, and the grade keeps each as it is in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Latency
+     - CK_CORE edges or cycles
+   * - ``RST_CORE_N`` rising to STATUS[0] low
+     - 7
+   * - ``RST_CORE_N`` rising to STATUS[2] low, end of the table clear
+     - 516
+   * - host table write against the lookup of the same index, swept by the table_race run
+     - -24 to +32, with the order of 1.1
+   * - CK_SMP counts into the register port
+     - 32
+   * - detector, word in to amplitude out
+     - 12
+   * - table lookup of the centre
+     - 4, or 5 when held
+   * - core handover to ``res_valid``, result queue empty
+     - 3 or 4
+
+New stages
+----------
+
+Stages go only where the bench measures figures rather than edges.
+
+- Each lane accumulator is split at bit 20. The high half takes the low half's carry and the
+  product's upper twelve bits a cycle later, so each pass's shadow load and drain, and every
+  lag at the peak unit, come one cycle later than in 1.1.
+- Each group of four lanes reads its own copy of the broadcast measurement register. No cycle
+  is added.
+- The peak unit takes the selects of its dividers and of its multiplier from registers that
+  follow the step count, in place of compares on it. No cycle is added.
+
+Throughput and latency of the grade
+-----------------------------------
+
+In CK_CORE cycles at 14 lanes, with ``PASSES = 5``, from the bench on the grade's sources at
+11.111 ns:
+
+- segment time under sustained load ``256 * PASSES + 14`` = 1,294 cycles, which is
+  1,294 x 11.111 ns = 14,378 ns against the grade's 14,600 ns (1.1: 17,253 ns at 13.333 ns),
+- segment time on a repeated index ``256 * PASSES + 29`` = 1,309 cycles, one more than 1.1,
+  since the forwarded centre follows the last lag,
+- idle latency ``256 * PASSES + 87`` = 1,367 cycles, 15.19 us, one more than the 1.1 RTL at
+  the same period.
+
+The bounds of "Latency and throughput" hold unchanged in cycles.
+
 Decisions
 =========
 

@@ -86,6 +86,13 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 name_hold_cells cts
 
+# SPARE CELLS
+# A design with a spare plan places its spare cells once the trees and the first repair stand, so
+# that they leave the tree's clustering, the scan chains and that repair as they were.
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
+  source $::env(SPARE_PLAN)
+}
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose

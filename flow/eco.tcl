@@ -19,8 +19,9 @@ proc read_extraction {stem} {
 }
 
 proc misses_side {side} {
+  set floor [expr {$side eq "max" ? $::eco_setup_floor * 1e-9 : 0}]
   foreach corner $::corners {
-    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < $floor} {
       return 1
     }
   }

@@ -47,13 +47,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 estimate_parasitics -placement
 repair_design
 
-# SPARE CELLS
-# A design with a spare plan places its spare cells here, after repair, so that repair and the scan
-# chains leave them out.
-if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
-  source $::env(SPARE_PLAN)
-}
-
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

@@ -109,6 +109,14 @@ set hold_margin 0.10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
+# A design may have the round repair setup below a slack above zero (ECO_SETUP_MARGIN, in ns), to
+# leave sign-off's extraction a margin.
+set eco_setup_floor 0.0
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+  set eco_setup_floor $::env(ECO_SETUP_MARGIN)
+}
+
 # Share of each slew and capacitance limit, in percent, that the round keeps in hand. A repair
 # buffer's net that runs over a macro read 199.2 fF in sign-off's extraction, over the 198.7 fF
 # limit, and 170 fF in the round's own, which does not see the macro's metal (run R14).

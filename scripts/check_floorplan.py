@@ -300,8 +300,23 @@ def main():
         return found
 
     flops = [n for n, c in components.items() if "SCD" in cells[c["master"]]["pins"]]
+    # A spare flop of the base layer stays out of the chains: named so, with its data and reset on a
+    # tie cell and its output open.
+    def tied_spare(name):
+        if not name.startswith("spare_"):
+            return False
+        for pin in ("D", "RESET_B"):
+            source = driver(net_of[(name, pin)]) if (name, pin) in net_of else None
+            if source is None or source[0] == "PIN" or "__conb_" not in components[source[0]]["master"]:
+                return False
+        output = net_of.get((name, "Q"))
+        return output is None or len(nets.get(output, [])) == 1
+
     plain_flops = [n for n, c in components.items()
-                   if re.search(r"__e?df[a-z]+_\d+$", c["master"])]
+                   if re.search(r"__e?df[a-z]+_\d+$", c["master"]) and not tied_spare(n)]
+    spare_flops = [n for n, c in components.items() if re.search(r"__e?df[a-z]+_\d+$", c["master"]) and tied_spare(n)]
+    if spare_flops:
+        print(f"spare flops with tied inputs, out of the chains: {len(spare_flops)}")
     if plain_flops:
         fail(f"{len(plain_flops)} flops have no scan twin, such as {plain_flops[0]}")
     chained = set()

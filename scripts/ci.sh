@@ -24,37 +24,37 @@ step() {
   fi
 }
 
-# SYNTHESIS TO PLACEMENT
-step synthesis make synth
-step placement make place
+# RELEASE 2.0: SYNTHESIS TO PLACEMENT
+step grade_synthesis make grade-synth
+step grade_placement make grade-place
+step grade_clock_tree make grade-cts
 
 # FUNCTION AND GOALS
 # The goals include the die outline, which the placement check measures on the placed design.
-step function signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design,bench,coverage,mutants,placement,goals \
-  -D def=build/flow/3_place.def --out build/ci/function
+step grade_function signoff run signoff/pampanga_rsc_90.toml -j 12 --only lock,design,bench,coverage,mutants,placement,goals \
+  -D def=build/grade/flow/3_place.def --out build/ci/grade_function
+step grade_equivalence make grade-equivalence
+step grade_early make grade-early
 
-step latency_16_lanes make latency16
-step latency_16_lanes_bad_input make latency16-bad
-step equivalence make equivalence
-step early make early
-
-# RELEASE 1.1
-# The function checks of the ECO's configuration, on the copy that the patches of eco/ make.
-step eco_source make eco-source
-step eco_function signoff run signoff/pampanga_rsc_eco.toml -j 12 --only lock,design,bench --out build/ci/eco_function
-
-# FLOORPLAN AND SCAN TARGETS
-step floorplan make floorplan_check
-step floorplan_bad_input make floorplan_check_bad
+# FLOORPLAN, PINS AND SPARE CELLS
+# The spare cells are placed once the clock trees stand.
+step grade_floorplan make grade-floorplan-check
+step grade_floorplan_bad_input make grade-placed-floorplan_check_bad
+step grade_spares make SPARES_DEF=build/grade/flow/4_cts.def spares-check
+step grade_spares_bad_input make SPARES_DEF=build/grade/flow/4_cts.def spares-check-bad
 
 # OWN CHECKS ON THE PLACED NETLIST
-placed="CHECK_NETLIST=build/flow/3_place.v CHECK_DEF=build/flow/3_place.def CHECK_FLOORPLAN_DEF=build/flow/2_1_floorplan.def"
-step scan_shift make $placed check-scan
-step scan_shift_bad_input make $placed check-scan-bad
-step reset_unknowns make $placed check-xprop
-step reset_unknowns_bad_input make $placed check-xprop-bad
-step utilization make $placed check-utilization
-step utilization_bad_input make $placed check-utilization-bad
+for check in check-scan check-xprop check-utilization latency16; do
+  step "grade_$check" make "grade-placed-$check"
+  step "grade_${check}_bad_input" make "grade-placed-$check-bad"
+done
+
+# RELEASES 1.0 AND 1.1
+# The function checks of each released configuration; their layouts are rebuilt by their sign-off
+# targets at each release.
+step function_1_0 signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design,bench --out build/ci/function
+step eco_source make eco-source
+step eco_function signoff run signoff/pampanga_rsc_eco.toml -j 12 --only lock,design,bench --out build/ci/eco_function
 
 echo
 echo "ci: $passed passed, $failed failed"

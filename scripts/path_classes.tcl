@@ -23,7 +23,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
 set report [open $::env(REPORT) w]
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max 3.0 -sort_by_slack]
+  -slack_max 12.0 -sort_by_slack]
 foreach path $paths {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
@@ -34,4 +34,4 @@ foreach path $paths {
     [expr {$capture eq "" ? "-" : [get_name $capture]}]]
 }
 close $report
-puts "[llength $paths] endpoints within 3 ns of their limit"
+puts "[llength $paths] endpoints within 12 ns of their limit"
