@@ -73,6 +73,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATE DRIVERS
+if {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1} {
+  isolate_clock_gates
+}
+
 # PORT BUDGETS
 # The port delays count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

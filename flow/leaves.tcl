@@ -182,9 +182,9 @@ proc split_leaves {} {
 # CLOCK GATE DRIVERS
 # A clock gate shares its net with the registers or tree cells of its leaf, and where that net runs
 # far the gate's clock pin had the slowest edge of the tree, 0.21 ns at the typical corner against
-# the 0.15 ns limit (R20). A design may give each such gate a driver of its own beside it, of the
-# same cell as the shared driver and fed from the same net, so that the tree keeps its depth and
-# its polarity.
+# the 0.15 ns limit (R20). A design may give each such gate, once the trees are balanced, a driver
+# of its own beside it, of the same cell as the shared driver and fed from the same net, so that
+# the tree keeps its depth and its polarity.
 proc isolate_clock_gates {} {
   set gates 0
   foreach inst [$::block getInsts] {
@@ -223,95 +223,19 @@ proc isolate_clock_gates {} {
   }
   puts "clock gates given a driver of their own: $gates"
 
-  # A gated tree's upper nets are no leaves, and one of 0.22 pF behind a gate of the smallest size
-  # gave the latest sink of the block (R20: a stage of 0.52 ns). Each gate takes the strongest size,
-  # and each net of its tree over leaf_load is cut in two at the median of its loads, the second
-  # half on a new driver of the same cell at their centre, fed from the same net.
+  # The gate takes the strongest size, since its edge drives the whole gated tree.
   set strong [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-  set split 0
+  set resized 0
   foreach inst [$::block getInsts] {
-    if {![regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {[$inst getMaster] ne $strong} {
+    if {[regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] && [$inst getMaster] ne $strong} {
       set kept [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       $inst swapMaster $strong
       $inst setDoNotTouch $kept
+      incr resized
     }
   }
-  for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set over {}
-    foreach inst [$::block getInsts] {
-      if {![regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set queue [list [[$inst findITerm GCLK] getNet]]
-      while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set loads {}
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            continue
-          }
-          lappend loads $iterm
-          set cell [$iterm getInst]
-          if {[regexp {__(clkbuf|clkinv)_[0-9]+$} [[$cell getMaster] getName]]} {
-            foreach pin {X Y} {
-              set output [$cell findITerm $pin]
-              if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend queue [$output getNet]
-              }
-            }
-          }
-        }
-        if {[leaf_driver $net] ne "NULL" && [llength $loads] >= 2 && [net_load $net] > $::leaf_load} {
-          lappend over [list $net $loads]
-        }
-      }
-    }
-    if {[llength $over] == 0} {
-      break
-    }
-    foreach entry $over {
-      lassign $entry net loads
-      set driver [leaf_driver $net]
-      set xs [lmap load $loads {lindex [iterm_xy $load] 0}]
-      set ys [lmap load $loads {lindex [iterm_xy $load] 1}]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-      set ordered [lsort -real -index 0 [lmap load $loads {list [lindex [iterm_xy $load] $axis] $load}]]
-      set half [lmap item [lrange $ordered [expr {[llength $ordered] / 2}] end] {lindex $item 1}]
-      set x 0.0
-      set y 0.0
-      foreach load $half {
-        lassign [iterm_xy $load] lx ly
-        set x [expr {$x + $lx / [llength $half]}]
-        set y [expr {$y + $ly / [llength $half]}]
-      }
-      set shared [$driver getInst]
-      set name clock_gated_split_$split
-      set sibling [odb::dbInst_create $::block [$shared getMaster] $name]
-      $sibling setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-      $sibling setPlacementStatus PLACED
-      [$sibling findITerm A] connect [[$shared findITerm A] getNet]
-      set output [odb::dbNet_create $::block ${name}_net]
-      $output setSigType CLOCK
-      set out_term [$sibling findITerm X]
-      if {$out_term eq "NULL"} {
-        set out_term [$sibling findITerm Y]
-      }
-      $out_term connect $output
-      foreach load $half {
-        $load disconnect
-        $load connect $output
-      }
-      incr split
-    }
-  }
-  puts "clock gates at the strongest size, gated tree nets split: $split"
+  puts "clock gates resized to sdlclkp_4: $resized"
   global_connect
   detailed_placement
   estimate_parasitics -placement

@@ -171,9 +171,6 @@ set_propagated_clock [all_clocks]
 # LEAF NETS
 # Every leaf over the load limit is split before the taps are balanced to the middle.
 split_leaves
-if {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1} {
-  isolate_clock_gates
-}
 
 # TAP BALANCE
 # Each round measures the mean sink latency of the middle and of every tap at the slow corner,
