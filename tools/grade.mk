@@ -122,3 +122,12 @@ grade-bench-%: $(GRADE_SOURCE)/design.json $(SRAM_STRICT_MODEL)
 # A check of tools/checks.mk on the grade's placed stage, by its target's name
 grade-placed-%: $(GRADE_NETLIST) $(GRADE_SDC_COPIES)
 	$(GRADE_CHECKS) $(GRADE_PLACED_CHECKS) $*
+
+# PICTURES
+# The routed layout, and the final layout with the spare cells highlighted, drawn by OpenROAD from
+# the DEF
+.PHONY: grade-spare-picture
+grade-spare-picture: $(GRADE_FLOW)/6_final_spares.png
+
+$(GRADE_FLOW)/6_final_spares.png: $(GRADE_FLOW)/6_final.odb flow/spare_picture.tcl
+	FLOW_OUT=$(abspath $(GRADE_FLOW)) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(PNR_SCRIPTS)/spare_picture.tcl
