@@ -11,7 +11,7 @@ with the RTL of the result and register ports. DR-20 to DR-25 come from a separa
 review of the clock trees of R13 (inverter stages, leaves sized from the slew limit),
 worked case by case from the requirements and the specification alone. DR-26 is the
 defect that release 1.1 corrects, and DR-27 was found while its bench case was
-written.
+written. DR-28 to DR-32 come from the review of the plan of release 2.0, the 90 MHz grade.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
 reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
@@ -298,6 +298,49 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - The credit-edge case of the bench (one-beat references without a credit in
        every cycle across a grant) fails on the RTL without the fix and passes on
        1.1 (R16).
+   * - DR-28
+     - The grade's cell ceiling of 75,000 lets the size check pass far above the plan,
+       while the outline is fixed, so area binds first: at 47% of the core the cells may
+       grow by about 65,000 um2 over 1.1 before the floorplan check fails.
+     - medium
+     - The area is a budget, counted at the first synthesis against 47% at the
+       floorplan.
+     - The own utilization check on the grade's floorplan: 45.8% for the 1.1 RTL (R18),
+       46.1% with the pipeline registers (R19), in CI with a bad input.
+   * - DR-29
+     - The locked bench checks some latencies edge by edge (STATUS[0] 7 and STATUS[2]
+       516 CK_CORE edges after the reset, the table lookup race from -24 to +32 cycles,
+       the CK_SMP counts in 32 cycles), so a stage added in the reset, table or
+       register paths fails it.
+     - high
+     - Those latencies are fixed in the specification, and stages go only into the
+       lanes, their broadcast and the peak datapath.
+     - All twelve locked runs pass on the grade's sources at 11.111 ns after every
+       patch (R19), and in sign-off (R21).
+   * - DR-30
+     - A placed gate of "within 5% of the period", or one triage threshold of 2.2 ns,
+       passes paths that the tree's skew and routing then fail at 11.111 ns, or stops
+       on classes that had time to spare.
+     - medium
+     - Placed setup slack of at least +0.2 ns at ss with OCV and uncertainty, and the
+       paths read by class, each against its own loss from 1.x.
+     - The path class report at each closure step (R18, R19); +0.637 ns placed, +0.137 ns
+       after the ECO rounds (R20).
+   * - DR-31
+     - A uniform pool of 1% puts about 40 spares near the input port, against the 258
+       cells that the one fix so far needed there.
+     - medium
+     - A weighted pool: 280 spares within 300 um of the input port, the rest at the
+       control logic of the other units.
+     - ``make spares-check`` on the final layout and, in CI, on the tree stage, with
+       three bad inputs (R20, R21).
+   * - DR-32
+     - CI on the frozen releases alone lets a grade netlist that differs from its RTL,
+       or an unconstrained register of the grade, land.
+     - high
+     - CI takes the grade's synthesis and flow to the clock tree, the equivalence of its
+       placed netlist, and sign-off's early run on its placed DEF.
+     - CI's grade steps (R22).
 
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
 root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock

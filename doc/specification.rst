@@ -775,15 +775,17 @@ Stages go only where the bench measures figures rather than edges.
 Throughput and latency of the grade
 -----------------------------------
 
-In CK_CORE cycles at 14 lanes, with ``PASSES = 5``, from the bench on the grade's sources at
-11.111 ns:
+In CK_CORE cycles at 14 lanes, with ``PASSES = 5``, as sign-off's bench check measured them on
+the grade's sources at 11.111 ns (R21):
 
 - segment time under sustained load ``256 * PASSES + 14`` = 1,294 cycles, which is
   1,294 x 11.111 ns = 14,378 ns against the grade's 14,600 ns (1.1: 17,253 ns at 13.333 ns),
-- segment time on a repeated index ``256 * PASSES + 29`` = 1,309 cycles, one more than 1.1,
-  since the forwarded centre follows the last lag,
-- idle latency ``256 * PASSES + 87`` = 1,367 cycles, 15.19 us, one more than the 1.1 RTL at
-  the same period.
+- segment time on a repeated index ``256 * PASSES + 28`` = 1,308 cycles, as in 1.1,
+- idle latency ``256 * PASSES + 88`` = 1,368 cycles, 15.20 us, one cycle more than 1.1 for the
+  accumulators' second half.
+
+The simulator's four-state runs of the same bench give 1,294, 1,309 and 1,367 cycles, and the
+1.1 RTL in them at 11.111 ns 1,294, 1,308 and 1,366.
 
 The bounds of "Latency and throughput" hold unchanged in cycles.
 

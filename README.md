@@ -5,42 +5,70 @@ For each fiber segment it takes a reference and a measurement spectrum of 256 I/
 upstream range-transform engine, stores their amplitudes in a ring of twelve segment pairs,
 correlates each pair over 64 lags around the shift that the segment gave last time, and reports
 the shift to 1/64 bin with a quality figure. It is one flat block on sky130hd, `pampanga_rsc`,
-with 14 multiply-accumulate lanes, about 35,000 cells and eight 512x32 SRAMs, clocked at 75 MHz
-(CK_CORE) with a 37.5 MHz host clock (CK_HOST) and a 100 MHz asynchronous input clock (CK_SMP).
+with 14 multiply-accumulate lanes, about 36,000 cells and eight 512x32 SRAMs. Release 2.0, the speed
+grade, runs CK_CORE at 90 MHz with a 45 MHz host clock (CK_HOST) and a 100 MHz asynchronous input
+clock (CK_SMP); releases 1.0 and 1.1 run CK_CORE at 75 MHz.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 2.0](doc/layout_2_0.png)
 
-The picture is the routed database of R14, drawn by `flow/route_picture.tcl` (`make pnr_picture`);
-release 1.1 keeps its placement. The six segment macros run along the north edge, the two
-shift-table macros sit at the south edge either side of the correlator, and the input port is in
-the corridor between the macro groups.
+![Release 2.0 spare cells](doc/layout_2_0_spares.png)
 
-**Release 1.1: signed off.** Release 1.1 corrects the input port's credit count where a reference
-arrives in the place of a measurement, and a one-cycle credit hole at the edge of a grant. It is a
-functional ECO on the routed database of release 1.0, with all its figures from commit c01ed8f
-(R17): from a clean checkout with an empty build folder, `make signoff` gave SIGNOFF PASS on 1.0
-with every own check passing, `make eco-signoff` gave SIGNOFF PASS on 1.1 with every own check
-passing, `frozen` and equivalence included, `make eco-handoff` built every view, and
-`signoff run signoff/pampanga_rsc_eco.toml --release` passed with nothing open. Tool versions and
+The pictures are the final database of release 2.0 (R21), drawn by `flow/route_picture.tcl` and
+`flow/spare_picture.tcl` (`make grade-picture`, `make grade-spare-picture`). The six segment macros
+run along the north edge, the two shift-table macros sit at the south edge either side of the
+correlator, and the input port is in the corridor between the macro groups. In the second picture
+each cell is a grey outline and the 504 logic spares are green: 280 of the pool's 560 spares stand
+within 300 um of the input pins, the rest beside the control logic of the register and result
+ports, the peak unit and the segment buffer.
+
+![Routed layout of release 1.0](doc/layout.png)
+
+![Release 1.1 layout](doc/layout_1_1.png)
+
+The third picture is the routed database of release 1.0 (R14). The fourth is the release 1.1
+database, drawn by `flow/eco_picture.tcl` (`make eco-picture`) with each cell as a grey outline:
+the 258 cells of the patch are green and the 31 repair buffers yellow, in the corridor between the
+macro groups, most of them in its northern half among the input port and detector cells.
+
+## Releases
+
+**Release 2.0: signed off.** The 90 MHz grade has the function of release 1.1 and drops into its
+place: the same outline, pins, pin order and macros. It is a new layout from RTL with spare cells in
+its base layer. Its figures come from commit RELEASE_COMMIT (R22): from a clean checkout with an
+empty build folder, `make grade-signoff` gave SIGNOFF PASS with every own check passing,
+`signoff run signoff/pampanga_rsc_90.toml --release` passed with nothing open, and
+`make grade-handoff` built every view; in the same checkout `make signoff` (1.0) and
+`make eco-signoff` (1.1) still gave SIGNOFF PASS with every own check passing. Tool versions and
 which tool runs each step are in `tools/README.rst`.
 
-- Release 1.0 is built by `make gds` and signed off by `make signoff`, from `rtl/`, `tb/` and the
-  flow as they were released (commit f4e7cc1, R15); the rebuild gives the same layout, and its
-  views are now written as those of 1.1.
-- Release 1.1 is built by `make eco-gds`: `eco/` holds the RTL and bench patches, which make
-  applies to a copy in `build/eco/source`. The patched copy is synthesized, the changed registers'
-  next-state logic (258 cells) is copied into the 1.0 final database, 270 old cells are swept, and
-  the new cells are placed in free sites and routed with no 1.0 cell moved (R16). `make
-  eco-signoff` runs its own sign-off configuration, `signoff/pampanga_rsc_eco.toml`, with the same
-  locked limits and a frozen table, and `make eco-handoff` writes its views.
+| Release | Built by | Signed off by | Sources | Figures |
+|---|---|---|---|---|
+| 1.0, 75 MHz | `make gds` | `make signoff`, `signoff/pampanga_rsc.toml` | `rtl/`, `tb/`, the flow as released | commit f4e7cc1 (R15), rebuilt byte for byte in R17 and R22 |
+| 1.1, 75 MHz | `make eco-gds`, an ECO on the 1.0 database | `make eco-signoff`, `signoff/pampanga_rsc_eco.toml` | `eco/` patches on a copy in `build/eco/source` | commit c01ed8f (R16, R17), rebuilt in R22 |
+| 2.0, 90 MHz | `make grade-gds`, a new layout from RTL | `make grade-signoff`, `signoff/pampanga_rsc_90.toml` | `eco/` and then `grade/` patches on a copy in `build/grade/source` | R21, R22 |
 
-Closed: every sign-off check and every target below, in both releases; the timing models and the
-netlist SDC of the hand-off are no longer optimistic; the clock gates' clock pins have a check.
-Open, and listed with their cases in the design review and the run records: the CK_CORE tree above
-its leaves is the tree builder's, and the trunk taps' trees set its latest sink and skew;
-clock-typed data nets have no check of their own; every figure that touches an SRAM pin rests on
-the macro's typical-only timing view and is an estimate; one mutant survives in 1.1 (equivalent)
-and two in 1.0.
+- The grade's sources are the patched copy of 1.1 with the grade's own patches on top, so that each
+  patch of `grade/` is the whole of one difference from 1.1, named after the path report that called
+  for it (R19): the clocks of `design.json`, split lane accumulators, registered step decodes in the
+  peak unit, and one measurement register for each lane group. `rtl/`, `tb/` and `eco/` stay as
+  released, which keeps 1.0 and 1.1 rebuildable exactly.
+- The grade's synthesis counts the SDC's late derate and aims at 95% of the period, its floorplan
+  takes the outline and pins from `constraints/pampanga_rsc.pins` (written from the 1.0 floorplan by
+  `scripts/pin_table.py`), its clock gates get drivers of their own once the trees stand, and its
+  spare cells are placed after the clock trees by `flow/spares.tcl`. None of these run for 1.0 or
+  1.1.
+- Release 1.1 corrects the input port's credit count where a reference arrives in the place of a
+  measurement, and a one-cycle credit hole at the edge of a grant, as a functional ECO on the routed
+  database of release 1.0 (R16).
+
+Closed: every sign-off check and every target below in all three releases; the grade at 90 MHz
+with positive setup and hold slack in both modes at ss, tt and ff; its spare pool, placed where the
+one ECO so far needed cells. Open, and listed with their cases in the design review and the run
+records: the CK_CORE tree above its leaves is the tree builder's, and its insertion at ss is 3.46
+ns in 2.0 against the limit of 3.5 ns; clock-typed data nets have no check of their own; every
+figure that touches an SRAM pin rests on the macro's typical-only timing view and is an estimate;
+in 2.0 three mutants survive sign-off's draw (one in a lane's low half, one in a lane group's clock
+enable, and the equivalent one of 1.1), one in 1.1 and two in 1.0.
 
 ## Targets
 
@@ -88,29 +116,43 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs synthesis and the flow through placement, then the sign-off command's function checks
-(lock, design, bench, coverage, mutants, and placement and goals on the placed DEF, which measures
-the die outline), the 16-lane latency run, equivalence of the placed netlist with the RTL, the
-early sign-off run on the placed DEF, the function checks of the release 1.1 configuration (lock,
-design, bench) on the patched copy, the floorplan check and the scan-shift, reset-unknowns and
-utilization checks, each own check with a run on a deliberately broken input. It takes about ten
+It runs the grade's synthesis and flow through placement and the clock tree stage, then the
+sign-off command's function checks on the grade (lock, design, bench, coverage, mutants, and
+placement and goals on the placed DEF, which measures the die outline), the equivalence of the
+grade's placed netlist with its RTL, the early sign-off run on its placed DEF, the floorplan and pin
+table check, the spare pool check on the tree stage, the scan-shift, reset-unknowns, utilization and
+16-lane latency checks on the placed netlist, each own check with a run on a deliberately broken
+input, and the function checks (lock, design, bench) of the 1.0 and 1.1 configurations. The layouts
+of 1.0 and 1.1 are rebuilt by their sign-off targets at each release. It takes about fifteen
 minutes.
 
-Other targets: `make synth`, `make place`, `make gds` (through clock tree, routing, ECO rounds and
-the GDS merge), `make handoff` (GDS, LEF, Liberty for `func` and `shift` at ss, tt and ff, netlist,
-SPEF for each corner, and standalone SDC of both modes for each corner and for the models, in
-`build/handoff`), `make bench` (the bench in the simulator), `make signoff` (the whole sign-off on
+Release 2.0: `make grade-source`, `make grade-synth`, `make grade-place`, `make grade-gds`,
+`make grade-bench` (the locked bench on the grade's sources at 11.111 ns), `make grade-equivalence`,
+`make grade-early`, `make grade-signoff` (the whole sign-off on the final layout, then every own
+check and the spare check), `make grade-views`, `make grade-handoff` (views in
+`build/grade/handoff`), `make spares-list` and `make spares-check` (the free spare cells by type and
+place, and their check), `make grade-picture` and `make grade-spare-picture`, and
+`make grade-final-CHECK` or `make grade-placed-CHECK` for one own check on the grade's final or
+placed stage.
+
+Releases 1.0 and 1.1: `make synth`, `make place`, `make gds` (through clock tree, routing, ECO rounds
+and the GDS merge), `make handoff` (GDS, LEF, Liberty for `func` and `shift` at ss, tt and ff,
+netlist, SPEF for each corner, and standalone SDC of both modes for each corner and for the models,
+in `build/handoff`), `make bench` (the bench in the simulator), `make signoff` (the whole sign-off on
 the final layout, then the project's own checks), `make checks` (the own checks alone), `make
 latency16` (the idle bench at 16 lanes), `make clock-levels` (the clock trees stage by stage) and
 `make worst-paths` (the three worst setup and hold paths of each mode at ss and ff, after a sign-off
 run), `make model-check` and `make sdc-check` (the hand-off views against the flat block), and
 `make extremes-lanes` (the window-end case at 12 to 16 lanes). For release 1.1: `make eco-source`,
-`make eco-synth`, `make eco-gds`, `make eco-signoff`, `make eco-views` and `make eco-handoff`. `build/` may be a link to a cache folder; every stage rebuilds from committed files.
+`make eco-synth`, `make eco-gds`, `make eco-signoff`, `make eco-views`, `make eco-handoff` and
+`make eco-picture`. `build/` may be a link to a cache folder; every stage rebuilds from committed
+files.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is
 signed off. Synthesis, layout, simulation and equivalence run on the tools named in
 `tools/README.rst`, with the sky130A PDK in `$PDK_ROOT`. `tools/install.sh` installs the Debian
-packages the build uses and checks that the tools are present.
+packages the build uses, the SMT solver of the 1.1 patch proof among them, and checks that the tools
+are present.
 
 ## Repository
 
@@ -118,8 +160,9 @@ packages the build uses and checks that the tools are present.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rsc_pkg.sv` sets `LANES` (release 1.0) |
 | `eco/` | RTL and bench patches of release 1.1, applied in name order |
+| `grade/` | patches of release 2.0 on the patched copy of 1.1, applied in name order |
 | `tb/` | self-checking top-level bench and its bit-exact reference model |
-| `constraints/` | SDC for the functional and scan shift modes |
+| `constraints/` | SDC for the functional and scan shift modes, the grade's functional SDC, and the pin table of the outline and pins (generated) |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, and the release 1.1 patch stages |
 | `scripts/` | own checks and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
