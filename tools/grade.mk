@@ -22,7 +22,7 @@ STAMP_grade_source = $(ECO_PATCHES) $(GRADE_PATCHES) $(RTL) $(BENCH) design.json
 STAMP_grade_synth = $(GRADE_SOURCE)/design.json $(sort $(wildcard $(GRADE_SOURCE)/rtl/*.sv)) $(GRADE_SDC_FUNC) constraints/$(TOP).common.sdc tools/synth.tcl tools/grade.mk
 
 .PHONY: grade-source grade-synth grade-floorplan grade-place grade-cts grade-route grade-gds
-grade-source: $(GRADE_SOURCE)/design.json
+grade-source: $(GRADE_SOURCE)/design.json $(SRAM_STRICT_MODEL)
 grade-synth: $(GRADE_NETLIST)
 
 $(GRADE_SOURCE)/design.json: $(BUILD)/stamps/grade_source.sha
