@@ -25,6 +25,7 @@ step() {
 }
 
 # RELEASE 2.0: SYNTHESIS TO PLACEMENT
+step grade_source make grade-source
 step grade_synthesis make grade-synth
 step grade_placement make grade-place
 step grade_clock_tree make grade-cts
