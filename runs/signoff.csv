@@ -19,6 +19,27 @@ pampanga_rsc,setup_slack_ns,0.328685
 pampanga_rsc,synth_cells,34917
 pampanga_rsc,timed_endpoints,50001
 pampanga_rsc,wire_length_um,1.99214e+06
+pampanga_rsc_90,bench_idle_latency_cycles,1368
+pampanga_rsc_90,bench_lane_passes,5
+pampanga_rsc_90,bench_same_index_segment_cycles,1308
+pampanga_rsc_90,bench_segment_cycles,1294
+pampanga_rsc_90,cell_area_um2,494425
+pampanga_rsc_90,core_area_um2,5.92687e+06
+pampanga_rsc_90,die_area_um2,6.0629e+06
+pampanga_rsc_90,excepted_endpoints,3160
+pampanga_rsc_90,exceptions,9
+pampanga_rsc_90,hold_slack_ns,0.078092
+pampanga_rsc_90,idle_latency_overhead_cycles,88
+pampanga_rsc_90,max_delays_ns,10
+pampanga_rsc_90,period_ns,11.111
+pampanga_rsc_90,power_mw,134.909
+pampanga_rsc_90,same_index_overhead_cycles,28
+pampanga_rsc_90,segment_overhead_cycles,14
+pampanga_rsc_90,segment_time_ns,14377.6
+pampanga_rsc_90,setup_slack_ns,0.383312
+pampanga_rsc_90,synth_cells,35697
+pampanga_rsc_90,timed_endpoints,52696
+pampanga_rsc_90,wire_length_um,2.13144e+06
 pampanga_rsc_eco,bench_idle_latency_cycles,1367
 pampanga_rsc_eco,bench_lane_passes,5
 pampanga_rsc_eco,bench_same_index_segment_cycles,1308

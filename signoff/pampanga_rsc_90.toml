@@ -23,6 +23,17 @@ start = "build/flow/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "release 2.0 drops into the place of release 1.x, whose outline and pins the chip has fixed"
 
+# GRADE BENCH
+# Cases that only the grade's lanes need, which the locked bench leaves out: low sum bits at every
+# lane's peak, dense spectra up to full scale, and the first and last products of a busy period.
+# It kills the mutant of a lane's low half that the locked bench leaves (design review, "Surviving
+# mutants"); at a release only the locked bench counts.
+[[extra_bench]]
+top = "tb_grade_lanes"
+files = ["build/grade/source/tb/rsc_model_pkg.sv", "tests/tb_grade_lanes.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lane_bits", "+test=lane_scales", "+test=busy_edges"]
+
 # MACROS
 # The kit's LEF states no antenna values; the flow's run-time copy gives each input pin a gate area,
 # so that antenna repair covers the nets into the macros.
