@@ -354,8 +354,9 @@ the latest sink is at 3.27 ns at ss and the worst clock pin slew at tt is 120 ps
 Surviving mutants
 =================
 
-The sign-off's mutants check passes its bars in both releases, but a few mutants have
-survived a draw. Each is listed with why no test at the ports sees it. Each is one of the
+The sign-off's mutants check passes its bars in all three releases, but a few mutants have
+survived a draw. Release 2.0 changes the RTL, so its draw numbers its mutants anew: its
+survivor 102 is 99 of 1.1. Each is listed with why no test at the ports sees it. Each is one of the
 check's own mutants, which it draws and applies to the RTL as Yosys reads it before it
 repeats the bench's runs, and its number is its place in that draw: 28 and 99 come from
 the default draw and 32 from the draw with seed 2. The records do not say how the runs
@@ -405,4 +406,33 @@ at seeds 1 to 3.
      - None can tell it apart. The case that comes nearest, host resets 0 to 13
        CK_CORE cycles into a TABLE_DATA write with a read in the first cycle after, is
        in the 1.1 reset_host run, and it passes with and without the mutation.
+   * - 5, release 2.0, default draw
+     - ``rsc_mac_lane``, lane 3's ``low_hold[12]`` stuck at 0, the held low half of the
+       split accumulator.
+     - Not equivalent. Bit 12 of a lane's sum reaches a result only where a peak's sum
+       lies under 2^28, through the quality's 16-bit mantissa, and the locked runs'
+       sums lie near 2^33 to 2^38.
+     - The extra bench ``tests/tb_grade_lanes.sv`` (lane_bits: peaks on every lane with
+       sums of 16 to 31 bits, each bit seen set and clear) fails on it in all three of its
+       runs and catches it in sign-off's draw (R21). At a release only the locked bench
+       counts, so the survivor stands there.
+   * - 95, release 2.0, default draw, control
+     - ``rsc_lag_correlator``, a lane group's clock enable loses the term of the
+       accumulate stage (group 1).
+     - Equivalent. The step valids are one pulse of ``run_active`` delayed, and that pulse
+       is never one cycle long, so whenever the accumulate stage is valid the stage before
+       or after it is too, and its term adds nothing. A k-induction proof (depth 24) on a
+       copy of the correlator with every input free holds, and fails at step 25 where the
+       first stage's term is taken out instead.
+     - None can be written. The enable terms that are not redundant are caught: the
+       first stage's by the locked bench, and the new last stage's of each group only by
+       the extra bench's busy_edges run, which ends busy periods on the first and last
+       bins.
+   * - 102, release 2.0, default draw, control
+     - 99 of 1.1, the same change.
+     - Equivalent as in 1.1. Every dump and lag moves one cycle later together in 2.0,
+       and the new step decodes drive neither the register nor the finish gate. Over 219
+       finishes of the locked runs and 210 of the extra bench no lag came in steps 0 to
+       23. A proof did not finish in 15 minutes.
+     - None can be written. It survives in all three releases.
 

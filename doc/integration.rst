@@ -10,12 +10,142 @@ receives. The ports, protocols and registers are given in *Pampanga-RSC
 interface*. Figures marked with a run, such as R14, come from that run's record in
 ``runs/``.
 
+Release 2.0, the 90 MHz grade, is described first, in "Release 2.0". It takes the place of
+release 1.1 with the same outline, pins, sides, ports, protocols, scan chains and power sources,
+and the sections after it hold for 2.0 where that section does not replace them.
+
 These notes are for release 1.1, a functional ECO on the routed database of release 1.0
 (R16). It corrects the credit of a reference that arrives in the place of a measurement
 (*Pampanga-RSC interface*, section "Changes from release 1.0"). Placement, clock trees,
 pins and outline are those of 1.0, so the pins, clocks, insertion, scan and power figures
 of 1.0 (R14) hold for 1.1, and the sign-off of 1.1 (R16, R17) repeats them. The views
 below are taken from the 1.1 database. What stays open is listed at the end.
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the 1.1 function, signed off at CK_CORE 90 MHz (R21). The chip
+changes only its clocks to fit it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.0
+     - Release 1.1
+   * - ``CK_CORE``, functional
+     - 11.111 ns, 90 MHz, setup uncertainty 0.333 ns
+     - 13.333 ns, 75 MHz, 0.4 ns
+   * - ``CK_HOST``, functional
+     - 22.222 ns, CK_CORE divided by two, 0.667 ns
+     - 26.667 ns, 0.8 ns
+   * - ``CK_SMP`` and scan shift
+     - 10.0 ns and 40 ns, as in 1.1
+     - 10.0 ns and 40 ns
+   * - port budgets
+     - as in 1.1, in ns
+     - see "Port budgets"
+   * - outline, pins, layers, pin order
+     - those of 1.0, checked by sign-off's frozen table
+     - those of 1.0
+   * - CK_CORE insertion at ss, tt, ff
+     - 3.46, 1.95, 1.31 ns
+     - 3.28, 1.85, 1.25 ns
+   * - CK_HOST insertion at ss, tt, ff
+     - 3.18, 1.77, 1.20 ns
+     - 2.87, 1.61, 1.09 ns
+   * - CK_SMP insertion at ss, tt, ff
+     - 1.51, 0.87, 0.60 ns
+     - 1.62, 0.93, 0.64 ns
+   * - CK_CORE against CK_HOST at the crossing registers, ss
+     - 0.07 ns
+     - 0.10 ns
+   * - segment time under sustained load
+     - 1,294 cycles, 14,378 ns
+     - 1,294 cycles, 17,253 ns
+   * - idle latency
+     - 1,368 cycles, 15.20 us
+     - 1,367 cycles, 18.23 us
+   * - power, workload at tt
+     - 134.9 mW
+     - 116.4 mW
+
+The chip's clock tree must reach the block's clock pins the insertion ahead of the chip's
+registers that talk to it, as in 1.1, with the figures above. The hand-off views of 2.0 are
+written by ``make grade-handoff`` into ``build/grade/handoff``, with the content of "Hand-off
+views" and the convention of "Timing convention".
+
+Timing, power and hold cells of 2.0
+-----------------------------------
+
+Sign-off's slack check on the 2.0 database (R21), with extracted parasitics and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Worst slack
+     - ss
+     - tt
+     - ff
+   * - setup, ``func``
+     - +0.383 ns
+     - +3.108 ns
+     - +3.632 ns
+   * - setup, ``shift``
+     - +6.453 ns
+     - +8.392 ns
+     - +9.104 ns
+   * - hold, ``func``
+     - +0.574 ns
+     - +0.229 ns
+     - +0.110 ns
+   * - hold, ``shift``
+     - +0.398 ns
+     - +0.161 ns
+     - +0.078 ns
+
+The 2.0 database draws 134.9 mW on the workload at tt, 15.7 mW of it in the clock trees and
+79.9 mW in the macros, and its worst static drop is 18.9 mV (1.05%) on VDD and 19.2 mV (1.07%)
+on VSS (R21). Hold repair added 578 cells, 3,633.5 um2 or 0.73% of the 494,425 um2 of standard
+cells: 10 at the CK_CORE and CK_HOST crossing, none at the macros, 328 on scan paths and 240
+elsewhere.
+
+Spare cells
+-----------
+
+The base layer of 2.0 holds 560 spare cells and 56 tie cells for a later metal-only ECO, 4,869.7
+um2 in all, placed after the clock trees by ``flow/spares.tcl`` (R20). Each spare's inputs are on
+the low output of its cluster's tie cell, its output is open, and it is in no scan chain. The
+logic spares and the ties are dont_touch. Each spare flop's clock pin is on the leaf net of the
+nearest ungated register of its region, so its load is in that leaf and in the block's skew, and
+a metal-only ECO that uses it leaves the tree as it was balanced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Region
+     - Spares
+     - Where
+   * - input port and its credit logic
+     - 280
+     - within 300 um of the ``in_*`` pins, among the cells of ``u_input``
+   * - register and result ports
+     - 100
+     - in the crossing fence at the south centre
+   * - peak unit
+     - 100
+     - beside its control logic
+   * - segment buffer
+     - 80
+     - beside its control logic
+
+Each region has 20% inverters, 10% buffers, 20% two-input NAND, 20% two-input NOR, 5% a21o, 5%
+a22o, 10% mux2 and 10% dfrtp flops with reset. ``make spares-list SPARES_DEF=build/grade/flow/6_final.def``
+lists the free spares by type, cell and place in um, and ``make spares-check`` checks the pool
+against the plan that the flow wrote beside the database (``spare_plan.txt``).
 
 Pins and sides
 ==============
@@ -569,6 +699,16 @@ The own hold check found one cell whose cause differs from the name that the flo
 Open points
 ===========
 
+- Release 2.0's CK_CORE insertion at ss is 3.46 ns against the limit of 3.5 ns, and its skew
+  0.56 ns against 0.6 ns. The tree builder's trees moved by 0.25 ns with small changes of the
+  placement (R20), so a later ECO on 2.0 must check both.
+- In 2.0 the locked bench leaves mutant 5 (a lane's low sum bit) alive; the extra bench
+  ``tests/tb_grade_lanes.sv`` catches it outside a release. The locked bench also misses the
+  last clock enable term of each lane group, which only the extra bench's busy_edges run
+  catches.
+- From an all-ones start with the RTL, both benches stop at time 0 on the peak unit's
+  assertion that a pair started while it held two, since the reset has not yet acted. The
+  sign-off's runs start otherwise and do not show it.
 - The CK_CORE tree is a hybrid of the builder's tree in the middle of the strip and
   a trunk with taps for the far sinks, not the full trunk that the specification
   first planned. Above the leaves it is still the builder's binary tree, now with

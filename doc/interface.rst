@@ -143,12 +143,13 @@ is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF. In the
      - 1
      - in
      - south
-     - 13.333 ns, 40 ns in shift
+     - 13.333 ns in releases 1.0 and 1.1, 11.111 ns in release 2.0, 40 ns in shift
    * - ``CK_HOST``
      - 1
      - in
      - south
-     - 26.667 ns, CK_CORE divided by two with rising edges aligned, 40 ns in shift
+     - twice CK_CORE's period (26.667 ns, 22.222 ns in release 2.0), CK_CORE divided by two
+       with rising edges aligned, 40 ns in shift
    * - ``CK_SMP``
      - 1
      - in
@@ -623,3 +624,13 @@ spend that credit. A reference sent without a credit one cycle before a grant wa
 then taken, and the upstream held one credit more than the block counted. Release
 1.1 counts the credit only for beats sampled after that edge. Every other rule of
 this document holds for both releases.
+
+Release 2.0
+===========
+
+Release 2.0 has the ports, protocols, registers and rules of release 1.1 at CK_CORE 11.111 ns
+and CK_HOST 22.222 ns. Every latency that this interface states in CK_CORE or CK_HOST cycles
+is the same in cycles, and shorter in time by the periods: a reset pin must stay low for at
+least 16 CK_CORE cycles, 178 ns. The idle latency from a pair's last beat to ``res_valid`` is
+one CK_CORE cycle longer than in 1.1 (*Pampanga-RSC specification*, section "Speed grade of
+90 MHz (release 2.0)").

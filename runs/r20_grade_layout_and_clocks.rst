@@ -73,7 +73,7 @@ sign-off rules' extraction). Figures are at ss unless stated.
      - 0.091 ns
      - every clock target met
 
-Try g is the flow of release 2.0 (commit of this record's sign-off in R21). Its setup slack at
+Try g is the flow of release 2.0 (commit ddf4157, signed off in R21). Its setup slack at
 ss by the flow's extraction is +0.137 ns after the ECO rounds, which repair setup below 0.15 ns
 for the grade. In try a the worst path after detailed routing was +0.067 ns, inside the
 detector's energy subtract into a scan enable flop, and the first ECO round with the 0.15 ns
@@ -159,7 +159,11 @@ before the legalization, and is checked by ``scripts/spare_list.py`` (``make spa
 With the 56 tie cells (210.2 um2) the pool is 4,869.7 um2, 1.5% of the 37,500 planned cells.
 Every input spare lies within 246 um of the ``in_*`` pins. The spare flops take the leaf net of
 the nearest ungated register of their region: 28 on CK_SMP, 20 on CK_CORE and 8 on CK_HOST.
-Sign-off's early run (lock, constrained, exceptions, sdc, placement) and its structure and
-crossing checks passed with the flops on their leaves and, in a second copy, with their clocks
-tied off, and neither way needed an entry in the configuration. Leaves were kept, so that a
-metal-only ECO that uses a flop leaves the tree as it was balanced.
+The clock choice was made on the placement of try b, where the pool then stood: sign-off's
+early run (lock, constrained, exceptions, sdc, placement) and its structure and crossing checks
+passed with the flops on the root clock nets, which the tree builder then took into their
+leaves, and, in a second copy, with their clocks tied off. Neither way needed an entry in the
+configuration. Leaves were kept, so that a metal-only ECO that uses a flop leaves the tree as it
+was balanced, and from try e on the flops join their leaf nets directly. The full sign-off of
+try g passed with them there (R21), where the worst clock pin slew at tt, 132.8 ps, is a spare
+flop's.

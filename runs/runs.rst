@@ -173,6 +173,52 @@ and is an estimate.
      - as R16
      - 0
      - 477,020 um2
+   * - R18
+     - db26693
+     - release 2.0: 1.1 RTL at 11.111 ns, synthesis and placement
+     - +0.131 ns at 11.111 ns, ideal clocks
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 440,970 um2 at the floorplan
+   * - R19
+     - db26693
+     - release 2.0: closure steps to placement
+     - +0.637 ns, ideal clocks
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - 454,944 um2 at the floorplan
+   * - R20
+     - d257b67 to ddf4157
+     - release 2.0: layouts, spare cells, clock tree tries
+     - +0.137 ns (flow's extraction, try g)
+     - 0
+     - +0.113 ns (flow's extraction, ff)
+     - not measured
+     - 0
+     - 494,425 um2 (try g)
+   * - R21
+     - 79ed25a, 9db7705
+     - release 2.0: full sign-off and own checks, figures recorded
+     - +0.383 ns (sign-off, worst)
+     - 0
+     - +0.078 ns (shift, ff)
+     - not measured
+     - 0
+     - 494,425 um2
+   * - R22
+     - 9db7705
+     - releases 1.0, 1.1 and 2.0: clean checkout, all three sign-offs, grade release run and
+       hand-off
+     - as R21
+     - 0
+     - as R21
+     - not measured
+     - 0
+     - as R21
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
@@ -183,3 +229,7 @@ R12 failed only the clock pin slew at tt. R13 passed on trees whose leaf split h
 data-path drivers, and R14, on the corrected flow, is the closing run. R15 rebuilt it from a clean
 checkout for release 1.0. R16 is the ECO of release 1.1 on that database, with the same locked
 limits and its own frozen table, and R17 rebuilt both releases from a clean checkout.
+R18 to R22 are release 2.0, the 90 MHz grade: R18 placed the 1.1 RTL at 11.111 ns, R19 closed
+timing at placement by RTL patches and synthesis figures, R20 built the layouts with the spare
+pool and tried seven clock tree variants, R21 is the grade's sign-off, and R22 rebuilt all three
+releases from a clean checkout.

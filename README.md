@@ -74,41 +74,41 @@ enable, and the equivalent one of 1.1), one in 1.1 and two in 1.0.
 
 Figures name the run that made them: R-numbers are run records in `runs/`, bench figures come from
 the sign-off bench check. Figures that rest on the typical-only SRAM timing view are estimates.
-Clock figures are the own clock check's on the final database with sign-off's extraction rules;
-the 1.1 ECO keeps the 1.0 clock trees.
+Clock figures are the own clock check's on the final database with sign-off's extraction rules.
+Release 1.1 figures are those of R16 and R17.
 
-| Target (specification) | Limit | Measured, release 1.1 | Source | State |
-|---|---|---|---|---|
-| Setup, both modes, ss, tt and ff | slack >= 0 | +0.328 ns worst, func at ss (1.0: +0.329) | R16, R17 | met |
-| Hold, both modes, ss, tt and ff | slack >= 0 | +0.065 ns worst, shift at ff (1.0: the same) | R16, R17 | met |
-| Hold buffers and delay cells | < 8% of cell area | 0.74% (crossing 4, macro 0, scan 350, other 228 cells; 1.0 the same) | R17 | met |
-| ECO cells added, removed, moved, resized | what the patched cone needs | 289 (258 copied, 31 repair buffers), 270, 0, 0 | R16, R17 | met |
-| ECO nets rerouted | counted | 716 | R16, R17 | stated |
-| Credits after twelve references in the place of a measurement | every credit back | 12 of 12 (lost_measurement; 1.0 RTL: 5) | bench, R16 | met |
-| Timing models against the flat block | at most 20 ps more slack | 132 of 132 rows, worst +0.9 ps on a port | R17 | met |
-| Netlist SDC against the flat block | at most 20 ps more slack | 132 of 132 rows, never optimistic | R17 | met |
-| CK_CORE insertion | 3.5 ns | 3.28 / 1.85 / 1.25 ns at ss / tt / ff (1.0: 3.27 at ss) | R17 | met |
-| CK_HOST insertion | 3.5 ns | 2.87 / 1.61 / 1.09 ns | R17 | met |
-| CK_SMP insertion | 3.0 ns | 1.62 / 0.93 / 0.64 ns (1.0: 1.61 at ss) | R17 | met |
-| CK_CORE skew | 0.6 ns | 0.50 / 0.32 / 0.23 ns (1.0: 0.49 at ss) | R17 | met |
-| CK_HOST skew | 0.6 ns | 0.01 / 0.01 / 0.01 ns | R17 | met |
-| CK_SMP skew | 0.6 ns | 0.13 / 0.08 / 0.06 ns | R17 | met |
-| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.10 / 0.05 / 0.03 ns (1.0: 0.09 at ss) | R17 | met |
-| Clock pin slew at tt | 150 ps | 120 ps worst (sign-off, all register and macro clock pins); clock gates 136 ps (own check) | R17 | met |
-| SRAM margin of 0.3 ns setup and 0.15 ns hold, both ends of each macro path | in the SDC | 0.4 ns and 0.15 ns beyond CK_CORE's own, at the macro clock pins and at the 235 registers that capture read data | SDC | met |
-| SRAM address pin transition | 40 ps (macro view) | 57 ps at ss, 36 at tt, 27 at ff; the pins are held to the SDC's load limit | R14 | listed under `[[timing.macro_pin]]` |
-| Segment time | 256 x PASSES + 64 | 1,294 cycles at 14 lanes (+14) | bench, R16 | met |
-| Same-index segment time (goal) | overhead <= 64 cycles | 1,308 cycles, +28 | bench, R16 | met |
-| Idle latency at 16 lanes | 1,200 cycles | 1,119 cycles (`make latency16` on the patched RTL); 1,367 at the chosen 14 lanes (+87 over five passes) | own check, R17 | met |
-| Window end at 12 to 16 lanes | peak within the 64-lag window | extremes passes at 12, 14, 15 and 16 lanes (`make extremes-lanes`) | R16 | met |
-| Cells | about 35,000 | 34,639 logic cells after synthesis of the patched RTL (1.0: 34,786) | R16 | met |
-| Starting utilization | 45% | 45.9% at the floorplan | R14 | met |
-| Die outline (goal) | <= 6,200,000 um2 | 6,062,902 um2 (5,183.7 x 1,169.6 um), frozen in 1.1 | R14, R16, and CI | met |
-| Signals on met1 to met4 | met5 for the grid only | router limited to met4 | R08 | met |
-| Static IR drop | 3% per rail | 15.9 mV (0.88%) at 116.4 mW, 11.8 mW of it in the clock trees | R16 | met |
-| DRC, LVS, antenna | clean | clean | R16, R17 | met |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches (1.0: 99.1%, 98.2%) | R17 | met |
-| Mutants | sign-off bars | 30 of 30 and 19 of 20 in control logic; survivor 99 (equivalent) | R17 | met |
+| Target (specification) | Limit | Measured, release 2.0 (90 MHz) | Release 1.1 (75 MHz) | Source | State |
+|---|---|---|---|---|---|
+| Setup, both modes, ss, tt and ff | slack >= 0 | +0.383 ns worst, func at ss | +0.328 ns | R21 | met |
+| Hold, both modes, ss, tt and ff | slack >= 0 | +0.078 ns worst, shift at ff | +0.065 ns | R21 | met |
+| Placed setup slack at ss | >= +0.2 ns | +0.637 ns (1.1 RTL at 90 MHz: +0.131 ns) | | R18, R19 | met |
+| Hold buffers and delay cells | < 8% of cell area | 0.73% (crossing 10, macro 0, scan 328, other 240 cells) | 0.74% | R21 | met |
+| Segment time (goal) | <= 14,600 ns | 14,378 ns, 1,294 cycles | 17,253 ns | bench, R21 | met |
+| Segment time | 256 x PASSES + 64 | 1,294 cycles at 14 lanes (+14) | 1,294 | bench, R21 | met |
+| Same-index segment time (goal) | overhead <= 64 cycles | 1,308 cycles, +28 | 1,308 | bench, R21 | met |
+| Idle latency at 14 lanes (goal) | overhead <= 176 cycles | 1,368 cycles, +88 | 1,367 | bench, R21 | met |
+| Idle latency at 16 lanes | 1,200 cycles | 1,121 cycles (`make latency16` on the grade's RTL) | 1,119 | own check, R21 | met |
+| Timing models against the flat block | at most 20 ps more slack | 132 of 132 rows, worst +1 ps | 132 of 132 | R21 | met |
+| Netlist SDC against the flat block | at most 20 ps more slack | 132 of 132 rows, never optimistic | 132 of 132 | R21 | met |
+| CK_CORE insertion | 3.5 ns | 3.46 / 1.95 / 1.31 ns at ss / tt / ff | 3.28 at ss | R21 | met |
+| CK_HOST insertion | 3.5 ns | 3.18 / 1.77 / 1.20 ns | 2.87 at ss | R21 | met |
+| CK_SMP insertion | 3.0 ns | 1.51 / 0.87 / 0.60 ns | 1.62 at ss | R21 | met |
+| CK_CORE skew | 0.6 ns | 0.56 / 0.32 / 0.22 ns | 0.50 at ss | R21 | met |
+| CK_HOST and CK_SMP skew | 0.6 ns | 0.01 and 0.11 ns at ss | 0.01, 0.13 | R21 | met |
+| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.07 / 0.06 / 0.04 ns | 0.10 at ss | R21 | met |
+| Clock pin slew at tt | 150 ps | 132.8 ps worst (sign-off, all clock pins, a spare flop); clock gates 91 ps (own check) | 120, gates 136 | R21 | met |
+| SRAM margin of 0.3 ns setup and 0.15 ns hold, both ends of each macro path | in the SDC | 0.334 ns and 0.15 ns beyond CK_CORE's own, at the macro clock pins and at the registers that capture read data | 0.4, 0.15 | SDC | met |
+| SRAM address pin transition | 40 ps (macro view) | 56 ps at ss, 35 at tt, 27 at ff; held to the SDC's load limit | 57 at ss | R21 | listed under `[[timing.macro_pin]]` |
+| Spare cells | about 1.5%, at least 250 within 300 um of the input port | 560 and 56 ties, 4,869.7 um2; 280 at the input port | none | R20, R21 | met |
+| Drop-in: outline, pins, pin order | those of 1.0 | 0 changes each (sign-off's frozen check) | 0 | R21 | met |
+| Cells | about 37,500 planned | 35,697 after synthesis | 34,741 | R21 | met |
+| Utilization | 45% start, at most 47% at the floorplan | 46.1% at the floorplan, 46.7% final | 45.9% | R19, R21 | met |
+| Die outline (goal) | <= 6,200,000 um2 | 6,062,902 um2 (5,183.7 x 1,169.6 um) | the same | R21, and CI | met |
+| Signals on met1 to met4 | met5 for the grid only | router limited to met4 | the same | R21 | met |
+| Static IR drop | 3% per rail | 19.2 mV (1.07%) at 134.9 mW, 15.7 mW of it in the clock trees | 15.9 mV (0.88%) at 116.4 mW | R21 | met |
+| DRC, LVS, antenna | clean | clean | clean | R21 | met |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | 99.3%, 98.5% | R21 | met |
+| Mutants | sign-off bars | 29 of 30 and 18 of 20 in control logic (one more proved equivalent); survivors 5, 95 (equivalent) and 102 (equivalent) | 30 of 30, 19 of 20 | R21 | met |
 
 ## Building and testing
 
@@ -161,9 +161,10 @@ are present.
 | `rtl/` | SystemVerilog, one module per file; `rsc_pkg.sv` sets `LANES` (release 1.0) |
 | `eco/` | RTL and bench patches of release 1.1, applied in name order |
 | `grade/` | patches of release 2.0 on the patched copy of 1.1, applied in name order |
-| `tb/` | self-checking top-level bench and its bit-exact reference model |
+| `tb/` | self-checking top-level bench and its bit-exact reference model (locked) |
+| `tests/` | the extra bench of the grade's lanes, which sign-off counts outside a release |
 | `constraints/` | SDC for the functional and scan shift modes, the grade's functional SDC, and the pin table of the outline and pins (generated) |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, and the release 1.1 patch stages |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, the release 1.1 patch stages, the spare cells of release 2.0, and the pictures |
 | `scripts/` | own checks and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
