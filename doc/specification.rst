@@ -736,7 +736,8 @@ release 1.0, so the grade takes the same place in the chip. Its own SDC is
 Fixed latencies
 ---------------
 
-The bench checks these edges exactly, and the grade keeps each as it is in release 1.1.
+The grade keeps each of these as it is in release 1.1. The bench checks the first four edge by
+edge; the others lie in units that no patch of the grade touches.
 
 .. list-table::
    :header-rows: 1
