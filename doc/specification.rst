@@ -737,7 +737,7 @@ Fixed latencies
 ---------------
 
 The grade keeps each of these as it is in release 1.1. The bench checks the first four edge by
-edge; the others lie in units that no patch of the grade touches.
+edge; the others lie in logic that no patch of the grade changes.
 
 .. list-table::
    :header-rows: 1
