@@ -34,8 +34,8 @@ macro groups, most of them in its northern half among the input port and detecto
 
 **Release 2.0: signed off.** The 90 MHz grade has the function of release 1.1 and drops into its
 place: the same outline, pins, pin order and macros. It is a new layout from RTL with spare cells in
-its base layer. Its figures come from commit RELEASE_COMMIT (R22): from a clean checkout with an
-empty build folder, `make grade-signoff` gave SIGNOFF PASS with every own check passing,
+its base layer. Its figures come from commit 9db7705 (R21, R22): from a clean checkout with an
+empty build folder, `make grade-signoff` gave SIGNOFF PASS (31 passed) with every own check passing,
 `signoff run signoff/pampanga_rsc_90.toml --release` passed with nothing open, and
 `make grade-handoff` built every view; in the same checkout `make signoff` (1.0) and
 `make eco-signoff` (1.1) still gave SIGNOFF PASS with every own check passing. Tool versions and
