@@ -67,8 +67,9 @@ one ECO so far needed cells. Open, and listed with their cases in the design rev
 records: the CK_CORE tree above its leaves is the tree builder's, and its insertion at ss is 3.46
 ns in 2.0 against the limit of 3.5 ns; clock-typed data nets have no check of their own; every
 figure that touches an SRAM pin rests on the macro's typical-only timing view and is an estimate;
-in 2.0 three mutants survive sign-off's draw (one in a lane's low half, one in a lane group's clock
-enable, and the equivalent one of 1.1), one in 1.1 and two in 1.0.
+in 2.0 three mutants survive the locked bench in sign-off's draw, one in a lane's low half, which
+the extra bench `tests/tb_grade_lanes.sv` catches outside a release, and two equivalent ones; one
+survives in 1.1 and two in 1.0.
 
 ## Targets
 
