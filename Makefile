@@ -32,6 +32,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/metal.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
