@@ -131,20 +131,23 @@ grade-handoff: grade-gds grade-views
 
 # SPARE CELLS
 # The grade's spare pool on a placed or later design, against the plan that the placement wrote
-# beside it, and the free spares listed for a metal-only ECO.
+# beside it, and the free spares listed for a metal-only ECO. A metal ECO's database is checked
+# with the list of the spares that it took (SPARES_TAKEN).
 SPARES_DEF ?= $(GRADE_FLOW)/4_cts.def
 SPARES_PLAN ?= $(dir $(SPARES_DEF))spare_plan.txt
+SPARES_TAKEN ?=
 SPARES_BAD := $(GRADE_DIR)/checks/bad
+SPARES_OPTIONS = $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
 
-.PHONY: spares-check spares-check-bad spares-list
+.PHONY: spares-check spares-check-bad spares-check-taken-bad spares-list
 spares-check:
 	@$(call need_file,$(SPARES_DEF),spare DEF)
 	@$(call need_file,$(SPARES_PLAN),spare plan)
-	python3 scripts/spare_list.py --def $(SPARES_DEF) --plan $(SPARES_PLAN) --check
+	python3 scripts/spare_list.py --def $(SPARES_DEF) --plan $(SPARES_PLAN) --check $(SPARES_OPTIONS)
 
 spares-list:
 	@$(call need_file,$(SPARES_DEF),spare DEF)
-	python3 scripts/spare_list.py --def $(SPARES_DEF)
+	python3 scripts/spare_list.py --def $(SPARES_DEF) $(SPARES_OPTIONS)
 
 # One copy of the design has a spare's output on the in_valid net, another has lost a spare, and a
 # third has a spare flop's data on in_valid, which the floorplan check must then count as a flop
@@ -162,6 +165,20 @@ spares-check-bad:
 	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r' \( spare_input_dfrtp_0 D \)', '', t); t,m=re.subn(r'(- in_valid \( PIN in_valid \))', r'\1 ( spare_input_dfrtp_0 D )', t); assert n==1 and m==1; open(sys.argv[2],'w').write(t)" \
 	  $(SPARES_DEF) $(SPARES_BAD)/spare_flop.def
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(SPARES_BAD)/spare_flop.def --flow flow,$(SPARES_BAD)/spare_flop.txt,FAIL: 1 flops have no scan twin. such as spare_input_dfrtp_0)
+
+# On a metal ECO's database and its list, one copy leaves the first input of the first taken spare
+# on a tie net of its region, and one list also names a free spare of that master.
+spares-check-taken-bad:
+	@$(call need_file,$(SPARES_DEF),spare DEF)
+	@$(call need_file,$(SPARES_PLAN),spare plan)
+	@$(call need_file,$(SPARES_TAKEN),taken spare list)
+	mkdir -p $(SPARES_BAD)
+	python3 -c "import re,sys; w=[l.split() for l in open(sys.argv[2]) if l.startswith('taken ')][0]; n,p,r=w[1],w[3].split('=')[0],w[1].split('_')[1]; assert p not in ('X','Y','Q'); t=open(sys.argv[1]).read(); t,a=re.subn(r' \( '+n+' '+p+r' \)', '', t); t,b=re.subn(r'(\n *- spare_'+r+r'_low_\d+ )', r'\1( '+n+' '+p+' ) ', t, count=1); assert a==1 and b==1; open(sys.argv[3],'w').write(t)" \
+	  $(SPARES_DEF) $(SPARES_TAKEN) $(SPARES_BAD)/taken_tied.def
+	@$(call expect_failure,python3 scripts/spare_list.py --def $(SPARES_BAD)/taken_tied.def --plan $(SPARES_PLAN) --check --taken $(SPARES_TAKEN),$(SPARES_BAD)/taken_tied.txt,^taken spare spare_[a-z0-9_]+: input [A-Z0-9]+ is on the tie net spare_[a-z]+_low_[0-9]+ FAIL$$)
+	python3 -c "import sys; t=[l for l in open(sys.argv[2]) if l.startswith('taken ')]; w=t[0].split(); names={l.split()[1] for l in t}; s=[l.split()[1] for l in open(sys.argv[1]) if l.startswith('spare ') and l.split()[2]==w[2] and l.split()[1] not in names][0]; open(sys.argv[3],'w').writelines(t+[' '.join(['taken',s]+w[2:])+'\n'])" \
+	  $(SPARES_PLAN) $(SPARES_TAKEN) $(SPARES_BAD)/taken_free_list.txt
+	@$(call expect_failure,python3 scripts/spare_list.py --def $(SPARES_DEF) --plan $(SPARES_PLAN) --check --taken $(SPARES_BAD)/taken_free_list.txt,$(SPARES_BAD)/taken_free.txt,^taken spare spare_[a-z0-9_]+: listed as taken but free in the DEF FAIL$$,3)
 
 # HAND-OFF VIEWS
 HANDOFF := $(BUILD)/handoff

@@ -97,6 +97,9 @@ def main():
             if name not in allowed or name not in final:
                 faults.append(f"net {name} is only in the {'final' if name in final else 'start'} design")
             added.append(name)
+            for piece in set(pieces(wiring(final.get(name, [])), vias)):
+                for layer in piece[0]:
+                    layers[layer] = layers.get(layer, 0) + 1
             continue
         old, new = start[name], final[name]
         if connections(old) != connections(new) and name not in allowed:

@@ -14,6 +14,7 @@ REGION_REACH_UM = 100.0             # a spare's distance to the nearest cell of 
 SPARE = re.compile(r"^spare_([a-z]+)_([a-z0-9]+)_(\d+)$")
 TIE = re.compile(r"__conb_\d+$")
 CLOCK_PINS = ("CLK", "CLK_N", "clk0", "clk1")
+SUPPLY_PINS = ("VPWR", "VGND", "VPB", "VNB")
 SECTIONS = ("COMPONENTS", "PINS", "NETS")
 
 
@@ -28,6 +29,7 @@ class Layout:
         self.scale = None
         self.components = {}            # name -> (master, x, y) in um, lower left; x None if unplaced
         self.pins = {}                  # port -> (x, y) in um
+        self.pin_direction = {}         # port -> INPUT, OUTPUT or INOUT
         self.nets = {}                  # net -> [(instance or PIN, pin)]
         self.clock_nets = set()         # nets marked USE CLOCK
         self.net_of = {}                # (instance, pin) -> net
@@ -81,6 +83,9 @@ class Layout:
     def pin(self, statement):
         match = re.match(r"- (\S+)", statement)
         place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        if match and direction:
+            self.pin_direction[match.group(1)] = direction.group(1)
         if match and place:
             self.pins[match.group(1)] = (int(place.group(1)) / self.scale, int(place.group(2)) / self.scale)
 
@@ -159,7 +164,7 @@ def faults_of(layout, ties, name, clock):
     master = layout.components[name][0]
     faults = []
     for pin, direction in layout.masters[master]["pins"].items():
-        if pin in ("VPWR", "VGND", "VPB", "VNB"):
+        if pin in SUPPLY_PINS:
             continue
         net = layout.net_of.get((name, pin))
         if direction == "OUTPUT":
@@ -174,6 +179,75 @@ def faults_of(layout, ties, name, clock):
         elif net not in ties:
             faults.append(f"input {pin} is on {net}, not on a tie net")
     return faults
+
+
+# TAKEN SPARES
+def read_taken(path):
+    taken = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            pairs = [re.fullmatch(r"([^=]+)=([^=]+)", word) for word in words[3:]]
+            pins = {pair.group(1): pair.group(2).replace("\\", "") for pair in pairs if pair}
+            if (words[0] != "taken" or len(words) < 4 or words[1] in taken
+                    or not all(pairs) or len(pins) != len(pairs)):
+                raise InputError(f"{path}:{number}: unparsed taken line '{line.strip()}'")
+            taken[words[1]] = (words[2], pins)
+    if not taken:
+        raise InputError(f"{path} names no taken spare")
+    return taken
+
+
+def drives(layout, instance, pin):
+    if instance == "PIN":
+        return layout.pin_direction.get(pin) in ("INPUT", "INOUT")
+    return layout.masters[layout.components[instance][0]]["pins"].get(pin) in ("OUTPUT", "INOUT")
+
+
+def loads(layout, instance, pin):
+    if instance == "PIN":
+        return layout.pin_direction.get(pin) in ("OUTPUT", "INOUT")
+    return layout.masters[layout.components[instance][0]]["pins"].get(pin, "OUTPUT") != "OUTPUT"
+
+
+# A taken spare must be wired exactly as its list line says, with every input on a driven net
+# that is not a tie net and its output on a net that has a load and no other driver.
+def taken_faults(layout, ties, name, master, pins):
+    if name not in layout.components:
+        return ["missing from the DEF"]
+    if layout.components[name][0] != master:
+        return [f"{layout.components[name][0]} in the DEF, listed {master}"]
+    signals = {pin: direction for pin, direction in layout.masters[master]["pins"].items()
+               if pin not in SUPPLY_PINS}
+    faults = [f"{master} has no pin {pin}" for pin in sorted(set(pins) - set(signals))]
+    for pin, direction in signals.items():
+        net = layout.net_of.get((name, pin))
+        if pin not in pins:
+            faults.append(f"pin {pin} is not in the list")
+        elif net != pins[pin]:
+            faults.append(f"pin {pin} is on {net or 'no net'}, listed {pins[pin]}")
+        if net is None:
+            continue
+        others = [member for member in layout.nets.get(net, []) if member != (name, pin)]
+        if direction == "OUTPUT":
+            if not any(loads(layout, *member) for member in others):
+                faults.append(f"output {pin} on {net} drives no load")
+            for member in others:
+                if drives(layout, *member):
+                    faults.append(f"output {pin} on {net} meets the driver {' '.join(member)}")
+        elif net in ties:
+            faults.append(f"input {pin} is on the tie net {net}")
+        elif not any(drives(layout, *member) for member in others):
+            faults.append(f"input {pin} is on {net}, which has no driver")
+    return faults
+
+
+def pin_text(layout, name):
+    master = layout.components[name][0]
+    return " ".join(f"{pin}={layout.net_of.get((name, pin), '-')}"
+                    for pin in layout.masters[master]["pins"] if pin not in SUPPLY_PINS)
 
 
 def distance_to(points, x, y):
@@ -206,12 +280,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan")
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--taken")
     arguments = parser.parse_args()
 
     try:
         masters = structure.read_lef()
         layout = Layout(arguments.def_file, masters)
         plan = read_plan(arguments.plan) if arguments.plan else None
+        taken = read_taken(arguments.taken) if arguments.taken else {}
     except (OSError, InputError, ValueError, KeyError) as error:
         print(f"spare pool unreadable: {error} FAIL")
         return 1
@@ -235,6 +311,16 @@ def main():
     # FREE SPARES
     free = [name for name in spares if layout.components[name][1] is not None
             and not faults_of(layout, ties, name, clock)]
+    taken_failed = {}
+    for name, (master, pins) in taken.items():
+        if name in free:
+            taken_failed[name] = ["listed as taken but free in the DEF"]
+        elif name in layout.components and name not in spares:
+            taken_failed[name] = ["not a spare cell"]
+        elif name in layout.components and layout.components[name][1] is None:
+            taken_failed[name] = ["not placed"]
+        else:
+            taken_failed[name] = taken_faults(layout, ties, name, master, pins)
     if not arguments.check:
         print(f"{'spare':<26}{'type':<7}{'master':<27}{'x um':>10}{'y um':>10}  region")
         for name in sorted(free, key=lambda n: (SPARE.match(n).group(1), SPARE.match(n).group(2), layout.centre(n))):
@@ -244,7 +330,22 @@ def main():
         print(f"free spares {len(free)} of {len(spares)}")
         for line in type_table(layout, free, regions):
             print(line)
-        return 0
+        if not taken:
+            return 0
+
+        # TAKEN SPARES
+        print()
+        print(f"{'taken spare':<26}{'type':<7}{'master':<27}{'x um':>10}{'y um':>10}  pins")
+        listed = sorted(name for name in taken if name in spares and layout.components[name][1] is not None)
+        for name in listed:
+            x, y = layout.centre(name)
+            kind = SPARE.match(name).group(2)
+            print(f"{name:<26}{kind:<7}{layout.components[name][0]:<27}{x:>10.2f}{y:>10.2f}  {pin_text(layout, name)}")
+        print(f"taken spares {len(listed)} of {len(spares)}")
+        faults = [(name, fault) for name in sorted(taken) for fault in taken_failed[name]]
+        for name, fault in faults:
+            print(f"taken spare {name}: {fault} FAIL")
+        return 1 if faults else 0
 
     # CHECK AGAINST THE PLAN
     failed = []
@@ -254,6 +355,20 @@ def main():
         if not good:
             failed.append(text)
 
+    # TAKEN SPARES
+    taken_good = set()
+    for name, (master, pins) in sorted(taken.items()):
+        if name not in plan["spares"]:
+            verdict(f"taken spare {name} is not in the plan", False)
+        elif plan["spares"][name][0] != master:
+            verdict(f"taken spare {name} is listed as {master}, planned {plan['spares'][name][0]}", False)
+        elif taken_failed[name]:
+            for fault in taken_failed[name]:
+                verdict(f"taken spare {name}: {fault}", False)
+        else:
+            taken_good.add(name)
+            verdict(f"taken spare {name} {pin_text(layout, name)}", True)
+
     for name, (master, region) in sorted(plan["spares"].items()):
         if name not in layout.components:
             verdict(f"spare {name} ({master}) is missing", False)
@@ -261,7 +376,7 @@ def main():
             verdict(f"spare {name} is {layout.components[name][0]}, planned {master}", False)
         elif layout.components[name][1] is None:
             verdict(f"spare {name} is not placed", False)
-        else:
+        elif name not in taken:
             for fault in faults_of(layout, ties, name, clock):
                 verdict(f"spare {name}: {fault}", False)
     for name in spares:
@@ -278,8 +393,16 @@ def main():
     chained = [name for name in flops if layout.net_of.get((name, "SCD")) not in (None, *ties)
                or layout.net_of.get((name, "Q")) in scan_nets]
     verdict(f"spare flops {len(flops)}, in a scan chain {len(chained)}", not chained)
-    verdict(f"spares planned {len(plan['spares'])}, present {len(present)}, free "
-            f"{len([n for n in present if n in free])}", len(present) == len(plan["spares"]) and set(present) <= set(free))
+    if taken:
+        others = [name for name in present if name not in taken]
+        in_use = [name for name in present if name in taken_good]
+        verdict(f"spares planned {len(plan['spares'])}, present {len(present)}, taken {len(in_use)}, free "
+                f"{len([n for n in others if n in free])}", len(present) == len(plan["spares"])
+                and set(others) <= set(free) and len(in_use) == len(taken))
+    else:
+        verdict(f"spares planned {len(plan['spares'])}, present {len(present)}, free "
+                f"{len([n for n in present if n in free])}",
+                len(present) == len(plan["spares"]) and set(present) <= set(free))
 
     # REGIONS
     for region, units in plan["regions"].items():
