@@ -10,7 +10,8 @@ receives. The ports, protocols and registers are given in *Pampanga-RSC
 interface*. Figures marked with a run, such as R14, come from that run's record in
 ``runs/``.
 
-Release 2.0, the 90 MHz grade, is described first, in "Release 2.0". It takes the place of
+Release 2.1, release 2.0 with a revision register added, is described first, in "Release
+2.1". Release 2.0, the 90 MHz grade, follows in "Release 2.0". It takes the place of
 release 1.1 with the same outline, pins, sides, ports, protocols, scan chains and power sources,
 and the sections after it hold for 2.0 where that section does not replace them.
 
@@ -20,6 +21,55 @@ These notes are for release 1.1, a functional ECO on the routed database of rele
 pins and outline are those of 1.0, so the pins, clocks, insertion, scan and power figures
 of 1.0 (R14) hold for 1.1, and the sign-off of 1.1 (R16, R17) repeats them. The views
 below are taken from the 1.1 database. What stays open is listed at the end.
+
+Release 2.1
+===========
+
+Release 2.1 adds the read-only REVISION register at 0x2C to release 2.0, as a metal-only ECO on
+the routed 2.0 database. Its outline, pins, clocks, ports and protocols are those of 2.0, and
+every register and behaviour but REVISION is as in 2.0 (*Pampanga-RSC interface*, section
+"Release 2.1").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Release
+     - 0x2C reads
+     - ID reads
+     - credit rule
+     - CK_CORE
+   * - 1.0
+     - 0
+     - 0x5253_430E
+     - 1.0
+     - 75 MHz
+   * - 1.1
+     - 0
+     - 0x5253_430E
+     - 1.1
+     - 75 MHz
+   * - 2.0
+     - 0
+     - 0x5253_430E
+     - 1.1
+     - 90 MHz
+   * - 2.1
+     - 0x0000_0201
+     - 0x5253_430E
+     - 1.1
+     - 90 MHz
+
+What the host can learn from the block itself is therefore limited:
+
+- A block that reads 0x0000_0201 at 0x2C is release 2.1, with the clocks of 2.0 and the credit
+  rule of 1.1.
+- A block that reads 0 at 0x2C is release 1.0, 1.1 or 2.0. ID is the same in all of them, so
+  only the chip's own identification tells them apart.
+- Releases 1.1, 2.0 and 2.1 count the credit of a reference in the place of a measurement by
+  the rule of 1.1, and 1.0 does not (*Pampanga-RSC interface*, section "Changes from release
+  1.0"). Software that depends on that rule or on the clock grade takes it from the chip's
+  identification whenever 0x2C reads 0.
 
 Release 2.0
 ===========

@@ -393,8 +393,16 @@ ignore writes.
      - RW
      - 0 after the clear
      - table entry TABLE_INDEX, shift in [31:16] and quality in [15:0]
+   * - 0x2C
+     - REVISION
+     - R
+     - 0x0000_0201
+     - [15:8] major release, [7:0] minor release, from release 2.1
 
 The reset column gives the values once every reset and the table clear have ended.
+ID and REVISION are constants, which no reset changes, and a write to either is
+acknowledged and ignored. REVISION reads 0x0000_0201 in release 2.1. Earlier releases
+do not list 0x2C, so it reads 0 there.
 The five counters wrap at 2^16. RESULTS, BAD_PAIRS and DARK_PAIRS are read as they
 stand at the sampling edge. DROPPED_PAIRS and PROTOCOL_ERRORS are counted on the
 input side and reach the register port as Gray counts, so they lag the input side
@@ -634,3 +642,12 @@ is the same in cycles, and shorter in time by the periods: a reset pin must stay
 least 16 CK_CORE cycles, 178 ns. The idle latency from a pair's last beat to ``res_valid`` is
 one CK_CORE cycle longer than in 1.1 (*Pampanga-RSC specification*, section "Speed grade of
 90 MHz (release 2.0)").
+
+Release 2.1
+===========
+
+Release 2.1 has the ports, protocols, registers, latencies and rules of release 2.0, at its
+clocks, and adds the REVISION register at 0x2C (major release 2, minor release 1). Addresses
+from 0x30 on are still not listed. Because 1.0, 1.1 and 2.0 all read 0 at 0x2C, REVISION tells
+2.1 from them but not them from each other (*Pampanga-RSC integration notes*, section
+"Release 2.1").

@@ -790,6 +790,45 @@ The simulator's four-state runs of the same bench give 1,294, 1,309 and 1,367 cy
 
 The bounds of "Latency and throughput" hold unchanged in cycles.
 
+Revision register (release 2.1)
+===============================
+
+Release 2.1 is release 2.0 with one read-only register added, REVISION at byte address 0x2C.
+Every other register, address, latency and behaviour is that of 2.0, and the fixed latencies
+above hold unchanged.
+
+.. list-table:: REVISION
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Bits
+     - Content
+     - Release 2.1
+   * - 31:16
+     - 0
+     - 0x0000
+   * - 15:8
+     - major release
+     - 0x02
+   * - 7:0
+     - minor release
+     - 0x01
+
+The read multiplexer of ``rsc_register_port`` takes one more case, ``ADDRESS_REVISION``,
+which gives ``{RELEASE_MAJOR, RELEASE_MINOR}`` in bits 15:0. A write to 0x2C is acknowledged
+and ignored, as for ID. The case default already gave 0 at 0x2C, so only the next state of
+``read_data_xing[0]`` and ``read_data_xing[9]`` changes. Each takes an added term that is 1 in
+a plain read at 0x2C (``reg_req``, not ``reg_ack``, not ``table_request_xing``, not
+``reg_write``, and ``reg_addr`` 0x2C). We build 2.1 as a metal-only ECO on the routed 2.0
+database, in which spare cells make this term and OR it onto the D nets of the two flops.
+
+The bench reads REVISION after every reset, as the second access. The first access after a
+reset stays where it was, so the TABLE_DATA request as the core leaves reset and the CONTROL
+read after a host reset still fall in the first cycle. The bench also reads REVISION during a
+core reset and during an input-side reset, while RESULTS counts, and after a write to it, whose
+acknowledge must carry 0 on ``reg_rdata``. The unlisted address that the bench reads and writes
+moves from 0x2C to 0x30.
+
 Decisions
 =========
 
