@@ -57,6 +57,12 @@ step function_1_0 signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design
 step eco_source make eco-source
 step eco_function signoff run signoff/pampanga_rsc_eco.toml -j 12 --only lock,design,bench --out build/ci/eco_function
 
+# RELEASE 2.1
+# The function checks of the REVISION patch on its copy; the metal-only change itself is laid out
+# by make metal-signoff at the release, from the routed database of 2.0.
+step metal_source make metal-source
+step metal_function signoff run signoff/pampanga_rsc_90_eco.toml -j 12 --only lock,design,bench --out build/ci/metal_function
+
 echo
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
