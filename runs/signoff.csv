@@ -40,6 +40,27 @@ pampanga_rsc_90,setup_slack_ns,0.383312
 pampanga_rsc_90,synth_cells,35697
 pampanga_rsc_90,timed_endpoints,52696
 pampanga_rsc_90,wire_length_um,2.13144e+06
+pampanga_rsc_90_eco,bench_idle_latency_cycles,1367
+pampanga_rsc_90_eco,bench_lane_passes,5
+pampanga_rsc_90_eco,bench_same_index_segment_cycles,1309
+pampanga_rsc_90_eco,bench_segment_cycles,1294
+pampanga_rsc_90_eco,cell_area_um2,494425
+pampanga_rsc_90_eco,core_area_um2,5.92687e+06
+pampanga_rsc_90_eco,die_area_um2,6.0629e+06
+pampanga_rsc_90_eco,excepted_endpoints,3160
+pampanga_rsc_90_eco,exceptions,9
+pampanga_rsc_90_eco,hold_slack_ns,0.078092
+pampanga_rsc_90_eco,idle_latency_overhead_cycles,87
+pampanga_rsc_90_eco,max_delays_ns,10
+pampanga_rsc_90_eco,period_ns,11.111
+pampanga_rsc_90_eco,power_mw,134.902
+pampanga_rsc_90_eco,same_index_overhead_cycles,29
+pampanga_rsc_90_eco,segment_overhead_cycles,14
+pampanga_rsc_90_eco,segment_time_ns,14377.6
+pampanga_rsc_90_eco,setup_slack_ns,0.383312
+pampanga_rsc_90_eco,synth_cells,35649
+pampanga_rsc_90_eco,timed_endpoints,52696
+pampanga_rsc_90_eco,wire_length_um,2.13219e+06
 pampanga_rsc_eco,bench_idle_latency_cycles,1367
 pampanga_rsc_eco,bench_lane_passes,5
 pampanga_rsc_eco,bench_same_index_segment_cycles,1308
