@@ -11,7 +11,8 @@ with the RTL of the result and register ports. DR-20 to DR-25 come from a separa
 review of the clock trees of R13 (inverter stages, leaves sized from the slew limit),
 worked case by case from the requirements and the specification alone. DR-26 is the
 defect that release 1.1 corrects, and DR-27 was found while its bench case was
-written. DR-28 to DR-32 come from the review of the plan of release 2.0, the 90 MHz grade.
+written. DR-28 to DR-32 come from the review of the plan of release 2.0, the 90 MHz grade,
+and DR-M1 to DR-M5 from that of release 2.1, the metal-only change that adds REVISION.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
 reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
@@ -341,6 +342,50 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - CI takes the grade's synthesis and flow to the clock tree, the equivalence of its
        placed netlist, and sign-off's early run on its placed DEF.
      - CI's grade steps (R22).
+   * - DR-M1
+     - Patches of release 2.1 in ``eco/`` would match the pattern that 1.1 and 2.0 apply.
+       The 1.1 patch generator then stops on ends outside ``u_input``, and 2.0 is
+       synthesized again with REVISION, so its layout changes.
+     - high
+     - The 2.1 patches stand in ``eco/metal/``, which only ``make metal-source``
+       applies, after those of ``eco/`` and ``grade/``.
+     - The 1.1 and 2.0 final DEFs are the same byte for byte as those of R22 at the
+       release (R24).
+   * - DR-M2
+     - The 1.1 generator copies the whole fan-in cone of each changed end, 36 leaves and
+       about 70 cells for two read-data bits, against about 90 logic spares in the fence,
+       and leaves the old cones dead, which a metal-only change cannot sweep.
+     - medium
+     - One term ORed onto the old D nets of read-data bits 0 and 9: a plain read at 0x2C
+       from twelve literals, in six nor2, four nand2 and two a21o.
+     - The generator's SMT step on the grade's netlist and on the patched database,
+       sign-off's ``equiv`` and ``rtl`` and eqcheck on the final netlist, and the gate
+       count in the record (R23).
+   * - DR-M3
+     - A route on the routed database moves neighbouring and clock wires, and
+       ``[frozen]`` ``clock_tree`` and ``layers`` would not see a moved clock wire on
+       met1 to met3, with 40 ps of CK_CORE insertion left.
+     - medium
+     - The changed nets are routed in a scratch session in which every other net is a
+       special net with its wiring, and their wiring is spliced into the patched design.
+     - The wiring check against 2.0 (``make metal-wiring-check``, with two bad inputs):
+       0 of 742 clock nets differ. The clock figures measured again on the final
+       database (R23).
+   * - DR-M4
+     - The spare check fails on every taken spare and needs every planned spare free.
+     - medium
+     - The ECO writes the list of spares that it took, and the check reads it through
+       ``SPARES_TAKEN``, empty by default.
+     - The check on 2.1 with the list and on 2.0 without it, and
+       ``spares-check-taken-bad`` and ``spares-check-bad`` (R23, R24).
+   * - DR-M5
+     - REVISION as the first access after a reset would displace the checks of the
+       TABLE_DATA request as the core leaves reset and of the CONTROL read after a host
+       reset.
+     - medium
+     - The bench reads REVISION as the second access after each reset.
+     - The reset runs of the patched bench (reset_core, reset_host) in sign-off (R23,
+       R24).
 
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
 root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock
