@@ -17,11 +17,12 @@ help:
 	@echo "make synth | place | gds | handoff | bench | early | ci | signoff"
 
 # CONTENT STAMPS
-# A stage reruns when the content of its inputs changes, not their dates.
+# A stage reruns when the content of its inputs changes, not their dates. Each make writes its own
+# temporary file, since two sign-off targets started side by side read the same stamps.
 $(BUILD)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
-	@cat $(STAMP_$*) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@cat $(STAMP_$*) | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 FORCE:
 
