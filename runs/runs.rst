@@ -219,6 +219,25 @@ and is an estimate.
      - not measured
      - 0
      - as R21
+   * - R23
+     - 7b82701
+     - release 2.1: metal-only change on the 2.0 database, sign-off with its record
+     - +0.383 ns
+     - 0
+     - +0.078 ns, shift at ff
+     - 0 (scratch route of 29 nets)
+     - 0
+     - 494,425 um2, no cell added or changed
+   * - R24
+     - 3637b12
+     - releases 1.0, 1.1, 2.0 and 2.1: clean checkout, all four sign-offs, 2.1 release run and
+       hand-off
+     - as R23
+     - 0
+     - as R23
+     - not measured
+     - 0
+     - as R23
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
@@ -233,3 +252,5 @@ R18 to R22 are release 2.0, the 90 MHz grade: R18 placed the 1.1 RTL at 11.111 n
 timing at placement by RTL patches and synthesis figures, R20 built the layouts with the spare
 pool and tried seven clock tree variants, R21 is the grade's sign-off, and R22 rebuilt all three
 releases from a clean checkout.
+R23 and R24 are release 2.1: R23 is the metal-only change that adds REVISION from the spare
+cells, with its sign-off, and R24 rebuilt all four releases from a clean checkout.
