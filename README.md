@@ -7,13 +7,20 @@ correlates each pair over 64 lags around the shift that the segment gave last ti
 the shift to 1/64 bin with a quality figure. It is one flat block on sky130hd, `pampanga_rsc`,
 with 14 multiply-accumulate lanes, about 36,000 cells and eight 512x32 SRAMs. Release 2.0, the speed
 grade, runs CK_CORE at 90 MHz with a 45 MHz host clock (CK_HOST) and a 100 MHz asynchronous input
-clock (CK_SMP); releases 1.0 and 1.1 run CK_CORE at 75 MHz.
+clock (CK_SMP); releases 1.0 and 1.1 run CK_CORE at 75 MHz. Release 2.1 is release 2.0 with a
+REVISION register, added from its spare cells by a metal-only change.
+
+![Release 2.1 crossing fence with the patch](doc/layout_2_1_fence.png)
+
+The first picture is the crossing fence of release 2.1 (R23), drawn by `flow/metal_picture.tcl`
+(`make metal-picture`): the twelve spares that the patch took and its twelve new nets are green,
+the free spares yellow. `doc/layout_2_1_spares.png` shows the whole block with the same colours.
 
 ![Routed layout of release 2.0](doc/layout_2_0.png)
 
 ![Release 2.0 spare cells](doc/layout_2_0_spares.png)
 
-The pictures are the final database of release 2.0 (R21), drawn by `flow/route_picture.tcl` and
+The next pictures are the final database of release 2.0 (R21), drawn by `flow/route_picture.tcl` and
 `flow/spare_picture.tcl` (`make grade-picture`, `make grade-spare-picture`). The six segment macros
 run along the north edge, the two shift-table macros sit at the south edge either side of the
 correlator, and the input port is in the corridor between the macro groups. In the second picture
@@ -25,12 +32,22 @@ ports, the peak unit and the segment buffer.
 
 ![Release 1.1 layout](doc/layout_1_1.png)
 
-The third picture is the routed database of release 1.0 (R14). The fourth is the release 1.1
+The fourth picture is the routed database of release 1.0 (R14). The fifth is the release 1.1
 database, drawn by `flow/eco_picture.tcl` (`make eco-picture`) with each cell as a grey outline:
 the 258 cells of the patch are green and the 31 repair buffers yellow, in the corridor between the
 macro groups, most of them in its northern half among the input port and detector cells.
 
 ## Releases
+
+**Release 2.1: signed off.** Release 2.0 with the read-only REVISION register at 0x2C (0x0000_0201),
+made as a metal-only change on the routed 2.0 database: twelve spares of the crossing fence take
+the gates, 29 nets are routed again on met1 to met3, and no cell, clock wire or mask from via3 up
+changes, so the base layers of 2.0 are reused. Its figures come from commit 3637b12 (R23, R24):
+from a clean checkout with an empty build folder, `make metal-signoff` gave SIGNOFF PASS (31
+passed) with every own check, the spare check with the taken list, the wiring check against 2.0,
+the patch proof and eqcheck passing, `signoff run signoff/pampanga_rsc_90_eco.toml --release`
+passed with nothing open, and `make metal-handoff` built every view; the 2.0, 1.1 and 1.0
+sign-offs passed again in the same checkout, and their final DEFs are those of R22 byte for byte.
 
 **Release 2.0: signed off.** The 90 MHz grade has the function of release 1.1 and drops into its
 place: the same outline, pins, pin order and macros. It is a new layout from RTL with spare cells in
@@ -45,7 +62,8 @@ which tool runs each step are in `tools/README.rst`.
 |---|---|---|---|---|
 | 1.0, 75 MHz | `make gds` | `make signoff`, `signoff/pampanga_rsc.toml` | `rtl/`, `tb/`, the flow as released | commit f4e7cc1 (R15), rebuilt byte for byte in R17 and R22 |
 | 1.1, 75 MHz | `make eco-gds`, an ECO on the 1.0 database | `make eco-signoff`, `signoff/pampanga_rsc_eco.toml` | `eco/` patches on a copy in `build/eco/source` | commit c01ed8f (R16, R17), rebuilt in R22 |
-| 2.0, 90 MHz | `make grade-gds`, a new layout from RTL | `make grade-signoff`, `signoff/pampanga_rsc_90.toml` | `eco/` and then `grade/` patches on a copy in `build/grade/source` | R21, R22 |
+| 2.0, 90 MHz | `make grade-gds`, a new layout from RTL | `make grade-signoff`, `signoff/pampanga_rsc_90.toml` | `eco/` and then `grade/` patches on a copy in `build/grade/source` | commit 9db7705 (R21, R22), rebuilt byte for byte in R24 |
+| 2.1, 90 MHz | `make metal-gds`, a metal-only change on the 2.0 database | `make metal-signoff`, `signoff/pampanga_rsc_90_eco.toml` | `eco/`, `grade/` and then `eco/metal/` patches on a copy in `build/metal/source` | commit 3637b12 (R23, R24) |
 
 - The grade's sources are the patched copy of 1.1 with the grade's own patches on top, so that each
   patch of `grade/` is the whole of one difference from 1.1, named after the path report that called
@@ -61,13 +79,21 @@ which tool runs each step are in `tools/README.rst`.
   measurement, and a one-cycle credit hole at the edge of a grant, as a functional ECO on the routed
   database of release 1.0 (R16).
 
-Closed: every sign-off check and every target below in all three releases; the grade at 90 MHz
+- Release 2.1 changes the RTL only by the REVISION case of the read multiplexer
+  (`eco/metal/01_revision.patch`) and the bench only where REVISION needs it
+  (`eco/metal/02_bench_revision.patch`). The patch is one term ORed onto the D nets of read-data
+  bits 0 and 9, written and proved by `scripts/metal_patch.py`; the changed nets are routed in a
+  scratch session in which every other net is held as it is (`flow/metal_route.tcl`), and their
+  wiring is spliced in. Its timing, clocks, power and drop equal those of 2.0 within 13 ps (R23).
+
+Closed: every sign-off check and every target below in all four releases; the grade at 90 MHz
 with positive setup and hold slack in both modes at ss, tt and ff; its spare pool, placed where the
 one ECO so far needed cells. Open, and listed with their cases in the design review and the run
 records: the CK_CORE tree above its leaves is the tree builder's, and its insertion at ss is 3.46
 ns in 2.0 against the limit of 3.5 ns; clock-typed data nets have no check of their own; every
 figure that touches an SRAM pin rests on the macro's typical-only timing view and is an estimate;
-in 2.0 three mutants survive the locked bench in sign-off's draw, one in a lane's low half, which
+the CK_HOST arrival in 2.1 is 12 ps later at ss than in 2.0, from the coupling of the new wires;
+in 2.0 and 2.1 three mutants survive the locked bench in sign-off's draw, one in a lane's low half, which
 the extra bench `tests/tb_grade_lanes.sv` catches outside a release, and two equivalent ones; one
 survives in 1.1 and two in 1.0.
 
@@ -76,7 +102,11 @@ survives in 1.1 and two in 1.0.
 Figures name the run that made them: R-numbers are run records in `runs/`, bench figures come from
 the sign-off bench check. Figures that rest on the typical-only SRAM timing view are estimates.
 Clock figures are the own clock check's on the final database with sign-off's extraction rules.
-Release 1.1 figures are those of R16 and R17.
+Release 1.1 figures are those of R16 and R17. Release 2.1 meets every target of 2.0 with the 2.0
+figures below, except where R23 gives its own: setup +0.383 and hold +0.078 ns, CK_CORE insertion
+3.46 ns and skew 0.56 ns at ss, CK_HOST insertion 3.19 ns, crossing gap 0.06 ns, clock pin slew
+132.8 ps, hold cells 0.73%, 134.9 mW and 19.2 mV, coverage 99.4% and 98.5%, mutants 30 of 30 and
+18 of 20 (locked bench 29 of 30), the model and hand-off SDC checks 132 of 132 rows each (R24).
 
 | Target (specification) | Limit | Measured, release 2.0 (90 MHz) | Release 1.1 (75 MHz) | Source | State |
 |---|---|---|---|---|---|
@@ -123,8 +153,8 @@ placement and goals on the placed DEF, which measures the die outline), the equi
 grade's placed netlist with its RTL, the early sign-off run on its placed DEF, the floorplan and pin
 table check, the spare pool check on the tree stage, the scan-shift, reset-unknowns, utilization and
 16-lane latency checks on the placed netlist, each own check with a run on a deliberately broken
-input, and the function checks (lock, design, bench) of the 1.0 and 1.1 configurations. The layouts
-of 1.0 and 1.1 are rebuilt by their sign-off targets at each release. It takes about fifteen
+input, and the function checks (lock, design, bench) of the 1.0, 1.1 and 2.1 configurations. The
+layouts of 1.0, 1.1 and 2.1 are rebuilt by their sign-off targets at each release. It takes about fifteen
 minutes.
 
 Release 2.0: `make grade-source`, `make grade-synth`, `make grade-place`, `make grade-gds`,
@@ -135,6 +165,15 @@ check and the spare check), `make grade-views`, `make grade-handoff` (views in
 place, and their check), `make grade-picture` and `make grade-spare-picture`, and
 `make grade-final-CHECK` or `make grade-placed-CHECK` for one own check on the grade's final or
 placed stage.
+
+Release 2.1: `make metal-source`, `make metal-synth`, `make metal-bench`, `make metal-patch` (the
+patch and its proofs, `build/metal/patch/patch.txt`), `make metal-gds`, `make metal-signoff` (the
+whole sign-off, then every own check, `metal-spares-check`, `metal-wiring-check`, the proof of the
+patched database and `metal-equivalence`), `make metal-views`, `make metal-handoff` (views in
+`build/metal/handoff`), `make metal-picture`, `make metal-spares-list` (taken and free spares),
+`make metal-wiring-check-bad`, and `make spares-check-taken-bad` with `SPARES_DEF`, `SPARES_PLAN`
+and `SPARES_TAKEN` of the 2.1 folder. `SPARES_TAKEN` is empty by default, and `spares-check`
+then checks the whole pool as in 2.0.
 
 Releases 1.0 and 1.1: `make synth`, `make place`, `make gds` (through clock tree, routing, ECO rounds
 and the GDS merge), `make handoff` (GDS, LEF, Liberty for `func` and `shift` at ss, tt and ff,
@@ -162,10 +201,11 @@ are present.
 | `rtl/` | SystemVerilog, one module per file; `rsc_pkg.sv` sets `LANES` (release 1.0) |
 | `eco/` | RTL and bench patches of release 1.1, applied in name order |
 | `grade/` | patches of release 2.0 on the patched copy of 1.1, applied in name order |
+| `eco/metal/` | RTL and bench patches of release 2.1, applied after those of `eco/` and `grade/` |
 | `tb/` | self-checking top-level bench and its bit-exact reference model (locked) |
 | `tests/` | the extra bench of the grade's lanes, which sign-off counts outside a release |
 | `constraints/` | SDC for the functional and scan shift modes, the grade's functional SDC, and the pin table of the outline and pins (generated) |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, the release 1.1 patch stages, the spare cells of release 2.0, and the pictures |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, the release 1.1 patch stages, the spare cells of release 2.0, the metal-only change of release 2.1, and the pictures |
 | `scripts/` | own checks and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
