@@ -359,7 +359,7 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - One term ORed onto the old D nets of read-data bits 0 and 9: a plain read at 0x2C
        from twelve literals, in six nor2, four nand2 and two a21o.
      - The generator's SMT step on the grade's netlist and on the patched database,
-       sign-off's ``equiv`` and ``rtl`` and eqcheck on the final netlist, and the gate
+       sign-off's ``equiv`` and ``rtl`` and the equivalence checker on the final netlist, and the gate
        count in the record (R23).
    * - DR-M3
      - A route on the routed database moves neighbouring and clock wires, and

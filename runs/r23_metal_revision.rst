@@ -18,7 +18,7 @@ the old one ORed with a plain read at 0x2C (``reg_req``, not ``reg_ack``, not
 of six nor2 and four nand2, whose two last outputs feed an a21o on each bit, with the old D net as
 its B1. The ports are tapped after their input buffers. After the patch stage the same step proved
 the patched database's netlist equal to the patched RTL's at every D end in ``u_regs`` and by
-patterns elsewhere, and eqcheck and sign-off's ``equiv`` and ``rtl`` proved the final netlist.
+patterns elsewhere, and the equivalence checker and sign-off's ``equiv`` and ``rtl`` proved the final netlist.
 
 Each gate took the free spare of its type in the crossing fence nearest the mean of its pins
 (``flow/metal_patch.tcl``, two passes, and-or gates first). Distances are from the spare to the

@@ -1,7 +1,7 @@
 R24 Release 2.1 from a clean checkout
 =====================================
 
-A clean clone of commit 3637b12 with an empty build folder, ``../shared`` beside it, built and
+A clean clone of commit 3637b12 with an empty build folder and the locked limits beside it, built and
 signed off all four releases: ``make gds`` (1.0) and ``make metal-views`` (which builds 2.0 and
 then 2.1), then ``make metal-signoff`` beside ``make grade-signoff``, the 2.1 release run beside
 ``make signoff`` (1.0), and ``make eco-signoff`` (1.1) beside ``make metal-handoff`` and the bad
@@ -28,7 +28,7 @@ each make its own temporary file.
    * - ``make metal-signoff``, release 2.1
      - SIGNOFF PASS, 31 passed (record included), and every own check passed (model and hand-off
        SDC checks 132 of 132 rows each), the spare check with the taken list, the wiring check
-       (0 of 742 clock nets rerouted), the proof of the patched database, and eqcheck
+       (0 of 742 clock nets rerouted), the proof of the patched database, and the equivalence checker
        (equivalent); the final DEF is the same byte for byte as that of R23
    * - ``signoff run signoff/pampanga_rsc_90_eco.toml --release``
      - SIGNOFF PASS, 31 passed, nothing open; the locked bench alone binds, and mutants 5, 95 and

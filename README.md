@@ -45,7 +45,7 @@ the gates, 29 nets are routed again on met1 to met3, and no cell, clock wire or 
 changes, so the base layers of 2.0 are reused. Its figures come from commit 3637b12 (R23, R24):
 from a clean checkout with an empty build folder, `make metal-signoff` gave SIGNOFF PASS (31
 passed) with every own check, the spare check with the taken list, the wiring check against 2.0,
-the patch proof and eqcheck passing, `signoff run signoff/pampanga_rsc_90_eco.toml --release`
+the patch proof and the equivalence check passing, `signoff run signoff/pampanga_rsc_90_eco.toml --release`
 passed with nothing open, and `make metal-handoff` built every view; the 2.0, 1.1 and 1.0
 sign-offs passed again in the same checkout, and their final DEFs are those of R22 byte for byte.
 
