@@ -191,6 +191,9 @@ proc isolate_clock_gates {} {
     if {![regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]]} {
       continue
     }
+    if {[info exists ::macro_clock_gates] && $::macro_clock_gates && [macro_only_gate $inst]} {
+      continue
+    }
     set clock [$inst findITerm CLK]
     set net [$clock getNet]
     set driver [leaf_driver $net]
@@ -205,6 +208,13 @@ proc isolate_clock_gates {} {
     }
     set shared [$driver getInst]
     lassign [iterm_xy $clock] x y
+    # With MACRO_CLOCK_GATES=1 the own driver stands beside the shared one, as the macro gates' do,
+    # so that the wire out to the gate loads only its own net.
+    if {[info exists ::macro_clock_gates] && $::macro_clock_gates} {
+      lassign [$shared getLocation] x y
+      set x [expr {$x / double($::dbu)}]
+      set y [expr {$y / double($::dbu)}]
+    }
     set name clock_gate_driver_$gates
     set own [odb::dbInst_create $::block [$shared getMaster] $name]
     $own setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]

@@ -14,6 +14,14 @@ if {[info exists ::env(PLACE_TIMING_DRIVEN)] && $::env(PLACE_TIMING_DRIVEN) == 0
 # SCAN CHAINS
 stitch_scan_chains
 
+# MACRO PORT CLOCK GATES
+# With MACRO_CLOCK_GATES=1, each macro port's clock gate moves beside the pin that it clocks, ahead
+# of repair, which then buffers its enable over the distance.
+source [file join [file dirname [info script]] macro_gates.tcl]
+if {$macro_clock_gates} {
+  place_macro_gates
+}
+
 # PORT BUFFERS
 # Every port that switches meets a buffer first. The ports under case analysis in this mode are
 # left out by buffer_ports, and get theirs by name, since they switch in shift.
@@ -51,6 +59,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {$macro_clock_gates} {
+  report_macro_gates
+}
 
 # REPORTS
 estimate_parasitics -placement

@@ -46,8 +46,15 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set centre_x0 $core_x1
 set centre_x1 $core_x0
+# With MACRO_CLOCK_GATES=1, the gates beside the macro clock pins do not count for the middle: they
+# stand at the macros, over the whole row, and hang on a tap or the middle's tree as their place
+# gives, like the macro pins that they clock.
+source [file join [file dirname [info script]] macro_gates.tcl]
 foreach iterm [$core_net getITerms] {
   set inst [$iterm getInst]
+  if {$macro_clock_gates && [macro_only_gate $inst]} {
+    continue
+  }
   if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
     foreach register [[[$inst findITerm GCLK] getNet] getITerms] {
       set x [lindex [pin_place $register] 0]
@@ -98,12 +105,24 @@ foreach tap $taps {
     $iterm disconnect
   }
 }
+set middle_gates {}
+if {$macro_clock_gates} {
+  foreach iterm [$core_net getITerms] {
+    if {[macro_only_gate [$iterm getInst]]} {
+      lappend middle_gates [$iterm getInst]
+      $iterm disconnect
+    }
+  }
+}
 
 # The trees of the middle, CK_HOST and CK_SMP are built before the trunk joins the port, since the
 # builder would otherwise take the trunk, whose taps have no trees yet, for a sink of great delay.
 # This call names no nets, because with named nets the builder leaves the gated branches unbuilt.
 clock_tree_synthesis -root_buf $trunk_cell -buf_list $leaf_cells -max_skew $tree_skew \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
+if {$macro_clock_gates} {
+  attach_macro_gates $middle_gates $core_net
+}
 
 set root_net [clock_buffer clock_core_root $core_pin_x [expr {$core_y0 + 1.0}] $core_net]
 set hub_net [clock_run clock_core_climb $root_net $core_pin_x [expr {$core_y0 + 1.0}] $core_pin_x $trunk_y]
@@ -162,7 +181,20 @@ foreach net $trunk_nets {
 }
 
 # TAP TREES
-set tree_nets [lmap net $tap_nets {$net getName}]
+# With MACRO_CLOCK_GATES=1, a tap that holds only macro gates drives them itself: the gate stands in
+# place of the tap tree's stage.
+set tree_nets {}
+foreach net $tap_nets {
+  set gates_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && !($macro_clock_gates && [macro_only_gate [$iterm getInst]])} {
+      set gates_only 0
+    }
+  }
+  if {!$gates_only} {
+    lappend tree_nets [$net getName]
+  }
+}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $leaf_cells -root_buf $trunk_cell -max_skew $tree_skew \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
 global_connect
@@ -218,6 +250,12 @@ proc tap_driver {net} {
 estimate_parasitics -placement
 lassign [latency_figures $core_net] target least most count
 puts [format "balance middle: %d sinks, mean %.3f, %.3f to %.3f ns" $count $target $least $most]
+if {$macro_clock_gates} {
+  pad_macro_gates $target
+  estimate_parasitics -placement
+  lassign [latency_figures $core_net] target least most count
+  puts [format "balance middle with padded macro gates: %d sinks, mean %.3f, %.3f to %.3f ns" $count $target $least $most]
+}
 set pad_count 0
 for {set round 0} {$round <= $balance_rounds} {incr round} {
   set padded 0
