@@ -45,10 +45,10 @@ $(FLOW_OUT)/2_1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $
 $(FLOW_OUT)/2_2_pdn.odb: flow/pdn.tcl $(PNR_COMMON) $(FLOW_OUT)/2_1_floorplan.odb
 	$(PNR_RUN) -log $(FLOW_OUT)/2_2_pdn.log $(PNR_SCRIPTS)/pdn.tcl
 
-$(FLOW_OUT)/3_place.odb: flow/place.tcl $(PNR_COMMON) $(FLOW_OUT)/2_2_pdn.odb
+$(FLOW_OUT)/3_place.odb: flow/place.tcl flow/macro_gates.tcl $(PNR_COMMON) $(FLOW_OUT)/2_2_pdn.odb
 	$(PNR_RUN) -log $(FLOW_OUT)/3_place.log $(PNR_SCRIPTS)/place.tcl
 
-$(FLOW_OUT)/4_cts.odb: flow/cts.tcl flow/trunk.tcl flow/leaves.tcl $(PNR_COMMON) $(FLOW_OUT)/3_place.odb $(SPARE_PLAN)
+$(FLOW_OUT)/4_cts.odb: flow/cts.tcl flow/trunk.tcl flow/leaves.tcl flow/macro_gates.tcl $(PNR_COMMON) $(FLOW_OUT)/3_place.odb $(SPARE_PLAN)
 	$(PNR_RUN) -log $(FLOW_OUT)/4_cts.log $(PNR_SCRIPTS)/cts.tcl
 
 $(FLOW_OUT)/5_route.odb: flow/route.tcl $(PNR_COMMON) $(FLOW_OUT)/4_cts.odb
