@@ -34,6 +34,8 @@ include tools/checks.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/metal.mk
+include tools/lp.mk
+include tools/lp_model.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
@@ -201,6 +203,40 @@ handoff: $(FLOW_OUT)/6_final.gds views
 	done
 	cp $(FLOW_OUT)/$(TOP).func.model.sdc $(FLOW_OUT)/$(TOP).shift.model.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)
+
+# POWER REPORT
+# A sign-off run's power by class, by unit and by macro port, with the macro port clocks gated on
+# their chip selects. The limits give the fixed power that the sign-off adds to each macro.
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)_90_eco
+POWER_LIMITS ?= signoff/$(TOP)_90.limits.toml
+POWER_OUT := $(BUILD)/power_report
+POWER_BAD := $(POWER_OUT)/bad
+POWER_INPUTS := report.json power/instances.tsv power/macro0.lib activity/activity.tcl
+POWER_REPORT = python3 scripts/power_report.py --limits $(POWER_LIMITS) --run
+
+.PHONY: power-report power-report-bad
+power-report:
+	mkdir -p $(POWER_OUT)
+	$(POWER_REPORT) $(POWER_RUN) --out $(POWER_OUT)/$(notdir $(POWER_RUN)).txt
+
+# Copies of the run in which one instance row has lost its total, the report has lost the macro
+# figure, or the total is 2 % above the sum of its classes.
+power-report-bad:
+	rm -rf $(POWER_BAD)
+	for copy in cut_row no_macro high_total; do \
+	  mkdir -p $(POWER_BAD)/$$copy/power $(POWER_BAD)/$$copy/activity; \
+	  for file in $(POWER_INPUTS); do ln -s $(abspath $(POWER_RUN))/$$file $(POWER_BAD)/$$copy/$$file; done; \
+	done
+	rm $(POWER_BAD)/cut_row/power/instances.tsv $(POWER_BAD)/no_macro/report.json $(POWER_BAD)/high_total/report.json
+	python3 -c "import sys; rows=open(sys.argv[1]).readlines(); rows[1000]=rows[1000].rsplit('\t', 1)[0]+'\n'; open(sys.argv[2], 'w').writelines(rows)" \
+	  $(POWER_RUN)/power/instances.tsv $(POWER_BAD)/cut_row/power/instances.tsv
+	@$(call expect_failure,$(POWER_REPORT) $(POWER_BAD)/cut_row,$(POWER_BAD)/cut_row.txt,instances.tsv line 1001: 5 fields where 6 are expected FAIL$$)
+	python3 -c "import json,sys; r=json.load(open(sys.argv[1])); [f.pop('macro_power_mw') for f in (r['figures'], r['checks']['power']['figures'])]; json.dump(r, open(sys.argv[2], 'w'))" \
+	  $(POWER_RUN)/report.json $(POWER_BAD)/no_macro/report.json
+	@$(call expect_failure,$(POWER_REPORT) $(POWER_BAD)/no_macro,$(POWER_BAD)/no_macro.txt,report.json: figure macro_power_mw is missing FAIL$$)
+	python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['figures']['power_mw']*=1.02; r['checks']['power']['figures']['power_mw']['value']=r['figures']['power_mw']; json.dump(r, open(sys.argv[2], 'w'))" \
+	  $(POWER_RUN)/report.json $(POWER_BAD)/high_total/report.json
+	@$(call expect_failure,$(POWER_REPORT) $(POWER_BAD)/high_total,$(POWER_BAD)/high_total.txt,^clock \+ sequential \+ combinational \+ macro [0-9.]+ mW against power_mw [0-9.]+ mW.* FAIL$$)
 
 # CONTINUOUS INTEGRATION
 ci:
