@@ -24,31 +24,47 @@ step() {
   fi
 }
 
-# RELEASE 2.0: SYNTHESIS TO PLACEMENT
-step grade_source make grade-source
-step grade_synthesis make grade-synth
-step grade_placement make grade-place
-step grade_clock_tree make grade-cts
+# RELEASE 2.2: SYNTHESIS TO THE CLOCK TREE
+step lp_source make lp-source
+step lp_synthesis make lp-synth
+step lp_placement make lp-place
+step lp_clock_tree make lp-cts
 
 # FUNCTION AND GOALS
-# The goals include the die outline, which the placement check measures on the placed design.
-step grade_function signoff run signoff/pampanga_rsc_90.toml -j 12 --only lock,design,bench,coverage,mutants,placement,goals \
-  -D def=build/grade/flow/3_place.def --out build/ci/grade_function
-step grade_equivalence make grade-equivalence
-step grade_early make grade-early
+# The goals include the die outline, which the placement check measures on the placed design. The
+# lock, design and bench items alone show the bench that binds 2.2 against the lock.
+step lp_lock signoff run signoff/pampanga_rsc_90_lp.toml -j 12 --only lock,design,bench --out build/ci/lp_lock
+step lp_function signoff run signoff/pampanga_rsc_90_lp.toml -j 12 --only lock,design,bench,coverage,mutants,placement,goals \
+  -D def=build/lp/flow/3_place.def --out build/ci/lp_function
+step lp_equivalence make lp-equivalence
+step lp_early make lp-early
 
-# FLOORPLAN, PINS AND SPARE CELLS
+# STRICT MODEL AND GATE MUTANTS
+step lp_model make lp-model-check
+step lp_model_bad_input make lp-model-check-bad
+step lp_mutant_table_race make lp-mutant-table-race
+step lp_mutant_gate_shut make lp-mutant-gate-shut
+step lp_mutant_gate_open make lp-mutant-gate-open
+
+# FLOORPLAN, PINS, SPARE CELLS AND CLOCKS
 # The spare cells are placed once the clock trees stand.
-step grade_floorplan make grade-floorplan-check
-step grade_floorplan_bad_input make grade-placed-floorplan_check_bad
-step grade_spares make SPARES_DEF=build/grade/flow/4_cts.def spares-check
-step grade_spares_bad_input make SPARES_DEF=build/grade/flow/4_cts.def spares-check-bad
+step lp_floorplan make lp-floorplan-check
+step lp_floorplan_bad_input make lp-placed-floorplan_check_bad
+step lp_spares make SPARES_DEF=build/lp/flow/4_cts.def spares-check
+step lp_spares_bad_input make SPARES_DEF=build/lp/flow/4_cts.def spares-check-bad
+step lp_clock make lp-placed-check-clock CHECK_DATABASE=build/lp/flow/4_cts.odb
 
 # OWN CHECKS ON THE PLACED NETLIST
 for check in check-scan check-xprop check-utilization latency16; do
-  step "grade_$check" make "grade-placed-$check"
-  step "grade_${check}_bad_input" make "grade-placed-$check-bad"
+  step "lp_$check" make "lp-placed-$check"
+  step "lp_${check}_bad_input" make "lp-placed-$check-bad"
 done
+
+# RELEASE 2.0
+# The function checks of the grade's configuration; its layout is rebuilt by make grade-signoff at
+# each release.
+step grade_source make grade-source
+step grade_function signoff run signoff/pampanga_rsc_90.toml -j 12 --only lock,design,bench --out build/ci/grade_function
 
 # RELEASES 1.0 AND 1.1
 # The function checks of each released configuration; their layouts are rebuilt by their sign-off

@@ -10,6 +10,7 @@ CLASSES = [
     ("ports", r"^(in_|res_|reg_|scan_|RST_)\S* |\S+ (in_|res_|reg_|scan_)\S* "),
     ("sram read (falling edge)", r"u_macro/dout"),
     ("sram address and write", r" \S*u_macro/"),
+    ("macro clock gate enable", r" \S*u_clk[01]_gate[./]u_cell/GATE "),
     ("core/host crossing", r" (CK_CORE CK_HOST|CK_HOST CK_CORE)$"),
     ("inside CK_HOST", r" CK_HOST CK_HOST$"),
     ("CK_SMP", r" CK_SMP \S+$|CK_SMP$"),
