@@ -12,7 +12,8 @@ review of the clock trees of R13 (inverter stages, leaves sized from the slew li
 worked case by case from the requirements and the specification alone. DR-26 is the
 defect that release 1.1 corrects, and DR-27 was found while its bench case was
 written. DR-28 to DR-32 come from the review of the plan of release 2.0, the 90 MHz grade,
-and DR-M1 to DR-M5 from that of release 2.1, the metal-only change that adds REVISION.
+DR-M1 to DR-M5 from that of release 2.1, the metal-only change that adds REVISION, and DR-P1
+to DR-P3 from that of release 2.2, the power recovery with gated macro port clocks.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
 reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
@@ -386,6 +387,44 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - The bench reads REVISION as the second access after each reset.
      - The reset runs of the patched bench (reset_core, reset_host) in sign-off (R23,
        R24).
+   * - DR-P1
+     - The strict SRAM model of 1.1 to 2.1 arms only after ``clk1`` has risen once with
+       ``csb1`` high and compares the ports with port 0's registers of its last edge. Behind a
+       gate on ``en1``, ``clk1`` never rises with ``csb1`` high: the check never arms and
+       mutant 28 (the lookup conflict stuck at 0) survives. A gate held open would arm it with
+       stale port 0 registers and flag a read of a word long after its write.
+     - high
+     - 2.2's own strict model (``scripts/sram_model_lp.py``, written by ``make lp-source`` into
+       ``build/lp/sim``), which keeps each port's last enabled edge and flags a port 0 write
+       and a port 1 read of one word at one edge, from reset. The model of 1.1 to 2.1 is
+       unchanged.
+     - ``make lp-mutant-table-race`` (mutant 28 on the gated RTL fails table_race with the
+       model's error, while the bench's own checks pass), ``make lp-model-check-bad`` (a
+       same-edge write and read of word 77 behind gates raises the error; the old model
+       only warns), ``make lp-model-check`` (word 301 read 100 cycles after its write, and
+       reads every cycle from reset, pass), and sign-off's mutants on 2.2 (R26).
+   * - DR-P2
+     - ``flow/trunk.tcl`` takes the strip's middle as the span of every register behind a
+       clock gate. Gates at the macro clock pins stretch it over the whole row, leave no far
+       sinks and no taps, and add a stage of 0.3 to 0.4 ns at ss to branches with 0.04 ns
+       left under the insertion and skew limits.
+     - high
+     - The setting ``MACRO_CLOCK_GATES``, which only the 2.2 rules give: the gates are
+       placed beside their pins, the middle is the span without them, the builder builds
+       the middle's tree without them, each middle gate then joins the nearest leaf with a
+       driver of its own that climbs the tree while that brings its macro pin nearer the
+       middle's mean, and a tap that holds only gates drives them without a tap tree.
+     - The tree stage's lines of the middle span (x 1,391 to 3,676 um, 283 sinks beyond)
+       and of each macro gate, the own clock check at ss on the final database (R26), and
+       the 1.0 and 2.0 final DEFs byte for byte at the release (R27).
+   * - DR-P3
+     - The lock held neither the 2.1 bench patch, nor the grade's extra bench, nor 2.2's
+       limits, so the bench that binds 2.2 could change with the power work.
+     - medium
+     - All three are locked; 2.2's bench is ``tb/`` with ``eco/02``, ``eco/03``,
+       ``eco/metal/02`` and ``power/03``, which changes only REVISION's expected value.
+     - ``signoff run signoff/pampanga_rsc_90_lp.toml --only lock,design,bench`` in CI
+       (step ``lp_lock``).
 
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
 root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock

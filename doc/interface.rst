@@ -396,13 +396,13 @@ ignore writes.
    * - 0x2C
      - REVISION
      - R
-     - 0x0000_0201
+     - 0x0000_0201 (2.1), 0x0000_0202 (2.2)
      - [15:8] major release, [7:0] minor release, from release 2.1
 
 The reset column gives the values once every reset and the table clear have ended.
 ID and REVISION are constants, which no reset changes, and a write to either is
-acknowledged and ignored. REVISION reads 0x0000_0201 in release 2.1. Earlier releases
-do not list 0x2C, so it reads 0 there.
+acknowledged and ignored. REVISION reads 0x0000_0201 in release 2.1 and 0x0000_0202 in
+release 2.2. Earlier releases do not list 0x2C, so it reads 0 there.
 The five counters wrap at 2^16. RESULTS, BAD_PAIRS and DARK_PAIRS are read as they
 stand at the sampling edge. DROPPED_PAIRS and PROTOCOL_ERRORS are counted on the
 input side and reach the register port as Gray counts, so they lag the input side
@@ -651,3 +651,11 @@ clocks, and adds the REVISION register at 0x2C (major release 2, minor release 1
 from 0x30 on are still not listed. Because 1.0, 1.1 and 2.0 all read 0 at 0x2C, REVISION tells
 2.1 from them but not them from each other (*Pampanga-RSC integration notes*, section
 "Release 2.1").
+
+Release 2.2
+===========
+
+Release 2.2 has the ports, protocols, registers, latencies and rules of release 2.1, at its
+clocks, and REVISION reads 0x0000_0202 (major release 2, minor release 2). Its macro ports are
+clocked only on the edges where they are enabled, which no port or register shows
+(*Pampanga-RSC specification*, section "Gated macro port clocks (release 2.2)").

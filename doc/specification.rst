@@ -829,6 +829,35 @@ core reset and during an input-side reset, while RESULTS counts, and after a wri
 acknowledge must carry 0 on ``reg_rdata``. The unlisted address that the bench reads and writes
 moves from 0x2C to 0x30.
 
+Gated macro port clocks (release 2.2)
+=====================================
+
+Release 2.2 has the function of release 2.1 and reads 0x0000_0202 at REVISION (major 2, minor 2).
+Each port of each macro takes its clock through a clock gate of its own, so that a port is
+clocked only on the edges where it is enabled. The macro charges 13.8 pJ on every clock edge
+whether ``csb`` is high or low, and the sixteen ports are enabled about 1.1 port-cycles in each
+cycle of the sign-off workload (R25).
+
+- ``rsc_sram_512x32`` holds two ``rsc_clock_gate`` cells, ``u_clk0_gate`` and ``u_clk1_gate``, the
+  latch-based gate with a scan enable that every other clock gate of the block uses. The gate of
+  port 0 takes ``en0`` and that of port 1 ``en1``, the enables that the macro samples at the same
+  edge as ``csb0`` and ``csb1``. ``scan_en`` opens both in shift.
+- An edge with the port enabled reaches the macro as before. On an edge without it the port's
+  clock stays low: no read, no write, and ``dout`` holds the word that the port last read. With a
+  free-running clock the macro's model makes ``dout`` unknown after each such edge instead.
+- Every reader of ``dout`` samples it only at the edge right after the enabled edge that read it:
+  the capture registers of the segment buffer on ``ref_issued`` and ``meas_issued``, and the peak
+  unit's host read in ``HOST_CAPTURE`` and lookup in ``SERVICE_CAPTURE``. No cycle that the bench
+  sees depends on what ``dout`` shows later, so the gated and the free-running port give the same
+  results.
+- A gate held open is the clocking of release 2.1 and changes no result (an equivalent mutant,
+  ``make lp-mutant-gate-open``). A gate held shut loses every read of its port, which the bench
+  catches (``make lp-mutant-gate-shut``).
+
+The table macros' ports can still meet on one word at one edge, which the macro leaves undefined
+and the lookup conflict avoids. The strict model of 2.2 flags it from reset behind the gated
+clocks (design review, DR-P1).
+
 Decisions
 =========
 
