@@ -19,7 +19,7 @@ proc read_extraction {stem} {
 }
 
 proc misses_side {side} {
-  set floor [expr {$side eq "max" ? $::eco_setup_floor * 1e-9 : 0}]
+  set floor [expr {($side eq "max" ? $::eco_setup_floor : $::eco_hold_floor) * 1e-9}]
   foreach corner $::corners {
     if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < $floor} {
       return 1
@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_cap_margin
 if {[misses_side max]} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }

@@ -122,6 +122,19 @@ if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
 # limit, and 170 fF in the round's own, which does not see the macro's metal (run R14).
 set eco_limit_margin 20
 
+# A design may also have the round repair hold below a slack above zero (ECO_HOLD_MARGIN, in ns),
+# and keep a larger share of each capacitance limit (ECO_CAP_MARGIN, in percent): on 2.2 the
+# round read shift hold at ff 14 ps better than sign-off did, and a macro read pin's load 20% lower.
+set eco_hold_floor 0.0
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+  set eco_hold_floor $::env(ECO_HOLD_MARGIN)
+}
+set eco_cap_margin $eco_limit_margin
+if {[info exists ::env(ECO_CAP_MARGIN)] && $::env(ECO_CAP_MARGIN) ne ""} {
+  set eco_cap_margin $::env(ECO_CAP_MARGIN)
+}
+
 # GLOBAL ROUTE
 # Capacity kept back on each layer for the detailed router
 array set route_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
