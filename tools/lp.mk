@@ -76,10 +76,14 @@ lp-bench-%: $(LP_SOURCE)/design.json $(LP_STRICT_MODEL)
 # LAYOUT
 # The released stages on 2.2's folder, netlist and the grade's constraints, with the grade's pin
 # table, spare plan and repair margin.
+# The ECO rounds repair hold up to this slack and keep this share of each capacitance limit, for
+# the difference of sign-off's extraction (run records)
+LP_ECO_HOLD_MARGIN ?= 0.05
+LP_ECO_CAP_MARGIN ?= 30
 LP_INNER = $(MAKE) --no-print-directory FLOW_OUT=$(LP_FLOW) PNR_NETLIST=$(LP_NETLIST) \
   PNR_SDC=$(GRADE_SDC_FUNC) SDC_FUNC=$(GRADE_SDC_FUNC) SDC_DIR=$(LP_SDC_DIR) \
   PIN_TABLE=$(abspath $(GRADE_PIN_TABLE)) SPARE_PLAN=$(abspath $(GRADE_SPARES)) ECO_SETUP_MARGIN=$(GRADE_ECO_MARGIN) \
-  CLOCK_GATE_DRIVERS=1 MACRO_CLOCK_GATES=1
+  CLOCK_GATE_DRIVERS=1 MACRO_CLOCK_GATES=1 ECO_HOLD_MARGIN=$(LP_ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(LP_ECO_CAP_MARGIN)
 
 $(LP_SDC_DIR)/$(TOP).func.sdc: $(GRADE_SDC_FUNC)
 	mkdir -p $(@D)
