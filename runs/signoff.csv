@@ -61,6 +61,27 @@ pampanga_rsc_90_eco,setup_slack_ns,0.383312
 pampanga_rsc_90_eco,synth_cells,35649
 pampanga_rsc_90_eco,timed_endpoints,52696
 pampanga_rsc_90_eco,wire_length_um,2.13219e+06
+pampanga_rsc_90_lp,bench_idle_latency_cycles,1367
+pampanga_rsc_90_lp,bench_lane_passes,5
+pampanga_rsc_90_lp,bench_same_index_segment_cycles,1309
+pampanga_rsc_90_lp,bench_segment_cycles,1294
+pampanga_rsc_90_lp,cell_area_um2,497492
+pampanga_rsc_90_lp,core_area_um2,5.92687e+06
+pampanga_rsc_90_lp,die_area_um2,6.0629e+06
+pampanga_rsc_90_lp,excepted_endpoints,3160
+pampanga_rsc_90_lp,exceptions,9
+pampanga_rsc_90_lp,hold_slack_ns,0.071391
+pampanga_rsc_90_lp,idle_latency_overhead_cycles,87
+pampanga_rsc_90_lp,max_delays_ns,10
+pampanga_rsc_90_lp,period_ns,11.111
+pampanga_rsc_90_lp,power_mw,98.2927
+pampanga_rsc_90_lp,same_index_overhead_cycles,29
+pampanga_rsc_90_lp,segment_overhead_cycles,14
+pampanga_rsc_90_lp,segment_time_ns,14377.6
+pampanga_rsc_90_lp,setup_slack_ns,0.241641
+pampanga_rsc_90_lp,synth_cells,35896
+pampanga_rsc_90_lp,timed_endpoints,52744
+pampanga_rsc_90_lp,wire_length_um,2.19575e+06
 pampanga_rsc_eco,bench_idle_latency_cycles,1367
 pampanga_rsc_eco,bench_lane_passes,5
 pampanga_rsc_eco,bench_same_index_segment_cycles,1308
