@@ -24,8 +24,9 @@ if {[llength $gates] != 16} {
 }
 puts "gate picture: [llength $gates] macro port gates, [llength $drivers] of their drivers and pads"
 
-# PICTURE
-# Highlights are kept only by the GUI, so the image is drawn from a GUI session without a window.
+# PICTURES
+# Highlights are kept only by the GUI, so the images are drawn from a GUI session without a window.
+# The second shows u_ref2 and u_table0 with their four gates, at four times the scale.
 gui::show {
   foreach name $gates {
     gui::highlight_inst $name 0
@@ -35,4 +36,6 @@ gui::show {
   }
   save_image -resolution 2 -display_option {Layers/* false} -display_option {Instances/Physical/* false} \
     $out/6_final_gates.png
+  save_image -resolution 0.5 -area {1400 0 2400 1170} -display_option {Layers/* false} \
+    -display_option {Instances/Physical/* false} $out/6_final_gates_zoom.png
 } false
