@@ -438,7 +438,7 @@ the latest sink is at 3.27 ns at ss and the worst clock pin slew at tt is 120 ps
 Surviving mutants
 =================
 
-The sign-off's mutants check passes its bars in all three releases, but a few mutants have
+The sign-off's mutants check passes its bars in every release, but a few mutants have
 survived a draw. Release 2.0 changes the RTL, so its draw numbers its mutants anew: its
 survivor 102 is 99 of 1.1. Each is listed with why no test at the ports sees it. Each is one of the
 check's own mutants, which it draws and applies to the RTL as Yosys reads it before it
@@ -519,4 +519,14 @@ at seeds 1 to 3.
        finishes of the locked runs and 210 of the extra bench no lag came in steps 0 to
        23. A proof did not finish in 15 minutes.
      - None can be written. It survives in all three releases.
+   * - 98, release 2.2, default draw, control
+     - ``rsc_peak_unit``, ``quality_step`` loses its reset.
+     - Equivalent. The register loads its next value on every CK_CORE edge, from
+       ``finish_step``, which is reset, so one edge inside the reset gives it its reset
+       value, 0; the interface holds each reset for at least 16 CK_CORE cycles with the
+       clock running. Its one reader, the quality divider, is cleared by ``step_zero``,
+       which keeps its reset, ahead of the step. Sign-off's draw on 2.0 and 2.1 numbered the
+       same change 98 and proved it equivalent itself; on 2.2, whose macro ports sit behind
+       clock gates, it left it as a survivor (R26).
+     - None can be written.
 

@@ -10,8 +10,8 @@ receives. The ports, protocols and registers are given in *Pampanga-RSC
 interface*. Figures marked with a run, such as R14, come from that run's record in
 ``runs/``.
 
-Release 2.1, release 2.0 with a revision register added, is described first, in "Release
-2.1". Release 2.0, the 90 MHz grade, follows in "Release 2.0". It takes the place of
+Release 2.2, the power recovery, is described first, in "Release 2.2". Release 2.1, release 2.0
+with a revision register added, follows in "Release 2.1". Release 2.0, the 90 MHz grade, follows in "Release 2.0". It takes the place of
 release 1.1 with the same outline, pins, sides, ports, protocols, scan chains and power sources,
 and the sections after it hold for 2.0 where that section does not replace them.
 
@@ -21,6 +21,44 @@ These notes are for release 1.1, a functional ECO on the routed database of rele
 pins and outline are those of 1.0, so the pins, clocks, insertion, scan and power figures
 of 1.0 (R14) hold for 1.1, and the sign-off of 1.1 (R16, R17) repeats them. The views
 below are taken from the 1.1 database. What stays open is listed at the end.
+
+Release 2.2
+===========
+
+Release 2.2 has the function of release 2.1, reads 0x0000_0202 at REVISION, and drops into the
+same place: the outline, pins, pin order, sides, ports, protocols, scan chains and power sources
+of 1.0, and the clocks of 2.0. It is a new layout from RTL whose SRAM ports are clocked only on
+the edges where they are enabled (*Pampanga-RSC specification*, section "Gated macro port clocks
+(release 2.2)"). Nothing at the ports shows the gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.2
+     - Release 2.1
+   * - power on the workload at tt, the specification's 5 mW per SRAM included (R26)
+     - 98.3 mW
+     - 134.9 mW
+   * - static drop on each rail
+     - 15.7 mV (0.87%)
+     - 19.2 mV (1.07%)
+   * - CK_CORE insertion and skew at ss
+     - 3.31 ns, 0.41 ns
+     - 3.46 ns, 0.56 ns
+   * - CK_HOST and CK_SMP insertion at ss
+     - 3.22 ns, 1.61 ns
+     - 3.19 ns, 1.51 ns
+
+- The chip's grid and its supply budget may take 98.3 mW for the block on the workload. A
+  workload that reads the segment memories on more cycles draws more: each enabled port-cycle of
+  a macro costs 27.6 pJ, 2.49 mW for a port enabled on every cycle at 90 MHz.
+- In shift, ``scan_en`` opens every macro port gate, as it opens the block's other clock gates,
+  so the macros are clocked on every shift edge, as in 2.1.
+- The hand-off views of 2.2 come from its own database and replace those of 2.0 and 2.1; the
+  port budgets and arrivals of the hand-off SDC are written from it (``make lp-handoff``).
+- A host tells 2.2 from 2.1 by REVISION alone (0x0000_0202 against 0x0000_0201).
 
 Release 2.1
 ===========
@@ -59,10 +97,15 @@ every register and behaviour but REVISION is as in 2.0 (*Pampanga-RSC interface*
      - 0x5253_430E
      - 1.1
      - 90 MHz
+   * - 2.2
+     - 0x0000_0202
+     - 0x5253_430E
+     - 1.1
+     - 90 MHz
 
 What the host can learn from the block itself is therefore limited:
 
-- A block that reads 0x0000_0201 at 0x2C is release 2.1, with the clocks of 2.0 and the credit
+- A block that reads 0x0000_0201 at 0x2C is release 2.1, and one that reads 0x0000_0202 release 2.2, both with the clocks of 2.0 and the credit
   rule of 1.1.
 - A block that reads 0 at 0x2C is release 1.0, 1.1 or 2.0. ID is the same in all of them, so
   only the chip's own identification tells them apart.

@@ -8,11 +8,21 @@ the shift to 1/64 bin with a quality figure. It is one flat block on sky130hd, `
 with 14 multiply-accumulate lanes, about 36,000 cells and eight 512x32 SRAMs. Release 2.0, the speed
 grade, runs CK_CORE at 90 MHz with a 45 MHz host clock (CK_HOST) and a 100 MHz asynchronous input
 clock (CK_SMP); releases 1.0 and 1.1 run CK_CORE at 75 MHz. Release 2.1 is release 2.0 with a
-REVISION register, added from its spare cells by a metal-only change.
+REVISION register, added from its spare cells by a metal-only change. Release 2.2 is a new layout
+of the 2.1 function with a clock gate on each SRAM port, and draws 98.3 mW on the sign-off
+workload against 134.9 mW.
+
+![Release 2.2 macro port clock gates](doc/layout_2_2_gates.png)
+
+The first picture is the final database of release 2.2 (R26), drawn by `flow/gate_picture.tcl`
+(`make lp-picture`): the sixteen macro port gates are green, beside the clock pins of the eight
+macros, and the drivers that feed them from the CK_CORE tree are yellow. `doc/layout_2_2_gates_zoom.png`
+shows `u_ref2` and `u_table0` at four times the scale: each `clk0` gate stands at its macro's west
+edge and each `clk1` gate at its south edge.
 
 ![Release 2.1 crossing fence with the patch](doc/layout_2_1_fence.png)
 
-The first picture is the crossing fence of release 2.1 (R23), drawn by `flow/metal_picture.tcl`
+The next picture is the crossing fence of release 2.1 (R23), drawn by `flow/metal_picture.tcl`
 (`make metal-picture`): the twelve spares that the patch took and its twelve new nets are green,
 the free spares yellow. `doc/layout_2_1_spares.png` shows the whole block with the same colours.
 
@@ -39,6 +49,19 @@ macro groups, most of them in its northern half among the input port and detecto
 
 ## Releases
 
+**Release 2.2: signed off.** The function of release 2.1, with REVISION at 0x0000_0202, on a new
+layout from RTL in the outline, pins and pin order of release 1.0, with the macros in their places
+and the spare pool of 2.0. Each macro port takes its clock through its own clock gate, enabled by
+the port's enable (`power/01_gated_macro_clocks.patch`), and the layout setting
+`MACRO_CLOCK_GATES` places the gates beside their pins and builds their part of the CK_CORE tree
+(`flow/macro_gates.tcl`). Its figures come from commit ba8523c (R26, R27): from a clean checkout
+with an empty build folder, `make lp-signoff` gave SIGNOFF PASS (30 passed) with every own check,
+the spare check and the equivalence check passing, `signoff run signoff/pampanga_rsc_90_lp.toml --release`
+passed with nothing open, and `make lp-handoff` built every view; the 2.1, 2.0, 1.1 and 1.0
+sign-offs passed in a clean checkout of commit d77e423, whose code is that of ba8523c, and their
+final DEFs are those of R24 byte for byte. Power on the workload at tt is 98.3 mW against the
+goal of 105 mW (134.9 mW in 2.1); 40 mW of it is the specification's 5 mW per SRAM.
+
 **Release 2.1: signed off.** Release 2.0 with the read-only REVISION register at 0x2C (0x0000_0201),
 made as a metal-only change on the routed 2.0 database: twelve spares of the crossing fence take
 the gates, 29 nets are routed again on met1 to met3, and no cell, clock wire or mask from via3 up
@@ -64,6 +87,7 @@ which tool runs each step are in `tools/README.rst`.
 | 1.1, 75 MHz | `make eco-gds`, an ECO on the 1.0 database | `make eco-signoff`, `signoff/pampanga_rsc_eco.toml` | `eco/` patches on a copy in `build/eco/source` | commit c01ed8f (R16, R17), rebuilt in R22 |
 | 2.0, 90 MHz | `make grade-gds`, a new layout from RTL | `make grade-signoff`, `signoff/pampanga_rsc_90.toml` | `eco/` and then `grade/` patches on a copy in `build/grade/source` | commit 9db7705 (R21, R22), rebuilt byte for byte in R24 |
 | 2.1, 90 MHz | `make metal-gds`, a metal-only change on the 2.0 database | `make metal-signoff`, `signoff/pampanga_rsc_90_eco.toml` | `eco/`, `grade/` and then `eco/metal/` patches on a copy in `build/metal/source` | commit 3637b12 (R23, R24) |
+| 2.2, 90 MHz | `make lp-gds`, a new layout from RTL with `MACRO_CLOCK_GATES=1` | `make lp-signoff`, `signoff/pampanga_rsc_90_lp.toml` | `eco/`, `grade/`, `eco/metal/` and then `power/` patches on a copy in `build/lp/source` | commit ba8523c (R26, R27) |
 
 - The grade's sources are the patched copy of 1.1 with the grade's own patches on top, so that each
   patch of `grade/` is the whole of one difference from 1.1, named after the path report that called
@@ -86,7 +110,16 @@ which tool runs each step are in `tools/README.rst`.
   scratch session in which every other net is held as it is (`flow/metal_route.tcl`), and their
   wiring is spliced in. Its timing, clocks, power and drop equal those of 2.0 within 13 ps (R23).
 
-Closed: every sign-off check and every target below in all four releases; the grade at 90 MHz
+- Release 2.2 changes the RTL by a clock gate on each macro port inside `rsc_sram_512x32`, the
+  same latch-based gate with a scan enable as the block's other clock gates, and REVISION's minor
+  release, and the bench only by REVISION's expected value (`power/03`). Its strict SRAM model,
+  written by `make lp-source`, flags a port 0 write and a port 1 read of one word at one edge from
+  reset, behind gated clocks (design review, DR-P1). The macro gates stay out of the trunk's middle
+  and of the builder's middle tree; each then gets its own driver, which climbs the tree until its
+  macro pin lands near the middle's mean latency (DR-P2, R26). The ECO rounds of 2.2 repair hold up
+  to 0.05 ns and keep 30% of each capacitance limit. None of this runs for the other releases.
+
+Closed: every sign-off check and every target below in all five releases; the grade at 90 MHz
 with positive setup and hold slack in both modes at ss, tt and ff; its spare pool, placed where the
 one ECO so far needed cells. Open, and listed with their cases in the design review and the run
 records: the CK_CORE tree above its leaves is the tree builder's, and its insertion at ss is 3.46
@@ -95,7 +128,13 @@ figure that touches an SRAM pin rests on the macro's typical-only timing view an
 the CK_HOST arrival in 2.1 is 12 ps later at ss than in 2.0, from the coupling of the new wires;
 in 2.0 and 2.1 three mutants survive the locked bench in sign-off's draw, one in a lane's low half, which
 the extra bench `tests/tb_grade_lanes.sv` catches outside a release, and two equivalent ones; one
-survives in 1.1 and two in 1.0.
+survives in 1.1 and two in 1.0. In 2.2 mutant 98 (a register of the peak unit without its reset)
+survives sign-off's control draw as well, which sign-off proved equivalent on 2.0 and 2.1 and
+the design review shows equivalent. The further power fixes that R25 estimated are not built: a
+gated clock for each input FIFO word (2.5 to 3 mW) was tried and moved CK_CORE to 3.77 ns and
+0.75 ns at ss on its new placement, so it did not land (R26), and gating the 1,171 registers that
+load rarely (3.5 to 4.5 mW) was not tried. The macro gate drivers follow the tree that the builder
+makes, and that trial showed that a different placement can leave them outside the skew.
 
 ## Targets
 
@@ -107,6 +146,28 @@ figures below, except where R23 gives its own: setup +0.383 and hold +0.078 ns, 
 3.46 ns and skew 0.56 ns at ss, CK_HOST insertion 3.19 ns, crossing gap 0.06 ns, clock pin slew
 132.8 ps, hold cells 0.73%, 134.9 mW and 19.2 mV, coverage 99.4% and 98.5%, mutants 30 of 30 and
 18 of 20 (locked bench 29 of 30), the model and hand-off SDC checks 132 of 132 rows each (R24).
+
+Release 2.2 meets every target of the grade with its own figures (R26, R27):
+
+| Target | Limit | Release 2.2 | Release 2.1 |
+|---|---|---|---|
+| Power on the workload at tt (goal) | <= 105 mW | 98.293 mW (macros 42.890, clock trees 15.924, registers 27.231, logic 12.248) | 134.902 mW |
+| Setup, both modes, ss, tt and ff | slack >= 0 | +0.242 ns worst (shift at ss), func +0.300 ns at ss | +0.383 ns |
+| Hold, both modes, ss, tt and ff | slack >= 0 | +0.071 ns worst, shift at ff | +0.078 ns |
+| Macro gate enables, setup at ss | slack >= 0 | +5.758 ns worst (path class of its own) | none |
+| CK_CORE insertion and skew at ss | 3.5 ns, 0.6 ns | 3.31 ns, 0.41 ns (tt 1.86, 0.26; ff 1.26, 0.19) | 3.46 ns, 0.56 ns |
+| CK_HOST and CK_SMP insertion at ss | 3.5 ns, 3.0 ns | 3.22 ns, 1.61 ns | 3.19 ns, 1.51 ns |
+| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.01 / 0.02 / 0.01 ns | 0.06 ns |
+| Clock pin slew at tt, macro gates included | 150 ps | 121.2 ps worst (sign-off, a spare flop); clock gates 129 ps worst of 38 (own check) | 132.8 ps; gates 91 ps |
+| Hold at the macro inputs at ff | slack >= 0 | +0.12 ns worst, with the SDC's 0.2 ns at the macro clock pins | |
+| Segment time (goal) | <= 14,600 ns | 14,378 ns, 1,294 cycles | the same |
+| Idle and same-index cycles (goals) | overhead <= 176 and <= 64 | 1,367 (+87), 1,309 (+29) | 1,368, 1,308 |
+| Hold cells | < 8% of cell area | 0.73% (crossing 20, macro 0, scan 322, other 287 cells) | 0.73% |
+| Static IR drop | 3% per rail | 15.7 mV (0.87%) at 98.3 mW | 19.2 mV |
+| DRC, LVS, antenna, equivalence | clean | clean, equivalent | clean |
+| Coverage | 90% of lines and branches | 99.4%, 98.5% | 99.4%, 98.5% |
+| Mutants | sign-off bars | 30 of 30 (locked bench 29 of 30), 17 of 20 in control logic; survivors 95, 98 and 102, all equivalent | 30 of 30, 18 of 20 |
+| Drop-in: outline, pins, pin order | those of 1.0 | 0 changes each | 0 |
 
 | Target (specification) | Limit | Measured, release 2.0 (90 MHz) | Release 1.1 (75 MHz) | Source | State |
 |---|---|---|---|---|---|
@@ -147,15 +208,26 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the grade's synthesis and flow through placement and the clock tree stage, then the
-sign-off command's function checks on the grade (lock, design, bench, coverage, mutants, and
-placement and goals on the placed DEF, which measures the die outline), the equivalence of the
-grade's placed netlist with its RTL, the early sign-off run on its placed DEF, the floorplan and pin
-table check, the spare pool check on the tree stage, the scan-shift, reset-unknowns, utilization and
-16-lane latency checks on the placed netlist, each own check with a run on a deliberately broken
-input, and the function checks (lock, design, bench) of the 1.0, 1.1 and 2.1 configurations. The
-layouts of 1.0, 1.1 and 2.1 are rebuilt by their sign-off targets at each release. It takes about fifteen
-minutes.
+It runs the synthesis and flow of release 2.2 through placement and the clock tree stage, then the
+sign-off command's lock, design and bench checks on 2.2 alone and its function checks (coverage,
+mutants, and placement and goals on the placed DEF, which measures the die outline), the
+equivalence of the placed netlist with its RTL, the early sign-off run on its placed DEF, the strict
+model's bench and its bad input, the gate mutants, the floorplan and pin table check, the spare pool
+check on the tree stage, the own clock check on the tree stage, the scan-shift, reset-unknowns,
+utilization and 16-lane latency checks on the placed netlist, each own check with a run on a
+deliberately broken input, and the function checks (lock, design, bench) of the 1.0, 1.1, 2.0 and
+2.1 configurations. The layouts of 1.0, 1.1, 2.0 and 2.1 are rebuilt by their sign-off targets at
+each release. It takes about twenty minutes.
+
+Release 2.2: `make lp-source` (the patched copy and 2.2's strict SRAM model), `make lp-synth`,
+`make lp-place`, `make lp-cts`, `make lp-gds`, `make lp-bench`, `make lp-equivalence`, `make lp-early`,
+`make lp-signoff` (the whole sign-off on the final layout, then every own check, the spare check and
+the equivalence of the final netlist), `make lp-views`, `make lp-handoff` (views in
+`build/lp/handoff`), `make lp-picture`, `make lp-model-check` and `make lp-model-check-bad`,
+`make lp-mutant-table-race`, `make lp-mutant-gate-shut`, `make lp-mutant-gate-open`, and
+`make lp-final-CHECK` or `make lp-placed-CHECK` for one own check. `make power-report` gives a
+sign-off run's power by class, unit and macro port (`POWER_RUN`, `POWER_LIMITS`), and
+`make power-report-bad` its bad inputs.
 
 Release 2.0: `make grade-source`, `make grade-synth`, `make grade-place`, `make grade-gds`,
 `make grade-bench` (the locked bench on the grade's sources at 11.111 ns), `make grade-equivalence`,
@@ -202,11 +274,12 @@ are present.
 | `eco/` | RTL and bench patches of release 1.1, applied in name order |
 | `grade/` | patches of release 2.0 on the patched copy of 1.1, applied in name order |
 | `eco/metal/` | RTL and bench patches of release 2.1, applied after those of `eco/` and `grade/` |
+| `power/` | RTL and bench patches of release 2.2, applied after those of `eco/metal/` |
 | `tb/` | self-checking top-level bench and its bit-exact reference model (locked) |
-| `tests/` | the extra bench of the grade's lanes, which sign-off counts outside a release |
+| `tests/` | the extra bench of the grade's lanes (locked), and the bench of 2.2's strict SRAM model |
 | `constraints/` | SDC for the functional and scan shift modes, the grade's functional SDC, and the pin table of the outline and pins (generated) |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, the release 1.1 patch stages, the spare cells of release 2.0, the metal-only change of release 2.1, and the pictures |
-| `scripts/` | own checks and CI |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, the release 1.1 patch stages, the spare cells of release 2.0, the metal-only change of release 2.1, the macro port gates of release 2.2, and the pictures |
+| `scripts/` | own checks, the power report, the strict SRAM model of 2.2, and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and run records |
