@@ -105,8 +105,8 @@ every register and behaviour but REVISION is as in 2.0 (*Pampanga-RSC interface*
 
 What the host can learn from the block itself is therefore limited:
 
-- A block that reads 0x0000_0201 at 0x2C is release 2.1, and one that reads 0x0000_0202 release 2.2, both with the clocks of 2.0 and the credit
-  rule of 1.1.
+- A block that reads 0x0000_0201 at 0x2C is release 2.1, and one that reads 0x0000_0202 is
+  release 2.2, both with the clocks of 2.0 and the credit rule of 1.1.
 - A block that reads 0 at 0x2C is release 1.0, 1.1 or 2.0. ID is the same in all of them, so
   only the chip's own identification tells them apart.
 - Releases 1.1, 2.0 and 2.1 count the credit of a reference in the place of a measurement by

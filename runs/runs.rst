@@ -238,6 +238,33 @@ and is an estimate.
      - not measured
      - 0
      - as R23
+   * - R25
+     - 7b82701
+     - release 2.1: power by class, unit and macro port, read from its sign-off run
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - as R23
+   * - R26
+     - d77e423, ba8523c
+     - release 2.2: gated macro port clocks, layout from RTL, sign-off with its record
+     - +0.242 ns, recovery in shift; func +0.300 ns
+     - 0
+     - +0.071 ns, shift at ff
+     - not measured
+     - 0
+     - 497,492 um2
+   * - R27
+     - ba8523c, d77e423
+     - releases 1.0 to 2.2: clean checkouts, all five sign-offs, 2.2 release run and hand-off
+     - as R26
+     - 0
+     - as R26
+     - not measured
+     - 0
+     - as R26
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
@@ -254,3 +281,5 @@ pool and tried seven clock tree variants, R21 is the grade's sign-off, and R22 r
 releases from a clean checkout.
 R23 and R24 are release 2.1: R23 is the metal-only change that adds REVISION from the spare
 cells, with its sign-off, and R24 rebuilt all four releases from a clean checkout.
+R25 to R27 are release 2.2: R25 read the power of 2.1 before the fixes, R26 is the layout with
+gated macro port clocks and its sign-off, and R27 rebuilt all five releases from clean checkouts.
