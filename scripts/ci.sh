@@ -30,11 +30,12 @@ step lp_synthesis make lp-synth
 step lp_placement make lp-place
 step lp_clock_tree make lp-cts
 
-# FUNCTION AND GOALS
-# The goals include the die outline, which the placement check measures on the placed design. The
-# lock, design and bench items alone show the bench that binds 2.2 against the lock.
+# FUNCTION
+# The lock, design and bench items alone show the bench that binds 2.2 against the lock. The goals
+# of 2.2 include its power on the workload, which only the whole sign-off on the final layout
+# measures, so they are judged there; placement on the placed design still measures the outline.
 step lp_lock signoff run signoff/pampanga_rsc_90_lp.toml -j 12 --only lock,design,bench --out build/ci/lp_lock
-step lp_function signoff run signoff/pampanga_rsc_90_lp.toml -j 12 --only lock,design,bench,coverage,mutants,placement,goals \
+step lp_function signoff run signoff/pampanga_rsc_90_lp.toml -j 12 --only lock,design,bench,coverage,mutants,placement \
   -D def=build/lp/flow/3_place.def --out build/ci/lp_function
 step lp_equivalence make lp-equivalence
 step lp_early make lp-early

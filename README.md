@@ -210,7 +210,8 @@ The test command, which CI runs on every landing, is
 
 It runs the synthesis and flow of release 2.2 through placement and the clock tree stage, then the
 sign-off command's lock, design and bench checks on 2.2 alone and its function checks (coverage,
-mutants, and placement and goals on the placed DEF, which measures the die outline), the
+mutants, and placement on the placed DEF, which measures the die outline; the goals, which include
+the power on the workload, are judged by the whole sign-off on the final layout), the
 equivalence of the placed netlist with its RTL, the early sign-off run on its placed DEF, the strict
 model's bench and its bad input, the gate mutants, the floorplan and pin table check, the spare pool
 check on the tree stage, the own clock check on the tree stage, the scan-shift, reset-unknowns,
