@@ -518,7 +518,7 @@ at seeds 1 to 3.
        and the new step decodes drive neither the register nor the finish gate. Over 219
        finishes of the locked runs and 210 of the extra bench no lag came in steps 0 to
        23. A proof did not finish in 15 minutes.
-     - None can be written. It survives in all three releases.
+     - None can be written. It survives in 1.1, 2.0, 2.1 and 2.2.
    * - 98, release 2.2, default draw, control
      - ``rsc_peak_unit``, ``quality_step`` loses its reset.
      - Equivalent. The register loads its next value on every CK_CORE edge, from
