@@ -24,6 +24,35 @@ step() {
   fi
 }
 
+# Steps that read no file another writes run side by side, each on its share of the cores. Their
+# results are reported in order once all have ended.
+together() {
+  local spec name command
+  local pids=()
+  for spec in "$@"; do
+    name=${spec%%=*}
+    command=${spec#*=}
+    ( start=$SECONDS; bash -c "$command" >"build/ci/$name.log" 2>&1; echo "$? $((SECONDS - start))" >"build/ci/$name.rc" ) &
+    pids+=($!)
+  done
+  wait "${pids[@]}"
+  for spec in "$@"; do
+    name=${spec%%=*}
+    local rc seconds
+    read -r rc seconds <"build/ci/$name.rc" || { rc=1; seconds=0; }
+    echo "== $name: ${spec#*=}"
+    if [ "$rc" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "   PASS $name ($seconds s, beside others)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "   FAIL $name ($seconds s, beside others), last lines of build/ci/$name.log:"
+      tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
+    fi
+  done
+}
+
 # RELEASE 2.2: SYNTHESIS TO THE CLOCK TREE
 step lp_source make lp-source
 step lp_synthesis make lp-synth
@@ -34,7 +63,6 @@ step lp_clock_tree make lp-cts
 # The lock, design and bench items alone show the bench that binds 2.2 against the lock. The goals
 # of 2.2 include its power on the workload, which only the whole sign-off on the final layout
 # measures, so they are judged there; placement on the placed design still measures the outline.
-step lp_lock signoff run signoff/pampanga_rsc_90_lp.toml -j 12 --only lock,design,bench --out build/ci/lp_lock
 step lp_function signoff run signoff/pampanga_rsc_90_lp.toml -j 12 --only lock,design,bench,coverage,mutants,placement \
   -D def=build/lp/flow/3_place.def --out build/ci/lp_function
 step lp_equivalence make lp-equivalence
@@ -61,24 +89,20 @@ for check in check-scan check-xprop check-utilization latency16; do
   step "lp_${check}_bad_input" make "lp-placed-$check-bad"
 done
 
-# RELEASE 2.0
-# The function checks of the grade's configuration; its layout is rebuilt by make grade-signoff at
-# each release.
-step grade_source make grade-source
-step grade_function signoff run signoff/pampanga_rsc_90.toml -j 12 --only lock,design,bench --out build/ci/grade_function
-
-# RELEASES 1.0 AND 1.1
-# The function checks of each released configuration; their layouts are rebuilt by their sign-off
-# targets at each release.
-step function_1_0 signoff run signoff/pampanga_rsc.toml -j 12 --only lock,design,bench --out build/ci/function
+# LOCK OF 2.2 AND THE EARLIER RELEASES
+# The lock, design and bench checks of 2.2 alone, and the function checks of each earlier
+# configuration on its patched copy; the layouts of 1.0, 1.1, 2.0 and 2.1 are rebuilt by their
+# sign-off targets at each release.
 step eco_source make eco-source
-step eco_function signoff run signoff/pampanga_rsc_eco.toml -j 12 --only lock,design,bench --out build/ci/eco_function
-
-# RELEASE 2.1
-# The function checks of the REVISION patch on its copy; the metal-only change itself is laid out
-# by make metal-signoff at the release, from the routed database of 2.0.
+step grade_source make grade-source
 step metal_source make metal-source
-step metal_function signoff run signoff/pampanga_rsc_90_eco.toml -j 12 --only lock,design,bench --out build/ci/metal_function
+together \
+  "lp_lock=signoff run signoff/pampanga_rsc_90_lp.toml -j 4 --only lock,design,bench --out build/ci/lp_lock" \
+  "function_1_0=signoff run signoff/pampanga_rsc.toml -j 4 --only lock,design,bench --out build/ci/function" \
+  "eco_function=signoff run signoff/pampanga_rsc_eco.toml -j 4 --only lock,design,bench --out build/ci/eco_function"
+together \
+  "grade_function=signoff run signoff/pampanga_rsc_90.toml -j 6 --only lock,design,bench --out build/ci/grade_function" \
+  "metal_function=signoff run signoff/pampanga_rsc_90_eco.toml -j 6 --only lock,design,bench --out build/ci/metal_function"
 
 echo
 echo "ci: $passed passed, $failed failed"
