@@ -218,7 +218,8 @@ check on the tree stage, the own clock check on the tree stage, the scan-shift, 
 utilization and 16-lane latency checks on the placed netlist, each own check with a run on a
 deliberately broken input, and the function checks (lock, design, bench) of the 1.0, 1.1, 2.0 and
 2.1 configurations. The layouts of 1.0, 1.1, 2.0 and 2.1 are rebuilt by their sign-off targets at
-each release. It takes about twenty minutes.
+each release. It took 18 minutes on a clean clone at commit a04a237, with the lock check of 2.2 and the function
+checks of the earlier releases side by side.
 
 Release 2.2: `make lp-source` (the patched copy and 2.2's strict SRAM model), `make lp-synth`,
 `make lp-place`, `make lp-cts`, `make lp-gds`, `make lp-bench`, `make lp-equivalence`, `make lp-early`,
