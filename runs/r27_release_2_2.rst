@@ -17,8 +17,8 @@ all five releases, at six or seven threads a run, two runs side by side.
   writes and which ``lp-signoff`` had not yet made; run again in the same checkout once it stood,
   it passed.
 
-The commits after ba8523c change the records, the README, the documents and the picture script
-only.
+The commits after ba8523c change the records, the README, the documents, the picture script and
+the CI script only. CI on a clean clone of a04a237 passed 33 steps in 18 minutes.
 
 .. list-table::
    :header-rows: 1
