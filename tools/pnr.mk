@@ -7,6 +7,8 @@ PNR_THREADS ?= 4
 SDC_DIR ?= constraints
 
 PNR_SCRIPTS := $(abspath flow)
+# Floorplan script: the strip of releases 1.0 to 2.2, or another outline's own
+PNR_FLOORPLAN ?= flow/floorplan.tcl
 PNR_SDC_SHIFT ?= $(or $(SDC_SHIFT),constraints/pampanga_rsc.shift.sdc)
 PNR_TOOL = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
 PNR_ENV = FLOW_OUT=$(abspath $(FLOW_OUT)) NETLIST=$(abspath $(PNR_NETLIST))
@@ -39,8 +41,9 @@ $(FLOW_OUT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: $(SRAM_KIT_LEF)
 	mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-$(FLOW_OUT)/2_1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $(PIN_TABLE)
-	$(PNR_RUN) -log $(FLOW_OUT)/2_1_floorplan.log $(PNR_SCRIPTS)/floorplan.tcl
+$(FLOW_OUT)/2_1_floorplan.odb: $(PNR_FLOORPLAN) flow/address_drivers.tcl flow/crossing_fence.tcl $(PNR_COMMON) \
+  $(PNR_NETLIST) $(PIN_TABLE)
+	$(PNR_RUN) -log $(FLOW_OUT)/2_1_floorplan.log $(abspath $(PNR_FLOORPLAN))
 
 $(FLOW_OUT)/2_2_pdn.odb: flow/pdn.tcl $(PNR_COMMON) $(FLOW_OUT)/2_1_floorplan.odb
 	$(PNR_RUN) -log $(FLOW_OUT)/2_2_pdn.log $(PNR_SCRIPTS)/pdn.tcl
