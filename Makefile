@@ -36,6 +36,7 @@ include tools/grade.mk
 include tools/metal.mk
 include tools/lp.mk
 include tools/lp_model.mk
+include tools/compact.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)

@@ -6,6 +6,12 @@
 # here changes the layout.
 set macro_clock_gates [expr {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES) == 1}]
 
+# With MACRO_GATE_TAPS=1 as well, the gates hang on designed taps of the CK_CORE trunk, each its own,
+# in place of the builder's tree. A gate more than gate_reach from the trunk line gets a driver
+# halfway between, so that the tap net stays short enough for the clock pin slew limit.
+set macro_gate_taps [expr {$macro_clock_gates && [info exists ::env(MACRO_GATE_TAPS)] && $::env(MACRO_GATE_TAPS) == 1}]
+set gate_reach 250.0
+
 # Clearance between a gate and the macro edge, in microns
 set macro_gate_clearance 1.0
 

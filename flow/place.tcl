@@ -5,10 +5,14 @@ open_stage 2_2_pdn.odb
 # GLOBAL PLACEMENT
 # A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set density 0.6
+if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
+  set density $::env(PLACE_DENSITY)
+}
 if {[info exists ::env(PLACE_TIMING_DRIVEN)] && $::env(PLACE_TIMING_DRIVEN) == 0} {
-  global_placement -density 0.6
+  global_placement -density $density
 } else {
-  global_placement -timing_driven -density 0.6
+  global_placement -timing_driven -density $density
 }
 
 # SCAN CHAINS

@@ -66,6 +66,9 @@ foreach iterm [$core_net getITerms] {
 
 set far_sinks {}
 foreach iterm [$core_net getITerms] {
+  if {$macro_gate_taps && [macro_only_gate [$iterm getInst]]} {
+    continue
+  }
   set x [lindex [pin_place $iterm] 0]
   if {$x < $centre_x0 || $x > $centre_x1} {
     lappend far_sinks [list $x $iterm]
@@ -92,6 +95,17 @@ foreach sink [concat $far_sinks [list [list 1e9 {}]]] {
   lappend group $sink
 }
 
+# MACRO GATE TAPS
+# With MACRO_GATE_TAPS=1 every macro port gate has a tap of its own, which the tap balance brings to
+# the middle's mean at the macro pin.
+if {$macro_gate_taps} {
+  foreach iterm [$core_net getITerms] {
+    if {[macro_only_gate [$iterm getInst]]} {
+      lappend taps [list [lindex [pin_place $iterm] 0] [list $iterm] gate]
+    }
+  }
+}
+
 # CK_CORE TRUNK
 # The trunk's root sits at the pin beside the root of the middle's tree, so that the port drives
 # no long wire. A run climbs from it to the trunk line, where the trunk splits west and east into
@@ -99,6 +113,10 @@ foreach sink [concat $far_sinks [list [list 1e9 {}]]] {
 # nearest it.
 set row_bottom [expr {[[[plan_macro u_segbuf.u_ref0] getBBox] yMin] / double($dbu)}]
 set trunk_y [expr {$row_bottom - $trunk_clearance}]
+if {$macro_gate_taps} {
+  set row_top [expr {[[[plan_macro u_peak.u_table0] getBBox] yMax] / double($dbu)}]
+  set trunk_y [expr {($row_bottom + $row_top) / 2}]
+}
 set core_pin_x [expr {[[[$block findBTerm CK_CORE] getBBox] xCenter] / double($dbu)}]
 foreach tap $taps {
   foreach iterm [lindex $tap 1] {
@@ -120,7 +138,7 @@ if {$macro_clock_gates} {
 # This call names no nets, because with named nets the builder leaves the gated branches unbuilt.
 clock_tree_synthesis -root_buf $trunk_cell -buf_list $leaf_cells -max_skew $tree_skew \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
-if {$macro_clock_gates} {
+if {$macro_clock_gates && !$macro_gate_taps} {
   attach_macro_gates $middle_gates $core_net
 }
 
@@ -151,11 +169,19 @@ foreach side {west east} sign {-1 1} {
 
 set tap_nets {}
 foreach tap $taps {
-  lassign $tap x members
+  lassign $tap x members kind
   set step [trunk_step $x]
   set tap_net [clock_buffer clock_core_tap_[llength $tap_nets] $x $trunk_y [dict get $nodes $step]]
+  set load_net $tap_net
+  if {$kind eq "gate"} {
+    lassign [pin_place [lindex $members 0]] gate_x gate_y
+    if {abs($gate_y - $trunk_y) > $gate_reach} {
+      set drive_y [expr {($gate_y + $trunk_y) / 2}]
+      set load_net [clock_buffer clock_core_drive_[llength $tap_nets] $gate_x $drive_y $tap_net]
+    }
+  }
   foreach iterm $members {
-    $iterm connect $tap_net
+    $iterm connect $load_net
   }
   puts [format "CK_CORE tap %d: x %.0f, trunk cell %d, %d sinks" [llength $tap_nets] $x $step [llength $members]]
   lappend tap_nets $tap_net
@@ -187,7 +213,8 @@ set tree_nets {}
 foreach net $tap_nets {
   set gates_only 1
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && !($macro_clock_gates && [macro_only_gate [$iterm getInst]])} {
+    if {![$iterm isOutputSignal] && !($macro_clock_gates && [macro_only_gate [$iterm getInst]]) &&
+        !($macro_gate_taps && [string match clock_core_drive_* [[$iterm getInst] getName]])} {
       set gates_only 0
     }
   }
@@ -216,7 +243,7 @@ proc clock_pins_below {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match clock_core_* [$inst getName]]} {
+    if {[string match clock_core_* [$inst getName]] && ![string match clock_core_drive_* [$inst getName]]} {
       continue
     } elseif {[string match *__sdlclkp_* $master]} {
       lappend pins {*}[clock_pins_below [[$inst findITerm GCLK] getNet]]
@@ -250,7 +277,7 @@ proc tap_driver {net} {
 estimate_parasitics -placement
 lassign [latency_figures $core_net] target least most count
 puts [format "balance middle: %d sinks, mean %.3f, %.3f to %.3f ns" $count $target $least $most]
-if {$macro_clock_gates} {
+if {$macro_clock_gates && !$macro_gate_taps} {
   pad_macro_gates $target
   estimate_parasitics -placement
   lassign [latency_figures $core_net] target least most count
