@@ -61,7 +61,9 @@ router_check = mkdir -p $(dir $(2)) && \
     grep -qE ' (PASS|FAIL)$$' $(2) || { echo "$(3) printed no result FAIL"; tail -n 20 $(2); router=1; }; \
     [ $$router -eq 0 ]; }
 
-clock_check = $(call router_check,scripts/clock_targets.tcl,$(3),clock $(2),DATABASE=$(abspath $(1)) CORNER=$(2) SPEF=$(4))
+# CLOCK_BUDGET=tree holds a tree-stage database to the tighter limits of the clock script.
+CLOCK_BUDGET ?=
+clock_check = $(call router_check,scripts/clock_targets.tcl,$(3),clock $(2),DATABASE=$(abspath $(1)) CORNER=$(2) SPEF=$(4)$(if $(CLOCK_BUDGET), CLOCK_BUDGET=$(CLOCK_BUDGET)))
 
 hold_check = $(call router_check,scripts/hold_area.tcl,$(2),hold share,DATABASE=$(abspath $(1)) SPEF=)
 
@@ -135,16 +137,22 @@ check-hold-bad: $(CHECK_SRAM_LIB)
 	@$(call expect_failure,$(call hold_check,$(BAD)/hold_cells.odb,$(BAD)/hold_cells.log),$(BAD)/hold_cells.txt,^hold cause scan cells [0-9]{4})
 
 # UTILIZATION
+# A release with a floorplan target of its own sets UTILIZATION_TARGET, which is held to within
+# UTILIZATION_TOLERANCE points. Without it the script keeps its own 45 +- 2.
+UTILIZATION_TARGET ?=
+UTILIZATION_TOLERANCE ?= 1.0
+UTILIZATION_PLAN = $(if $(UTILIZATION_TARGET), --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE))
+
 check-utilization:
 	@$(call need_file,$(CHECK_FLOORPLAN_DEF),floorplan DEF)
-	@python3 scripts/utilization.py --def $(CHECK_FLOORPLAN_DEF) --floorplan
+	@python3 scripts/utilization.py --def $(CHECK_FLOORPLAN_DEF) --floorplan$(UTILIZATION_PLAN)
 	@$(if $(CHECK_DEF),python3 scripts/utilization.py --def $(CHECK_DEF))
 
 # Half of the floorplan's rows are dropped, so the same cells stand on half the core.
 check-utilization-bad:
 	@$(call need_file,$(CHECK_FLOORPLAN_DEF),floorplan DEF)
 	python3 scripts/broken_copy.py rows --def $(CHECK_FLOORPLAN_DEF) --out $(BAD)/rows.def
-	@$(call expect_failure,python3 scripts/utilization.py --def $(BAD)/rows.def --floorplan,$(BAD)/rows.txt,^utilization rows [0-9.]+ % .* FAIL$$,1)
+	@$(call expect_failure,python3 scripts/utilization.py --def $(BAD)/rows.def --floorplan$(UTILIZATION_PLAN),$(BAD)/rows.txt,^utilization rows [0-9.]+ % .* FAIL$$,1)
 
 # CLOCK TREE LEVELS
 # A report, not a check: the stages to the latest and worst-slew sinks of each clock, and the

@@ -77,12 +77,15 @@ compact-bench-%: $(COMPACT_SOURCE)/design.json $(COMPACT_STRICT_MODEL)
 # script and pin table, 2.0's spare plan and 2.2's repair margins. COMPACT_PLACE_DENSITY changes the
 # placement density of a second layout of the same netlist (design review, DR-C4).
 COMPACT_PLACE_DENSITY ?=
+# Leaf load limit, in pF by the placement estimate: the first 3.0 layout's leaves came out of routing
+# with up to 1.8 times their estimated load, one of them over the clock pin slew limit (run records)
+COMPACT_LEAF_LOAD := 0.085
 COMPACT_INNER = $(MAKE) --no-print-directory FLOW_OUT=$(COMPACT_FLOW) PNR_NETLIST=$(COMPACT_NETLIST) \
   PNR_SDC=$(GRADE_SDC_FUNC) SDC_FUNC=$(GRADE_SDC_FUNC) SDC_DIR=$(COMPACT_SDC_DIR) \
   PNR_FLOORPLAN=flow/compact_floorplan.tcl PIN_TABLE=$(if $(wildcard $(COMPACT_PIN_TABLE)),$(abspath $(COMPACT_PIN_TABLE))) \
   SPARE_PLAN=$(abspath $(GRADE_SPARES)) ECO_SETUP_MARGIN=$(GRADE_ECO_MARGIN) \
   CLOCK_GATE_DRIVERS=1 MACRO_CLOCK_GATES=1 MACRO_GATE_TAPS=1 ECO_HOLD_MARGIN=$(LP_ECO_HOLD_MARGIN) \
-  ECO_CAP_MARGIN=$(LP_ECO_CAP_MARGIN) PLACE_DENSITY=$(COMPACT_PLACE_DENSITY)
+  ECO_CAP_MARGIN=$(LP_ECO_CAP_MARGIN) PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) LEAF_LOAD=$(COMPACT_LEAF_LOAD)
 
 $(COMPACT_SDC_DIR)/$(TOP).func.sdc: $(GRADE_SDC_FUNC)
 	mkdir -p $(@D)
@@ -106,3 +109,95 @@ compact-gds: $(COMPACT_NETLIST) $(COMPACT_SDC_COPIES)
 	$(COMPACT_INNER) gds
 compact-views: $(COMPACT_NETLIST) $(COMPACT_SDC_COPIES)
 	$(COMPACT_INNER) views
+compact-picture: $(COMPACT_NETLIST) $(COMPACT_SDC_COPIES)
+	$(COMPACT_INNER) pnr_picture
+	@$(MAKE) --no-print-directory $(COMPACT_FLOW)/6_final_clock.png
+
+# The final layout with the CK_CORE tree above its leaves and the macro ports' clock gates
+# highlighted, drawn by OpenROAD from the DEF
+$(COMPACT_FLOW)/6_final_clock.png: $(COMPACT_FLOW)/6_final.odb flow/compact_clock_picture.tcl
+	FLOW_OUT=$(abspath $(COMPACT_FLOW)) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  $(PNR_SCRIPTS)/compact_clock_picture.tcl
+
+# EQUIVALENCE
+# eqcheck of the placed netlist (COMPACT_EQ_NETLIST names another stage) against 3.0's RTL, with
+# 3.0's synthesis stages
+COMPACT_EQ_NETLIST ?= $(COMPACT_FLOW)/3_place.v
+.PHONY: compact-equivalence
+compact-equivalence: $(COMPACT_NETLIST)
+	$(MAKE) --no-print-directory EQ_NETLIST=$(COMPACT_EQ_NETLIST) EQ_DIR=$(COMPACT_DIR)/eq SYNTH_NETLIST=$(COMPACT_NETLIST) \
+	  SYNTH_STAGES=$(COMPACT_SYNTH)/stages RTL="$(COMPACT_RTL)" -o $(COMPACT_NETLIST) equivalence
+
+# OWN CHECKS
+# The checks of tools/checks.mk on 3.0's folder, sources, constraints and period, with the strict
+# model of 2.2 and 3.0's utilization target (tools/compact_checks.mk). CHECK_ variables on the command line pick the stage.
+COMPACT_CHECKS = $(MAKE) --no-print-directory FLOW_OUT=$(COMPACT_FLOW) PNR_NETLIST=$(COMPACT_NETLIST) \
+  SDC_FUNC=$(GRADE_SDC_FUNC) SDC_DIR=$(COMPACT_SDC_DIR) CHECKS_OUT=$(COMPACT_DIR)/checks RTL="$(COMPACT_RTL)" \
+  BENCH="$(COMPACT_BENCH)" LANES16_PERIOD=$(GRADE_PERIOD) BUILD=$(BUILD) UTILIZATION_TARGET=$(COMPACT_UTILIZATION_TARGET) \
+  -o $(COMPACT_NETLIST)
+COMPACT_PLACED_CHECKS = CHECK_NETLIST=$(COMPACT_FLOW)/3_place.v CHECK_DEF=$(COMPACT_FLOW)/3_place.def \
+  CHECK_FLOORPLAN_DEF=$(COMPACT_FLOW)/2_1_floorplan.def
+COMPACT_FINAL_CHECKS = CHECK_NETLIST=$(COMPACT_FLOW)/6_final.v CHECK_DATABASE=$(COMPACT_FLOW)/6_final.odb \
+  CHECK_DEF=$(COMPACT_FLOW)/6_final.def CHECK_FLOORPLAN_DEF=$(COMPACT_FLOW)/2_1_floorplan.def
+
+# A check of tools/checks.mk on 3.0's placed or final stage, by its target's name
+compact-placed-%: $(COMPACT_NETLIST) $(COMPACT_SDC_COPIES)
+	$(COMPACT_CHECKS) $(COMPACT_PLACED_CHECKS) $*
+
+compact-final-%:
+	$(COMPACT_CHECKS) $(COMPACT_FINAL_CHECKS) $*
+
+# SECOND PLACEMENT
+# The same netlist placed again at another density and laid out with the same scripts through
+# routing and extraction, in a folder of its own; the own clock check then holds its routed
+# database to the final limits (design review, DR-C4).
+COMPACT_SECOND_DENSITY ?= 0.55
+COMPACT_SECOND := $(COMPACT_DIR)/second
+.PHONY: compact-second compact-second-clock
+compact-second: $(COMPACT_NETLIST) $(COMPACT_SDC_COPIES)
+	$(MAKE) --no-print-directory COMPACT_FLOW=$(COMPACT_SECOND)/flow COMPACT_PLACE_DENSITY=$(COMPACT_SECOND_DENSITY) compact-route
+
+compact-second-clock: compact-second
+	$(MAKE) --no-print-directory FLOW_OUT=$(COMPACT_SECOND)/flow SDC_FUNC=$(GRADE_SDC_FUNC) \
+	  CHECKS_OUT=$(COMPACT_SECOND)/checks CHECK_DATABASE=$(COMPACT_SECOND)/flow/5_route.odb check-clock
+
+# SIGN-OFF
+# 3.0's own configuration on its final layout, then the own checks on it, the spare pool's check
+# and the equivalence of the final netlist.
+COMPACT_SIGNOFF := signoff run signoff/$(TOP)_compact.toml -j $(THREADS)
+
+.PHONY: compact-early compact-signoff compact-handoff compact-spares-check
+compact-early: compact-place
+	$(COMPACT_SIGNOFF) --early $(COMPACT_FLOW)/3_place.def --out $(COMPACT_DIR)/signoff/early
+
+compact-spares-check:
+	@$(MAKE) --no-print-directory SPARES_DEF=$(COMPACT_FLOW)/6_final.def SPARES_PLAN=$(COMPACT_FLOW)/spare_plan.txt \
+	  spares-check
+
+compact-signoff: compact-gds compact-views $(COMPACT_STRICT_MODEL)
+	@status=0; \
+	$(COMPACT_SIGNOFF) || status=1; \
+	$(COMPACT_CHECKS) $(COMPACT_FINAL_CHECKS) checks || status=1; \
+	$(MAKE) --no-print-directory compact-spares-check || status=1; \
+	$(MAKE) --no-print-directory COMPACT_EQ_NETLIST=$(COMPACT_FLOW)/6_final.v compact-equivalence || status=1; \
+	exit $$status
+
+compact-handoff: compact-gds compact-views
+	$(COMPACT_INNER) HANDOFF=$(COMPACT_DIR)/handoff handoff
+
+# MACRO INPUT HOLD
+# A report, not a check: each macro's worst input hold at ff with its clock pins' latencies, on the
+# final database with the parasitics that the sign-off run extracted.
+COMPACT_HOLD_SPEF ?= $(BUILD)/signoff/$(TOP)_compact/parasitics/ff_n40C_1v95.spef
+.PHONY: compact-macro-hold
+compact-macro-hold:
+	@$(call need_file,$(COMPACT_FLOW)/6_final.odb,final database)
+	@$(call need_file,$(COMPACT_HOLD_SPEF),ff parasitics)
+	@mkdir -p $(COMPACT_DIR)/checks
+	FLOW_OUT=$(abspath $(COMPACT_FLOW)) DATABASE=$(abspath $(COMPACT_FLOW)/6_final.odb) SDC=$(abspath $(GRADE_SDC_FUNC)) \
+	  SRAM_LIB=$(abspath $(COMPACT_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lib) CORNER=ff_n40C_1v95 \
+	  SPEF=$(abspath $(COMPACT_HOLD_SPEF)) REPORT=$(abspath $(COMPACT_DIR)/checks/macro_hold_ff.txt) \
+	  laypnr -threads 4 -no_init -no_splash -exit -log $(COMPACT_DIR)/checks/macro_hold_ff.log \
+	  $(abspath scripts/macro_hold.tcl) > /dev/null
+	@cat $(COMPACT_DIR)/checks/macro_hold_ff.txt
+	@! grep -q "FAIL$$" $(COMPACT_DIR)/checks/macro_hold_ff.txt
