@@ -37,6 +37,7 @@ include tools/metal.mk
 include tools/lp.mk
 include tools/lp_model.mk
 include tools/compact.mk
+include tools/compact_checks.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
@@ -238,6 +239,31 @@ power-report-bad:
 	python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['figures']['power_mw']*=1.02; r['checks']['power']['figures']['power_mw']['value']=r['figures']['power_mw']; json.dump(r, open(sys.argv[2], 'w'))" \
 	  $(POWER_RUN)/report.json $(POWER_BAD)/high_total/report.json
 	@$(call expect_failure,$(POWER_REPORT) $(POWER_BAD)/high_total,$(POWER_BAD)/high_total.txt,^clock \+ sequential \+ combinational \+ macro [0-9.]+ mW against power_mw [0-9.]+ mW.* FAIL$$)
+
+# RELEASE RUNS
+# Each release's --release run, after make has built every file that its configuration reads. The
+# record item compares the run with rows of runs/signoff.csv that only a --record run writes, so a
+# release runs from a checkout that holds them.
+RELEASE_RUN = signoff run signoff/$(1).toml -j $(THREADS) --release --out $(BUILD)/signoff/$(1)_release
+
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0
+release-1.0: $(FLOW_OUT)/6_final.gds
+	$(call RELEASE_RUN,$(TOP))
+
+release-1.1: $(ECO_FLOW)/6_final.gds $(ECO_SOURCE)/design.json $(SRAM_STRICT_MODEL) $(FLOW_OUT)/6_final.odb
+	$(call RELEASE_RUN,$(TOP)_eco)
+
+release-2.0: grade-gds $(SRAM_STRICT_MODEL) $(FLOW_OUT)/6_final.odb
+	$(call RELEASE_RUN,$(TOP)_90)
+
+release-2.1: metal-gds $(SRAM_STRICT_MODEL) $(FLOW_OUT)/6_final.odb
+	$(call RELEASE_RUN,$(TOP)_90_eco)
+
+release-2.2: lp-gds $(LP_STRICT_MODEL) $(FLOW_OUT)/6_final.odb
+	$(call RELEASE_RUN,$(TOP)_90_lp)
+
+release-3.0: compact-gds $(COMPACT_STRICT_MODEL)
+	$(call RELEASE_RUN,$(TOP)_compact)
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -97,6 +97,10 @@ name_hold_cells cts
 if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
   source $::env(SPARE_PLAN)
 }
+if {$leaf_resplit} {
+  estimate_parasitics -placement
+  split_leaves
+}
 
 # LEGALIZATION
 detailed_placement

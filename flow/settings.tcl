@@ -75,6 +75,14 @@ set tree_skew 0.25
 # Largest load of a leaf net, in pF by the placement estimate (derivation above and in leaves.tcl)
 set leaf_load 0.10
 
+# A design may hold its leaves lower (LEAF_LOAD, in pF), where routing lengthens leaf wires more than
+# the estimate allows for; its leaves are then split again once the spare flops have joined them.
+set leaf_resplit 0
+if {[info exists ::env(LEAF_LOAD)] && $::env(LEAF_LOAD) ne ""} {
+  set leaf_load $::env(LEAF_LOAD)
+  set leaf_resplit 1
+}
+
 # CK_CORE tree: trunk or builder
 set core_tree trunk
 

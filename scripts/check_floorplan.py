@@ -24,6 +24,21 @@ CHAIN_CLOCKS = {0: "CK_SMP", 1: "CK_HOST", 2: "CK_CORE", 3: "CK_CORE", 4: "CK_CO
 NORTH_PINS = r"in_.*|CK_SMP|RST_SMP_N|scan_(in|out)\[0\]"
 SOUTH_PINS = r"res_.*|reg_.*|CK_CORE|CK_HOST|RST_CORE_N|RST_HOST_N|scan_(in|out)\[[1-7]\]|scan_en|test_mode"
 
+# TARGETS OF THE COMPACT OUTLINE
+# Two rows of four macros, west to east, with a corridor in the middle of each. The third segment
+# pair stays unmirrored, so that its read port faces the correlator between the rows.
+COMPACT_UTILIZATION = (0.59, 0.61)
+COMPACT_NORTH_ROW = [("u_segbuf.u_ref0", "FS"), ("u_segbuf.u_ref1", "FS"),
+                     ("u_segbuf.u_meas0", "FS"), ("u_segbuf.u_meas1", "FS")]
+COMPACT_SOUTH_ROW = [("u_segbuf.u_ref2", "N"), ("u_peak.u_table0", "FS"),
+                     ("u_peak.u_table1", "FS"), ("u_segbuf.u_meas2", "N")]
+COMPACT_CORRIDOR = (350.0, 450.0)
+COMPACT_BAND = 350.0                  # between the rows
+CORRIDOR_CENTRE_SITES = 2
+SITE_WIDTH = 0.46
+ORIENT_PORT = {"FS": 0, "N": 1}       # port whose pins face north
+FLOORPLAN_SCRIPTS = {"strip": "floorplan.tcl", "compact": "compact_floorplan.tcl"}
+
 failures = []
 
 
@@ -71,11 +86,173 @@ def plain(name):
     return name.replace("\\", "")
 
 
+# MACRO ROWS
+def find_macro(components, cells, plan_name):
+    pattern = re.compile("^" + plan_name.replace(".", "[./]") + "[./]")
+    found = [c for n, c in components.items() if pattern.match(n) and cells[c["master"]]["class"].startswith("BLOCK")]
+    if len(found) != 1:
+        fail(f"{plan_name}: {len(found)} macros found")
+        return None
+    return found[0]
+
+
+def soft_blockages(parts, scale):
+    soft = []
+    for entry in parts.get("BLOCKAGES", []):
+        if "PLACEMENT" in entry and "SOFT" in entry:
+            for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+                soft.append([int(v) / scale for v in box])
+    return soft
+
+
+def strip_macros(components, cells, core, parts, scale):
+    segment = [find_macro(components, cells, n) for n in SEGMENT_MACROS]
+    table = [find_macro(components, cells, n) for n in TABLE_MACROS]
+    if None in segment or None in table:
+        return False
+    centre_x = (core[0] + core[2]) / 2
+    for name, item in zip(SEGMENT_MACROS + TABLE_MACROS, segment + table):
+        if item["orient"] != MIRRORED:
+            fail(f"{name} has orientation {item['orient']}, not {MIRRORED} with port 0 north")
+        if item["raw"][0] % 5 or item["raw"][1] % 5:
+            fail(f"{name} is off the manufacturing grid")
+        if item["box"][0] < core[0] or item["box"][2] > core[2] or item["box"][1] < core[1] or item["box"][3] > core[3]:
+            fail(f"{name} lies outside the core")
+
+    for name, item in zip(SEGMENT_MACROS, segment):
+        if core[3] - item["box"][3] < NORTH_CHANNEL - 0.01:
+            fail(f"{name}: north channel {core[3] - item['box'][3]:.1f} um, under {NORTH_CHANNEL}")
+        west = "ref" in name
+        if west != (item["box"][2] <= centre_x):
+            fail(f"{name} is in the wrong half of the strip")
+    for group in (segment[:3], segment[3:]):
+        ordered = sorted(group, key=lambda item: item["box"][0])
+        for left, right in zip(ordered, ordered[1:]):
+            if right["box"][0] - left["box"][2] < MACRO_GAP - 0.01:
+                fail(f"gap of {right['box'][0] - left['box'][2]:.1f} um between segment macros")
+    row = sorted(segment, key=lambda item: item["box"][0])
+    if row[0]["box"][0] - core[0] < END_CHANNEL - 0.01 or core[2] - row[-1]["box"][2] < END_CHANNEL - 0.01:
+        fail("a row end channel is under 60 um")
+    corridor = segment[3]["box"][0] - segment[2]["box"][2]
+    if not CORRIDOR[0] <= corridor <= CORRIDOR[1]:
+        fail(f"corridor of {corridor:.1f} um")
+    for name, item in zip(TABLE_MACROS, table):
+        if item["box"][1] - core[1] < SOUTH_CHANNEL - 0.01:
+            fail(f"{name}: south channel {item['box'][1] - core[1]:.1f} um, under {SOUTH_CHANNEL}")
+        if item["box"][3] > (core[1] + core[3]) / 2:
+            fail(f"{name} is not near the south edge")
+    if not table[0]["box"][2] <= centre_x <= table[1]["box"][0]:
+        fail("the table macros do not stand either side of the centre")
+
+    # CHANNEL BLOCKAGES
+    soft = soft_blockages(parts, scale)
+    for group in (segment[:3], segment[3:]):
+        ordered = sorted(group, key=lambda item: item["box"][0])
+        for left, right in zip(ordered, ordered[1:]):
+            middle = ((left["box"][2] + right["box"][0]) / 2, (left["box"][1] + left["box"][3]) / 2)
+            if not any(b[0] <= middle[0] <= b[2] and b[1] <= middle[1] <= b[3] for b in soft):
+                fail(f"no soft blockage in the channel at x {middle[0]:.0f} um")
+    return True
+
+
+# A region counts as kept free when the soft blockages cover all of it. The edges of the blockages
+# that cross it cut it into cells, and each cell's middle must lie in one of them.
+def covered(region, boxes):
+    x0, y0, x1, y1 = region
+    crossing = [b for b in boxes if b[0] < x1 and b[2] > x0 and b[1] < y1 and b[3] > y0]
+    xs = sorted({x0, x1} | {min(max(v, x0), x1) for b in crossing for v in (b[0], b[2])})
+    ys = sorted({y0, y1} | {min(max(v, y0), y1) for b in crossing for v in (b[1], b[3])})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if right - left < 0.001 or top - bottom < 0.001:
+                continue
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in crossing):
+                return False
+    return True
+
+
+def compact_macros(components, cells, core, parts, scale):
+    plan = {"north": COMPACT_NORTH_ROW, "south": COMPACT_SOUTH_ROW}
+    rows = {side: [find_macro(components, cells, name) for name, _ in row] for side, row in plan.items()}
+    if any(None in row for row in rows.values()):
+        return False
+    for side in plan:
+        for (name, orient), item in zip(plan[side], rows[side]):
+            if item["orient"] != orient:
+                fail(f"{name} has orientation {item['orient']}, not {orient} with port {ORIENT_PORT[orient]} north")
+            if item["raw"][0] % 5 or item["raw"][1] % 5:
+                fail(f"{name} is off the manufacturing grid")
+            if item["box"][0] < core[0] or item["box"][2] > core[2] or item["box"][1] < core[1] or item["box"][3] > core[3]:
+                fail(f"{name} lies outside the core")
+
+    # ORDER, GAPS, END CHANNELS AND CORRIDORS
+    centre_x = (core[0] + core[2]) / 2
+    for side in plan:
+        names = [name for name, _ in plan[side]]
+        boxes = [item["box"] for item in rows[side]]
+        if len({box[1] for box in boxes}) != 1:
+            fail(f"the {side} row's macros stand at {len({box[1] for box in boxes})} heights")
+        for index in range(3):
+            space = boxes[index + 1][0] - boxes[index][2]
+            if space < 0:
+                fail(f"{names[index + 1]} does not stand east of {names[index]}")
+            elif index != 1 and space < MACRO_GAP - 0.01:
+                fail(f"{side} row: gap of {space:.1f} um between {names[index]} and {names[index + 1]}, under {MACRO_GAP}")
+        for end, width in (("west", boxes[0][0] - core[0]), ("east", core[2] - boxes[3][2])):
+            if width < END_CHANNEL - 0.01:
+                fail(f"{side} row: {end} end channel {width:.1f} um, under {END_CHANNEL}")
+        corridor = boxes[2][0] - boxes[1][2]
+        offset = (boxes[1][2] + boxes[2][0]) / 2 - centre_x
+        print(f"{side} corridor {corridor:.1f} um, its centre {abs(offset):.2f} um {'east' if offset >= 0 else 'west'} "
+              f"of the core's")
+        if not COMPACT_CORRIDOR[0] <= corridor <= COMPACT_CORRIDOR[1]:
+            fail(f"{side} corridor of {corridor:.1f} um, not {COMPACT_CORRIDOR[0]:.0f} to {COMPACT_CORRIDOR[1]:.0f} um")
+        if abs(offset) > CORRIDOR_CENTRE_SITES * SITE_WIDTH + 0.001:
+            fail(f"{side} corridor centred {offset:+.2f} um from the core's centre, beyond {CORRIDOR_CENTRE_SITES} sites")
+
+    # CHANNELS AND BAND
+    north = [item["box"] for item in rows["north"]]
+    south = [item["box"] for item in rows["south"]]
+    for (name, _), box in zip(plan["north"], north):
+        if core[3] - box[3] < NORTH_CHANNEL - 0.01:
+            fail(f"{name}: north channel {core[3] - box[3]:.1f} um, under {NORTH_CHANNEL}")
+    for (name, _), box in zip(plan["south"], south):
+        if box[1] - core[1] < SOUTH_CHANNEL - 0.01:
+            fail(f"{name}: south channel {box[1] - core[1]:.1f} um, under {SOUTH_CHANNEL}")
+    band = min(box[1] for box in north) - max(box[3] for box in south)
+    if band < COMPACT_BAND - 0.01:
+        fail(f"band of {band:.1f} um between the macro rows, under {COMPACT_BAND}")
+    print(f"macro rows at y {north[0][1]:.2f} and {south[0][1]:.2f} um, band {band:.1f} um between them")
+
+    # CHANNEL BLOCKAGES
+    soft = soft_blockages(parts, scale)
+    regions = []
+    for side, boxes in (("north", north), ("south", south)):
+        y0, y1 = boxes[0][1], boxes[0][3]
+        regions.append((f"{side} row west end channel", (core[0], y0, boxes[0][0], y1)))
+        regions.append((f"{side} row east end channel", (boxes[3][2], y0, core[2], y1)))
+        for index in (0, 2):
+            left, right = boxes[index], boxes[index + 1]
+            regions.append((f"{side} row gap at x {left[2]:.0f} um", (left[2], y0, right[0], y1)))
+            if side == "north":
+                regions.append((f"north channel at x {left[0]:.0f} to {right[2]:.0f} um",
+                                (left[0], y1, right[2], core[3])))
+            else:
+                regions.append((f"south channel at x {left[0]:.0f} to {right[2]:.0f} um",
+                                (left[0], core[1], right[2], y0)))
+    for label, region in regions:
+        if region[2] - region[0] > 0.001 and region[3] - region[1] > 0.001 and not covered(region, soft):
+            fail(f"no soft blockage over all of the {label}")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef", action="append")
+    parser.add_argument("--plan", choices=sorted(FLOORPLAN_SCRIPTS), default="strip")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
@@ -87,17 +264,20 @@ def main():
 
     # FLOW SETTINGS
     settings = open(os.path.join(args.flow, "settings.tcl")).read()
-    settings += open(os.path.join(args.flow, "floorplan.tcl")).read()
+    settings += open(os.path.join(args.flow, FLOORPLAN_SCRIPTS[args.plan])).read()
     values = dict(re.findall(r"^\s*set (\w+) (\S+)\s*$", settings, re.M))
     for name in ("signal_layers", "clock_layers"):
         top = int(values.get(name, "met9").split("-")[-1].replace("met", ""))
         if top > 4:
             fail(f"flow setting {name} = {values.get(name)} reaches above met4")
-    for name, target in (("utilization", UTILIZATION[0]), ("north_channel", NORTH_CHANNEL),
+    least_utilization = COMPACT_UTILIZATION[0] if args.plan == "compact" else UTILIZATION[0]
+    for name, target in (("utilization", least_utilization), ("north_channel", NORTH_CHANNEL),
                          ("macro_gap", MACRO_GAP), ("south_channel", SOUTH_CHANNEL),
                          ("end_channel_least", END_CHANNEL)):
         if name not in values or float(values[name]) < target:
             fail(f"flow setting {name} = {values.get(name)} is below the target {target}")
+    if args.plan == "compact" and float(values.get("utilization", 0)) > COMPACT_UTILIZATION[1]:
+        fail(f"flow setting utilization = {values['utilization']} is above the target {COMPACT_UTILIZATION[1]}")
 
     text = open(args.def_file).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -135,68 +315,20 @@ def main():
     utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
     print(f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, "
           f"core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, utilization {100 * utilization:.1f}%")
-    if abs(utilization - UTILIZATION[0]) > UTILIZATION[1]:
+    if args.plan == "compact":
+        if not COMPACT_UTILIZATION[0] <= utilization <= COMPACT_UTILIZATION[1]:
+            fail(f"utilization {100 * utilization:.1f}% is outside {100 * COMPACT_UTILIZATION[0]:.0f} to "
+                 f"{100 * COMPACT_UTILIZATION[1]:.0f}%")
+    elif abs(utilization - UTILIZATION[0]) > UTILIZATION[1]:
         fail(f"utilization {100 * utilization:.1f}% is not near {100 * UTILIZATION[0]:.0f}%")
 
     # MACROS
-    def macro(plan_name):
-        pattern = re.compile("^" + plan_name.replace(".", "[./]") + "[./]")
-        found = [c for n, c in components.items() if pattern.match(n) and cells[c["master"]]["class"].startswith("BLOCK")]
-        if len(found) != 1:
-            fail(f"{plan_name}: {len(found)} macros found")
-            return None
-        return found[0]
-
-    segment = [macro(n) for n in SEGMENT_MACROS]
-    table = [macro(n) for n in TABLE_MACROS]
-    if None in segment or None in table:
+    if args.plan == "compact":
+        placed = compact_macros(components, cells, core, parts, scale)
+    else:
+        placed = strip_macros(components, cells, core, parts, scale)
+    if not placed:
         return
-    centre_x = (core[0] + core[2]) / 2
-    for name, item in zip(SEGMENT_MACROS + TABLE_MACROS, segment + table):
-        if item["orient"] != MIRRORED:
-            fail(f"{name} has orientation {item['orient']}, not {MIRRORED} with port 0 north")
-        if item["raw"][0] % 5 or item["raw"][1] % 5:
-            fail(f"{name} is off the manufacturing grid")
-        if item["box"][0] < core[0] or item["box"][2] > core[2] or item["box"][1] < core[1] or item["box"][3] > core[3]:
-            fail(f"{name} lies outside the core")
-
-    for name, item in zip(SEGMENT_MACROS, segment):
-        if core[3] - item["box"][3] < NORTH_CHANNEL - 0.01:
-            fail(f"{name}: north channel {core[3] - item['box'][3]:.1f} um, under {NORTH_CHANNEL}")
-        west = "ref" in name
-        if west != (item["box"][2] <= centre_x):
-            fail(f"{name} is in the wrong half of the strip")
-    for group in (segment[:3], segment[3:]):
-        ordered = sorted(group, key=lambda item: item["box"][0])
-        for left, right in zip(ordered, ordered[1:]):
-            if right["box"][0] - left["box"][2] < MACRO_GAP - 0.01:
-                fail(f"gap of {right['box'][0] - left['box'][2]:.1f} um between segment macros")
-    row = sorted(segment, key=lambda item: item["box"][0])
-    if row[0]["box"][0] - core[0] < END_CHANNEL - 0.01 or core[2] - row[-1]["box"][2] < END_CHANNEL - 0.01:
-        fail("a row end channel is under 60 um")
-    corridor = segment[3]["box"][0] - segment[2]["box"][2]
-    if not CORRIDOR[0] <= corridor <= CORRIDOR[1]:
-        fail(f"corridor of {corridor:.1f} um")
-    for name, item in zip(TABLE_MACROS, table):
-        if item["box"][1] - core[1] < SOUTH_CHANNEL - 0.01:
-            fail(f"{name}: south channel {item['box'][1] - core[1]:.1f} um, under {SOUTH_CHANNEL}")
-        if item["box"][3] > (core[1] + core[3]) / 2:
-            fail(f"{name} is not near the south edge")
-    if not table[0]["box"][2] <= centre_x <= table[1]["box"][0]:
-        fail("the table macros do not stand either side of the centre")
-
-    # CHANNEL BLOCKAGES
-    soft = []
-    for entry in parts.get("BLOCKAGES", []):
-        if "PLACEMENT" in entry and "SOFT" in entry:
-            for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
-                soft.append([int(v) / scale for v in box])
-    for group in (segment[:3], segment[3:]):
-        ordered = sorted(group, key=lambda item: item["box"][0])
-        for left, right in zip(ordered, ordered[1:]):
-            middle = ((left["box"][2] + right["box"][0]) / 2, (left["box"][1] + left["box"][3]) / 2)
-            if not any(b[0] <= middle[0] <= b[2] and b[1] <= middle[1] <= b[3] for b in soft):
-                fail(f"no soft blockage in the channel at x {middle[0]:.0f} um")
 
     # PIN SIDES
     nets = {}

@@ -53,46 +53,47 @@ together() {
   done
 }
 
-# RELEASE 2.2: SYNTHESIS TO THE CLOCK TREE
-step lp_source make lp-source
-step lp_synthesis make lp-synth
-step lp_placement make lp-place
-step lp_clock_tree make lp-cts
+# RELEASE 3.0: SYNTHESIS TO THE CLOCK TREE
+step compact_source make compact-source
+step compact_synthesis make compact-synth
+step compact_placement make compact-place
+step compact_clock_tree make compact-cts
 
 # FUNCTION
-# The lock, design and bench items alone show the bench that binds 2.2 against the lock. The goals
-# of 2.2 include its power on the workload, which only the whole sign-off on the final layout
-# measures, so they are judged there; placement on the placed design still measures the outline.
-step lp_function signoff run signoff/pampanga_rsc_90_lp.toml -j 12 --only lock,design,bench,coverage,mutants,placement \
-  -D def=build/lp/flow/3_place.def --out build/ci/lp_function
-step lp_equivalence make lp-equivalence
-step lp_early make lp-early
+# The goals of 3.0 include its power on the workload, which only the whole sign-off on the final
+# layout measures, so they are judged there; placement on the placed design measures the outline.
+step compact_function signoff run signoff/pampanga_rsc_compact.toml -j 12 \
+  --only lock,design,bench,coverage,mutants,placement -D def=build/compact/flow/3_place.def --out build/ci/compact_function
+step compact_equivalence make compact-equivalence
+step compact_early make compact-early
 
-# STRICT MODEL AND GATE MUTANTS
+# STRICT MODEL AND GATE MUTANTS OF 2.2, WHICH 3.0 SHARES
+step lp_source make lp-source
 step lp_model make lp-model-check
 step lp_model_bad_input make lp-model-check-bad
 step lp_mutant_table_race make lp-mutant-table-race
 step lp_mutant_gate_shut make lp-mutant-gate-shut
 step lp_mutant_gate_open make lp-mutant-gate-open
 
-# FLOORPLAN, PINS, SPARE CELLS AND CLOCKS
-# The spare cells are placed once the clock trees stand.
-step lp_floorplan make lp-floorplan-check
-step lp_floorplan_bad_input make lp-placed-floorplan_check_bad
-step lp_spares make SPARES_DEF=build/lp/flow/4_cts.def spares-check
-step lp_spares_bad_input make SPARES_DEF=build/lp/flow/4_cts.def spares-check-bad
-step lp_clock make lp-placed-check-clock CHECK_DATABASE=build/lp/flow/4_cts.odb
+# FLOORPLAN, PINS, UTILIZATION, SPARE CELLS AND CLOCKS
+# The spare cells are placed once the clock trees stand. The tree stage is held to its own budget.
+step compact_floorplan make compact-floorplan-check
+step compact_floorplan_bad_input make compact-floorplan-check-bad
+step compact_utilization make compact-utilization-check
+step compact_utilization_bad_input make compact-utilization-check-bad
+step compact_spares make SPARES_DEF=build/compact/flow/4_cts.def spares-check
+step compact_spares_bad_input make SPARES_DEF=build/compact/flow/4_cts.def spares-check-bad
+step compact_clock_budget make compact-clock-budget
 
 # OWN CHECKS ON THE PLACED NETLIST
-for check in check-scan check-xprop check-utilization latency16; do
-  step "lp_$check" make "lp-placed-$check"
-  step "lp_${check}_bad_input" make "lp-placed-$check-bad"
+for check in check-scan check-xprop latency16; do
+  step "compact_$check" make "compact-placed-$check"
+  step "compact_${check}_bad_input" make "compact-placed-$check-bad"
 done
 
-# LOCK OF 2.2 AND THE EARLIER RELEASES
-# The lock, design and bench checks of 2.2 alone, and the function checks of each earlier
-# configuration on its patched copy; the layouts of 1.0, 1.1, 2.0 and 2.1 are rebuilt by their
-# sign-off targets at each release.
+# LOCK OF THE EARLIER RELEASES
+# The lock, design and bench checks of each earlier configuration on its patched copy; the layouts
+# of 1.0 to 2.2 are rebuilt by their sign-off targets at each release.
 step eco_source make eco-source
 step grade_source make grade-source
 step metal_source make metal-source

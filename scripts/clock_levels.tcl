@@ -245,5 +245,14 @@ foreach clock {CK_CORE CK_HOST CK_SMP} {
         show_path "$clock latest sink of $key" $sink
       }
     }
+
+    # The latest register behind a lane group's clock gate
+    foreach entry $latest {
+      set sink [lindex $entry 1]
+      if {[lsearch -regexp [lmap stage [stages_to $sink] {[lindex $stage 0] getName}] {gen_group\\?\[[0-9]+\\?\][./]u_gate}] >= 0} {
+        show_path "$clock latest sink behind a lane group gate" $sink
+        break
+      }
+    }
   }
 }

@@ -10,6 +10,24 @@ set slew_corner tt_025C_1v80
 set corner $::env(CORNER)
 set failures 0
 
+# TREE-STAGE BUDGET
+# Insertion grew by up to 0.60 ns and skew by up to 0.07 ns from the clock tree stage to the final
+# database of releases 2.0 and 2.2, so CLOCK_BUDGET=tree holds a tree-stage database that far
+# inside the final limits.
+set budget [expr {[info exists ::env(CLOCK_BUDGET)] ? $::env(CLOCK_BUDGET) : ""}]
+if {$budget eq "tree"} {
+  set insertion_growth 0.6
+  dict for {clock limit} $insertion_limit {
+    dict set insertion_limit $clock [expr {round(($limit - $insertion_growth) * 100) / 100.0}]
+  }
+  set skew_limit 0.53
+  puts [format "clock %s tree-stage budget, insertion limits %.2f ns under the final ones, skew limit %.2f ns REPORTED" \
+    $corner $insertion_growth $skew_limit]
+} elseif {$budget ne ""} {
+  puts "clock $corner budget $budget is unknown FAIL"
+  exit 1
+}
+
 proc verdict {line pass} {
   if {$pass} {
     puts "$line PASS"
@@ -93,6 +111,32 @@ proc run {} {
     verdict [format "%s insertion %.2f ns limit %.2f" $label $latest $limit] [expr {$latest <= $limit}]
     set skew [expr {$latest - $earliest}]
     verdict [format "%s skew %.2f ns limit %.2f" $label $skew $::skew_limit] [expr {$skew <= $::skew_limit}]
+
+    # MACRO CLOCK PINS
+    if {$clock eq "CK_CORE"} {
+      set macro_pins {}
+      set total 0.0
+      set count 0
+      foreach item $latencies {
+        if {[regexp {^u_[^/]*\.u_macro/clk[01]$} [lindex $item 1]]} {
+          lappend macro_pins $item
+        } else {
+          set total [expr {$total + [lindex $item 0]}]
+          incr count
+        }
+      }
+      if {[llength $macro_pins] == 0 || $count == 0} {
+        puts "$label macro clock pins none found among $sinks sinks REPORTED"
+      } else {
+        lassign [lindex $macro_pins 0] first first_pin
+        lassign [lindex $macro_pins end] last last_pin
+        set mean [expr {$total / $count}]
+        puts [format "%s macro clock pins earliest %s %.2f ns latest %s %.2f ns REPORTED" \
+          $label $first_pin $first $last_pin $last]
+        puts [format "%s macro clock pins %d from %+.2f to %+.2f ns of the registers' mean %.2f ns over %d clock pins, spread %.2f ns REPORTED" \
+          $label [llength $macro_pins] [expr {$first - $mean}] [expr {$last - $mean}] $mean $count [expr {$last - $first}]]
+      }
+    }
   }
 
   # CLOCK GATE PINS

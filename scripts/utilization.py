@@ -55,6 +55,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", action="store_true", help="hold the figure to the plan")
+    parser.add_argument("--target", type=float, default=TARGET, help="percent of the core at the floorplan")
+    parser.add_argument("--tolerance", type=float, default=TOLERANCE, help="percentage points either side")
     arguments = parser.parse_args()
 
     stage = os.path.splitext(os.path.basename(arguments.def_file))[0]
@@ -69,10 +71,11 @@ def main():
     if not arguments.floorplan:
         print(f"{line} REPORTED")
         return 0
-    if abs(share - TARGET) <= TOLERANCE:
-        print(f"{line} target {TARGET:.1f} +- {TOLERANCE:.1f} PASS")
+    target = f"target {arguments.target:.1f} +- {arguments.tolerance:.1f}"
+    if abs(share - arguments.target) <= arguments.tolerance:
+        print(f"{line} {target} PASS")
         return 0
-    print(f"{line} target {TARGET:.1f} +- {TOLERANCE:.1f} FAIL")
+    print(f"{line} {target} FAIL")
     return 1
 
 
