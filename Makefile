@@ -268,3 +268,24 @@ release-3.0: compact-gds $(COMPACT_STRICT_MODEL)
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
+
+# MUTANT PROOFS
+# Mutant 98 of release 2.2 (quality_step without its reset) against the original peak unit, by
+# k-induction on the sources of 3.0. The bad input is the same proof with quality_step stuck at 1,
+# which must end in a counterexample from reset.
+MUTANT98_DIR := $(BUILD)/proofs/mutant98
+MUTANT98_COPIES = python3 tests/mutant98/peak_unit_copies.py --source $(COMPACT_SOURCE)/rtl/rsc_peak_unit.sv \
+  --register quality_step --change $(2) --out $(MUTANT98_DIR)/$(1)
+MUTANT98_PROOF = PEAK_SOURCE=$(COMPACT_SOURCE)/rtl PEAK_COPIES=$(MUTANT98_DIR)/$(1) \
+  timeout 960 sby -f -d $(MUTANT98_DIR)/$(1)/run tests/mutant98/mutant98.sby
+
+.PHONY: proof-mutant-98 proof-mutant-98-bad
+proof-mutant-98: $(COMPACT_SOURCE)/design.json
+	$(call MUTANT98_COPIES,good,lost-reset)
+	$(call MUTANT98_PROOF,good) > $(MUTANT98_DIR)/good.log 2>&1; status=$$?; \
+	  grep -E 'summary|DONE|ERROR' $(MUTANT98_DIR)/good.log; \
+	  [ $$status -eq 0 ] && grep -q 'summary: successful proof by k-induction' $(MUTANT98_DIR)/good.log
+
+proof-mutant-98-bad: $(COMPACT_SOURCE)/design.json
+	$(call MUTANT98_COPIES,bad,stuck-1)
+	@$(call expect_failure,$(call MUTANT98_PROOF,bad),$(MUTANT98_DIR)/bad.log,summary: counterexample trace \[basecase\])

@@ -74,6 +74,8 @@ step lp_model_bad_input make lp-model-check-bad
 step lp_mutant_table_race make lp-mutant-table-race
 step lp_mutant_gate_shut make lp-mutant-gate-shut
 step lp_mutant_gate_open make lp-mutant-gate-open
+step proof_mutant_98 make proof-mutant-98
+step proof_mutant_98_bad_input make proof-mutant-98-bad
 
 # FLOORPLAN, PINS, UTILIZATION, SPARE CELLS AND CLOCKS
 # The spare cells are placed once the clock trees stand. The tree stage is held to its own budget.

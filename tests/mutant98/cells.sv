@@ -1,0 +1,21 @@
+// Function of the kit's scan clock gate cell, for the formal proofs.
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Bitwise operators keep the gate in the form that the proof's clock gate pass recognizes.
+
+  always_latch begin
+    if (~CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
