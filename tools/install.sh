@@ -13,7 +13,7 @@ if [ ${#missing[@]} -ne 0 ]; then
 fi
 
 # The machine provides synthesis, layout, simulation, equivalence and sign-off.
-for command in gatesyn laypnr poppy eqcheck openroad verilator signoff; do
+for command in gatesyn laypnr poppy eqcheck openroad verilator signoff sby yosys yices-smt2; do
   if ! command -v "$command" >/dev/null; then
     echo "install: $command is not on PATH" >&2
     exit 1
