@@ -77,9 +77,10 @@ compact-bench-%: $(COMPACT_SOURCE)/design.json $(COMPACT_STRICT_MODEL)
 # script and pin table, 2.0's spare plan and 2.2's repair margins. COMPACT_PLACE_DENSITY changes the
 # placement density of a second layout of the same netlist (design review, DR-C4).
 COMPACT_PLACE_DENSITY ?=
-# Leaf load limit, in pF by the placement estimate: the first 3.0 layout's leaves came out of routing
-# with up to 1.8 times their estimated load, one of them over the clock pin slew limit (run records)
-COMPACT_LEAF_LOAD := 0.085
+# Leaf load limit, in pF by the placement estimate: in the first 3.0 layout a leaf that a spare flop
+# had joined came out of routing with 1.8 times its estimated load, over the clock pin slew limit,
+# and 0.085 pF cost 1.7 mW of clock power for 145 more leaf drivers (run records)
+COMPACT_LEAF_LOAD := 0.09
 COMPACT_INNER = $(MAKE) --no-print-directory FLOW_OUT=$(COMPACT_FLOW) PNR_NETLIST=$(COMPACT_NETLIST) \
   PNR_SDC=$(GRADE_SDC_FUNC) SDC_FUNC=$(GRADE_SDC_FUNC) SDC_DIR=$(COMPACT_SDC_DIR) \
   PNR_FLOORPLAN=flow/compact_floorplan.tcl PIN_TABLE=$(if $(wildcard $(COMPACT_PIN_TABLE)),$(abspath $(COMPACT_PIN_TABLE))) \
