@@ -82,6 +82,27 @@ pampanga_rsc_90_lp,setup_slack_ns,0.241641
 pampanga_rsc_90_lp,synth_cells,35896
 pampanga_rsc_90_lp,timed_endpoints,52744
 pampanga_rsc_90_lp,wire_length_um,2.19575e+06
+pampanga_rsc_compact,bench_idle_latency_cycles,1367
+pampanga_rsc_compact,bench_lane_passes,5
+pampanga_rsc_compact,bench_same_index_segment_cycles,1309
+pampanga_rsc_compact,bench_segment_cycles,1294
+pampanga_rsc_compact,cell_area_um2,494274
+pampanga_rsc_compact,core_area_um2,4.53934e+06
+pampanga_rsc_compact,die_area_um2,4.64058e+06
+pampanga_rsc_compact,excepted_endpoints,3164
+pampanga_rsc_compact,exceptions,9
+pampanga_rsc_compact,hold_slack_ns,0.060467
+pampanga_rsc_compact,idle_latency_overhead_cycles,87
+pampanga_rsc_compact,max_delays_ns,10
+pampanga_rsc_compact,period_ns,11.111
+pampanga_rsc_compact,power_mw,97.7504
+pampanga_rsc_compact,same_index_overhead_cycles,29
+pampanga_rsc_compact,segment_overhead_cycles,14
+pampanga_rsc_compact,segment_time_ns,14377.6
+pampanga_rsc_compact,setup_slack_ns,0.403988
+pampanga_rsc_compact,synth_cells,35790
+pampanga_rsc_compact,timed_endpoints,52746
+pampanga_rsc_compact,wire_length_um,2.03525e+06
 pampanga_rsc_eco,bench_idle_latency_cycles,1367
 pampanga_rsc_eco,bench_lane_passes,5
 pampanga_rsc_eco,bench_same_index_segment_cycles,1308
