@@ -12,8 +12,9 @@ review of the clock trees of R13 (inverter stages, leaves sized from the slew li
 worked case by case from the requirements and the specification alone. DR-26 is the
 defect that release 1.1 corrects, and DR-27 was found while its bench case was
 written. DR-28 to DR-32 come from the review of the plan of release 2.0, the 90 MHz grade,
-DR-M1 to DR-M5 from that of release 2.1, the metal-only change that adds REVISION, and DR-P1
-to DR-P3 from that of release 2.2, the power recovery with gated macro port clocks.
+DR-M1 to DR-M5 from that of release 2.1, the metal-only change that adds REVISION, DR-P1
+to DR-P3 from that of release 2.2, the power recovery with gated macro port clocks, and DR-C1
+to DR-C5 from that of release 3.0, the compact derivative.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
 reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
@@ -425,6 +426,56 @@ run's figures, and the sign-off checks behind them passed again in R14.
        ``eco/metal/02`` and ``power/03``, which changes only REVISION's expected value.
      - ``signoff run signoff/pampanga_rsc_90_lp.toml --only lock,design,bench`` in CI
        (step ``lp_lock``).
+   * - DR-C1
+     - At 4.7 mm2 and 2.5:1 the core is about 4.6 mm2, so 3.0's floorplan starts near 60%
+       utilization, and the utilization check (45 +/- 2%) and the floorplan check (45 +/- 6%)
+       fail it from the first placement; 45% would need about 6.2 mm2 of die.
+     - high
+     - 3.0's own target of 59 to 61% at the floorplan, in the specification with its reason,
+       given to both checks only by 3.0's rules (``UTILIZATION_TARGET``, ``--plan compact``);
+       1.0 to 2.2 keep 45%.
+     - CI steps ``compact_utilization`` and ``compact_floorplan`` on 3.0's floorplan and placed
+       DEFs (60.2% and 60.4%), and their bad inputs: half the rows dropped (120%), the
+       northmost 2% of rows dropped (61.4%), ``u_ref2`` turned to FS and a pin moved one track
+       (R28).
+   * - DR-C2
+     - Designed taps over every sink with the builder only below each tap is the full trunk of
+       R04 and R09, 4.2 to 4.5 ns at ss, since a gated branch needs nine or ten stages; the
+       smaller die removes one trunk cell at most.
+     - high
+     - 2.2's hybrid for the registers, derived again for the outline (the builder's tree over
+       the gated span, trunk taps for the 287 sinks beyond), with the stage count at ss in the
+       specification.
+     - The stage table of the specification against the tree stage's own clock check
+       (``make compact-clock-budget``: 2.71 ns, 0.32 ns) and the own clock check on the final
+       database (R28).
+   * - DR-C3
+     - A macro port gate hung on a tap as a plain sink puts its macro clock pin one gate delay
+       (0.29 to 0.31 ns at ss) late, about 0.55 ns of skew, and cuts the macro input hold at ff
+       from +0.12 ns to about +0.02 ns.
+     - high
+     - Each gate on a tap of its own (``MACRO_GATE_TAPS``), the gate in the place of the tap
+       tree's stage, balanced at the macro clock pin; no driver climbs the builder's tree.
+     - The own clock check at ss, tt and ff naming the earliest and latest macro clock pins,
+       and ``make compact-macro-hold`` at ff on the final database (R28).
+   * - DR-C4
+     - A second placement judged at the tree stage against the final limits would pass at
+       3.4 ns and 0.58 ns and land near 3.9 ns and 0.65 ns, since insertion grew 0.46 to
+       0.60 ns and skew up to 0.07 ns from the tree stage to the final database.
+     - medium
+     - The second placement routed and extracted and held to the final limits there
+       (``make compact-second-clock``), and a tree-stage budget of 2.9 ns and 0.53 ns that CI
+       holds 3.0 to.
+     - The routed second placement's clock check (R28) and CI step ``compact_clock_budget``.
+   * - DR-C5
+     - A release run's record item compares rows that only a ``--record`` run writes, and the
+       first 2.2 release run stopped on a model file that only ``make lp-source`` writes.
+     - medium
+     - Record rows in a commit of their own, the release runs from a clean checkout of it, and
+       a make target per release (``make release-1.0`` to ``make release-3.0``) that makes
+       what its release run reads and then runs it.
+     - ``make release-3.0`` and the earlier release targets from a clean checkout of the
+       rows' commit (R29).
 
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
 root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock
@@ -527,6 +578,13 @@ at seeds 1 to 3.
        clock running. Its one reader, the quality divider, is cleared by ``step_zero``,
        which keeps its reset, ahead of the step. Sign-off's draw on 2.0 and 2.1 numbered the
        same change 98 and proved it equivalent itself; on 2.2, whose macro ports sit behind
-       clock gates, it left it as a survivor (R26).
+       clock gates, it left it as a survivor (R26), and on 3.0 as well (R28). A k-induction
+       proof on the peak unit and its mutant side by side holds at depth 2
+       (``make proof-mutant-98``, ``tests/mutant98``). It assumes one cycle of reset and leaves
+       every other input and the table macros' read data free, and besides the outputs and
+       macro pins it compares each register but ``quality_step`` with its twin in every cycle,
+       so it asks for more than equal outputs. With ``quality_step`` stuck at 1 instead, the
+       same proof fails four cycles after reset in the quality divider's quotient
+       (``make proof-mutant-98-bad``).
      - None can be written.
 

@@ -10,7 +10,8 @@ receives. The ports, protocols and registers are given in *Pampanga-RSC
 interface*. Figures marked with a run, such as R14, come from that run's record in
 ``runs/``.
 
-Release 2.2, the power recovery, is described first, in "Release 2.2". Release 2.1, release 2.0
+Release 3.0, the compact derivative, has an outline and pin map of its own and is described first,
+in "Release 3.0". Release 2.2, the power recovery, follows in "Release 2.2". Release 2.1, release 2.0
 with a revision register added, follows in "Release 2.1". Release 2.0, the 90 MHz grade, follows in "Release 2.0". It takes the place of
 release 1.1 with the same outline, pins, sides, ports, protocols, scan chains and power sources,
 and the sections after it hold for 2.0 where that section does not replace them.
@@ -21,6 +22,60 @@ These notes are for release 1.1, a functional ECO on the routed database of rele
 pins and outline are those of 1.0, so the pins, clocks, insertion, scan and power figures
 of 1.0 (R14) hold for 1.1, and the sign-off of 1.1 (R16, R17) repeats them. The views
 below are taken from the 1.1 database. What stays open is listed at the end.
+
+Release 3.0
+===========
+
+Release 3.0 has the function, clocks, ports, protocols, registers and scan chains of release 2.2
+and reads 0x0000_0300 at REVISION. It does not drop into the place of 1.0 to 2.2: it is a new
+layout in a 2.5:1 outline for a chip that gives the block such a place (*Pampanga-RSC
+specification*, section "Compact derivative (release 3.0)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.0 (R28)
+     - Release 2.2 (R26)
+   * - die
+     - 3,405.38 x 1,362.72 um, 4.641 mm2
+     - 5,183.74 x 1,169.60 um, 6.063 mm2
+   * - core, from the die's lower left corner
+     - 10.12, 10.88 to 3,395.26, 1,351.84 um
+     - 10.12, 10.88 to 5,173.62, 1,158.72 um
+   * - power on the workload at tt, the specification's 5 mW per SRAM included
+     - 97.8 mW
+     - 98.3 mW
+   * - static drop on each rail
+     - 9.5 mV (0.53%)
+     - 15.7 mV (0.87%)
+   * - CK_CORE insertion and skew at ss
+     - 3.17 ns, 0.36 ns
+     - 3.31 ns, 0.41 ns
+   * - CK_HOST and CK_SMP insertion at ss
+     - 2.81 ns, 1.65 ns
+     - 3.22 ns, 1.61 ns
+   * - CK_CORE against CK_HOST at the crossing registers, ss
+     - 0.16 ns
+     - 0.01 ns
+
+- Pins: the same sides and layers as 1.0 (met2), in the same order along each edge. The north edge
+  carries the input port, ``in_credit``, ``CK_SMP``, ``RST_SMP_N``, ``scan_in[0]`` and
+  ``scan_out[0]``, the 48 interface pins between x 1,624 and 1,815 um. The south edge carries the
+  result and register ports, ``CK_CORE``, ``CK_HOST``, their resets, ``scan_en``, ``test_mode``,
+  ``scan_in[1]`` and ``scan_out[1]`` between x 1,518 and 1,901 um, and ``scan_in[7:2]`` and ``scan_out[7:2]`` spread
+  from x 147 to 3,259 um. ``CK_CORE`` and ``CK_SMP`` sit at x 1,702.6 um. Every pin's box is in
+  ``constraints/pampanga_rsc_compact.pins`` and in the hand-off LEF.
+- Supply: met5 straps across the die every 54.4 um, VDD from y 51.7 um and VSS from y 24.5 um,
+  with pins at both ends on the west and east die edges, where the chip grid must join them, as in
+  1.0. Signals use met1 to met4 only.
+- Clocks: the chip's clock tree must reach the block's pins the insertion above ahead of the
+  chip's flops, as for 2.2. CK_HOST lands 0.16 ns before CK_CORE at the crossing registers at ss,
+  within the specification's 0.4 ns.
+- The hand-off views of 3.0 come from its own database (``make compact-handoff``, in
+  ``build/compact/handoff``). The views, SDC and timing models of 2.2 do not apply.
+- A host tells 3.0 from 2.2 by REVISION alone (0x0000_0300 against 0x0000_0202).
 
 Release 2.2
 ===========

@@ -396,13 +396,13 @@ ignore writes.
    * - 0x2C
      - REVISION
      - R
-     - 0x0000_0201 (2.1), 0x0000_0202 (2.2)
+     - 0x0000_0201 (2.1), 0x0000_0202 (2.2), 0x0000_0300 (3.0)
      - [15:8] major release, [7:0] minor release, from release 2.1
 
 The reset column gives the values once every reset and the table clear have ended.
 ID and REVISION are constants, which no reset changes, and a write to either is
-acknowledged and ignored. REVISION reads 0x0000_0201 in release 2.1 and 0x0000_0202 in
-release 2.2. Earlier releases do not list 0x2C, so it reads 0 there.
+acknowledged and ignored. REVISION reads 0x0000_0201 in release 2.1, 0x0000_0202 in
+release 2.2 and 0x0000_0300 in release 3.0. Earlier releases do not list 0x2C, so it reads 0 there.
 The five counters wrap at 2^16. RESULTS, BAD_PAIRS and DARK_PAIRS are read as they
 stand at the sampling edge. DROPPED_PAIRS and PROTOCOL_ERRORS are counted on the
 input side and reach the register port as Gray counts, so they lag the input side
@@ -659,3 +659,11 @@ Release 2.2 has the ports, protocols, registers, latencies and rules of release 
 clocks, and REVISION reads 0x0000_0202 (major release 2, minor release 2). Its macro ports are
 clocked only on the edges where they are enabled, which no port or register shows
 (*Pampanga-RSC specification*, section "Gated macro port clocks (release 2.2)").
+
+Release 3.0
+===========
+
+Release 3.0 has the ports, protocols, registers, latencies and rules of release 2.2, at its
+clocks, and REVISION reads 0x0000_0300 (major release 3, minor release 0). It is laid out in a
+2.5:1 outline of its own (*Pampanga-RSC integration notes*, section "Release 3.0"), which no port
+or register shows.

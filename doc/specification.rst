@@ -488,6 +488,8 @@ Floorplan
 The block is a strip with an aspect ratio of 4.5:1 between the upstream engine to
 the north and the host subsystem to the south. Utilization counts standard cells
 and macros over the core area, and it starts at 45%.
+Releases 1.0 to 2.2 share this strip, and release 3.0 has an outline of its own
+(section "Compact derivative (release 3.0)").
 
 .. list-table:: Sizes of the built floorplan
    :header-rows: 1
@@ -858,6 +860,212 @@ The table macros' ports can still meet on one word at one edge, which the macro 
 and the lookup conflict avoids. The strict model of 2.2 flags it from reset behind the gated
 clocks (design review, DR-P1).
 
+Compact derivative (release 3.0)
+================================
+
+Release 3.0 has the function and clocks of release 2.2 (the 90 MHz grade with gated macro port
+clocks) and reads 0x0000_0300 at REVISION (major 3, minor 0). It is a new layout from RTL for a
+chip that gives the block a place of 2.5:1, with at most 4.7 mm2 of die. The strip of releases 1.0
+to 2.2 is 6.06 mm2 at 4.5:1 and starts at 45% utilization, which leaves most of the area between
+its macros empty. 3.0 leaves that strip and its 45% start on purpose, to recover area: it starts at
+60% and the eight macros then take about half of the core.
+
+Core and die
+------------
+
+The floorplan computes the core from the synthesized cell area at 59% utilization and the 2.5:1
+die, on rows and sites of the cell library. The scan flops, which replace the plain flops once the
+floorplan stands, bring the figure to 60.2%, inside 3.0's own target of 59 to 61%. The
+utilization and floorplan checks hold 3.0 to that target, and releases 1.0 to 2.2 keep 45%.
+
+.. list-table:: Sizes of the 3.0 floorplan (R28)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - standard cells, synthesized (35,798 cells)
+     - 0.400 mm2
+   * - standard cells at the floorplan, with the scan flops
+     - 0.456 mm2
+   * - eight macros of 683.1 x 416.5 um
+     - 2.276 mm2
+   * - core
+     - 3,385.1 x 1,341.0 um
+   * - die
+     - 3,405.4 x 1,362.7 um, 4.641 mm2, 2.499:1
+   * - utilization at the floorplan
+     - 60.2%
+
+Macro places
+------------
+
+The eight macros fit only as two rows of four. Each row leaves 653 um for two gaps of 60 um, two
+end channels of 61.8 um and a corridor of 409 um in the middle of the row.
+
+- The detector writes every segment macro through port 0 and the correlator reads them through
+  port 1, while the input port and the detector sit under the north pins. The north row therefore
+  holds four segment macros, ``u_ref0``, ``u_ref1``, the north corridor, ``u_meas0`` and
+  ``u_meas1``, mirrored (MX) as in release 1.0, so that port 0 faces the north channel, where the
+  write bus runs from the detector, and port 1 faces the band between the rows.
+- The peak unit, the result port and the register port sit above the south pins. The south row
+  holds ``u_ref2``, ``u_table0``, the south corridor, ``u_table1`` and ``u_meas2``, so the table
+  macros stand either side of the peak unit as in 1.0, mirrored so that port 1 (``dout1``, ``clk1``,
+  ``addr1[1:0]``) faces the south channel.
+- ``u_ref2`` and ``u_meas2`` are not mirrored (R0). Their read port then faces the band, like the
+  read ports of the north row, and their write port faces the south channel. The correlator in the
+  band reads all six segment macros over at most 400 um of wire, and the write bus, which has a
+  whole cycle, takes the longer way round.
+- The reference macros lie west and the measurement macros east, as in 1.0, so each pair k has
+  ``u_ref(k)`` and ``u_meas(k)`` at mirrored places about the centre.
+
+.. list-table:: Macro places, lower left corner (R28)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Macro
+     - x, y (um)
+     - Orientation
+     - Faces the band
+   * - ``u_segbuf.u_ref0``, ``u_ref1``
+     - 72.2 and 815.6, 860.8
+     - MX
+     - port 1
+   * - ``u_segbuf.u_meas0``, ``u_meas1``
+     - 1,908.1 and 2,651.4, 860.8
+     - MX
+     - port 1
+   * - ``u_segbuf.u_ref2``, ``u_segbuf.u_meas2``
+     - 72.2 and 2,651.4, 53.5
+     - R0
+     - port 1
+   * - ``u_peak.u_table0``, ``u_table1``
+     - 815.6 and 1,908.1, 53.5
+     - MX
+     - port 0
+
+Each row's top edge lies 0.8 um above a multiple of 6.9 um, as in 1.0.
+
+Channels and corridors
+----------------------
+
+.. list-table:: Routing space (R28)
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Space
+     - Width
+     - What crosses it
+   * - north channel
+     - 74.5 um
+     - the write bus to the north row: per macro ``din0`` (32), two ``addr0`` and two ``addr1`` bits,
+       fed from the north corridor
+   * - band between the rows
+     - 390.8 um
+     - the correlator and the segment buffer's capture registers; six read ports of 35 pins
+       (``dout1``, ``addr1``, ``clk1``) and the tables' port 0 (``din0``, ``dout0`` and four address bits, 68 pins each),
+       about 350 macro pins in all
+   * - gaps and end channels
+     - 60 and 61.8 um
+     - the side pins of each macro (``addr0[8:2]``, ``clk0``, ``csb0``, ``web0`` on the west face,
+       ``addr1[6:2]`` and ``csb1`` on the east face), their address inverters and clock gates
+   * - south channel
+     - 42.6 um
+     - the tables' lookup port and the write port of ``u_ref2`` and ``u_meas2``
+   * - north corridor
+     - 409 um
+     - the 50 north pins, the input port, FIFO and detector
+   * - south corridor
+     - 409 um
+     - the 139 south pins, the peak unit, the result and register ports, and the crossing fence
+       (258 x 129 um)
+
+Soft blockages cover the channels and gaps, so that global placement leaves them to the macro pins
+and the legalizer and the address drivers can still use them. The band and the corridors are open.
+With the routing layers adjusted as in 1.0, global routing of the first layout left 39 edges over
+their adjusted capacity and none over the real one, and detailed routing ended with no violation.
+
+Pins and grid
+-------------
+
+- The north edge carries the input port, ``in_credit``, ``CK_SMP``, ``RST_SMP_N``, ``scan_in[0]``
+  and ``scan_out[0]``, and the south edge the result and register ports, ``CK_CORE``, ``CK_HOST``,
+  their resets, ``scan_en``, ``test_mode``, ``scan_in[7:1]`` and ``scan_out[7:1]``, as in 1.0, on
+  met2.
+- The order along each edge is that of 1.0. The pins within 130 um west and 170 um east of 1.0's
+  centre keep 1.0's spacing around the new centre, so the 48 interface pins of the north edge span
+  1,624 to 1,815 um and the 129 of the south edge 1,518 to 1,901 um, all over the corridors. The
+  chain pins further out keep their order and move in proportion to the shorter edge. The first
+  floorplan wrote them into 3.0's pin table (``constraints/pampanga_rsc_compact.pins``, by
+  ``scripts/pin_table.py``), which later floorplans read.
+- The grid is that of 1.0: met1 rails, met4 straps every 55.2 um, and met5 straps every 54.4 um
+  across the die that stand for the chip grid and are fed at the west and east die edges. Each
+  macro's met4 supply pins join the met5 straps above it. The straps are 3.4 mm long against
+  5.2 mm in the strip, and the static drop with each SRAM at 5 mW is 9.5 mV (0.53%), against
+  15.7 mV in 2.2 (R28).
+
+CK_CORE tree of 3.0
+-------------------
+
+A tree over every sink from designed taps, with the builder only below each tap, is the full
+trunk that R04 and R09 built and dropped: a gated branch under its own tap needs nine or ten
+stages, 4.2 to 4.5 ns at ss, and the smaller die saves at most one trunk cell of it. 3.0 keeps the
+structure of 2.2 for the registers, derived again for this outline, and gives the macro port gates
+taps of their own.
+
+- The builder's tree takes, from the port, the span of the registers behind the block's clock
+  gates, which the compact placement leaves between x 648 and 2,620 um. The 287 sinks beyond it
+  (capture registers beside the outer macros) hang on seven taps of the trunk.
+- The trunk runs along the middle of the band (y 665 um), where it reaches both macro rows alike:
+  the root at the CK_CORE pin, two cells up the south corridor, then trunk cells every 650 um west
+  and east. Each tap hangs on the trunk cell on its root side.
+- Each of the sixteen macro port gates stands beside its clock pin and hangs on a tap of its own.
+  A gate more than 250 um from the trunk line, such as a ``clk0`` gate at the top of a north macro's
+  west face, gets a driver halfway, so that no tap net runs further and the gate's clock pin keeps
+  within the slew limit. The gate stands in the place of a tap tree's stage, and the tap balance
+  measures each gate tap at the macro pin and puts whole clkbuf_16 stages, about 0.21 ns each at ss,
+  ahead of the early ones, as it does for the register taps. No driver climbs the builder's tree,
+  so a new placement cannot move a macro pin away from the tree that it is balanced to (R26).
+- Leaves are held to 0.09 pF by the placement estimate, against 0.10 pF in the strip, and are
+  split again once the spare flops have joined them: in the first 3.0 layout routing lengthened a
+  leaf that a spare flop had joined from 447 to 626 um of wire, and its pins reached 166 ps at tt
+  against 150 ps. A limit of 0.085 pF passed as well but drew 1.7 mW more clock power (R28).
+
+The table counts the stages from the CK_CORE pin to three sinks, with their arrival at ss by the
+own clock check's estimate at the tree stage and on the final database. The tree-stage budget is
+2.9 ns of insertion and 0.53 ns of skew at ss, since insertion grew by 0.46 to 0.60 ns and skew by
+up to 0.07 ns from the tree stage to the final database in R21 and R26.
+
+.. list-table:: CK_CORE stages at ss (R28)
+   :header-rows: 1
+   :widths: 28 44 14 14
+
+   * - Sink
+     - Stages from the pin
+     - Tree stage
+     - Final
+   * - latest register behind a lane group gate
+     - four builder stages (two clkbuf_16, two clkinv_16), the gate's own driver, the gate
+       (0.31 ns), four stages below it
+     - 2.69 ns
+     - 3.06 ns
+   * - ``u_ref0`` ``clk0``, the farthest macro clock pin
+     - root, two climb cells, two trunk cells, tap, driver, gate
+     - 2.66 ns
+     - 3.17 ns
+   * - ``u_table1`` ``clk0``, the macro pin nearest the root
+     - root, two climb cells, five balance stages, tap, gate
+     - 2.71 ns
+     - 3.08 ns
+   * - farthest register on a tap (tap 1, ``u_segbuf.ref_rd_data``)
+     - root, two climb cells, trunk cell, balance stage, tap, two tap tree stages
+     - 2.51 ns
+     - 2.97 ns
+
+At the tree stage the latest CK_CORE sink is at 2.71 ns and the earliest at 2.39 ns, 0.32 ns of
+skew, within the budget. CK_HOST keeps the root chain of 1.0 at the crossing fence and CK_SMP stays
+local to the north corridor.
+
 Decisions
 =========
 
@@ -893,6 +1101,9 @@ These points were settled beyond the first plan of the block.
   and a trunk with taps for the far sinks (R12), in place of the planned full trunk.
   From R13 the builder's trees use clkinv_16 beside clkbuf_16 and leaves sized from
   the clock pin slew limit.
+- Release 3.0 leaves the strip for a 2.5:1 outline of 4.64 mm2 at 60% utilization, as area
+  recovery, with the macros in two rows of four and a tap of its own for each macro port gate
+  (R28). Releases 1.0 to 2.2 keep the strip.
 
 RTL freeze
 ==========

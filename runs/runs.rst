@@ -265,6 +265,25 @@ and is an estimate.
      - not measured
      - 0
      - as R26
+   * - R28
+     - 298148a, c009f7b
+     - release 3.0: compact outline, layout from RTL, three leaf limits, second placement, sign-off
+       with its record
+     - +0.404 ns
+     - 0
+     - +0.061 ns, shift at ff
+     - 0 over the real capacity (39 edges over the adjusted)
+     - 0
+     - 494,274 um2
+   * - R29
+     - c009f7b
+     - releases 1.0 to 3.0: clean checkouts, all six sign-offs, 3.0 release run and hand-off
+     - as R28
+     - 0
+     - as R28
+     - as R28
+     - 0
+     - as R28
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
@@ -283,3 +302,5 @@ R23 and R24 are release 2.1: R23 is the metal-only change that adds REVISION fro
 cells, with its sign-off, and R24 rebuilt all four releases from a clean checkout.
 R25 to R27 are release 2.2: R25 read the power of 2.1 before the fixes, R26 is the layout with
 gated macro port clocks and its sign-off, and R27 rebuilt all five releases from clean checkouts.
+R28 and R29 are release 3.0: R28 is the compact layout with its clock trees, second placement and
+sign-off, and R29 rebuilt all six releases from clean checkouts.
