@@ -10,11 +10,28 @@ grade, runs CK_CORE at 90 MHz with a 45 MHz host clock (CK_HOST) and a 100 MHz a
 clock (CK_SMP); releases 1.0 and 1.1 run CK_CORE at 75 MHz. Release 2.1 is release 2.0 with a
 REVISION register, added from its spare cells by a metal-only change. Release 2.2 is a new layout
 of the 2.1 function with a clock gate on each SRAM port, and draws 98.3 mW on the sign-off
-workload against 134.9 mW.
+workload against 134.9 mW. Release 3.0 is the 2.2 function in a compact 2.5:1 outline of
+4.64 mm2 in place of the 6.06 mm2 strip, with its own floorplan, pins, grid and clock tree.
+
+![Release 3.0 routed layout](doc/layout_3_0.png)
+
+The first picture is the final database of release 3.0 (R28), drawn by `flow/route_picture.tcl`
+(`make compact-picture`): the four segment macros that the detector fills from the north channel
+form the north row, the table macros either side of the peak unit and the third segment pair form
+the south row, and the correlator fills the band between them, with the input port in the north
+corridor and the result and register ports in the south one.
+
+![Release 3.0 CK_CORE tree above the leaves](doc/layout_3_0_clock.png)
+
+The second picture is the CK_CORE tree of 3.0 above its leaves, drawn by
+`flow/compact_clock_picture.tcl`: the nets into the sixteen macro port gates in the first colour,
+the rest of the tree above the leaves in the third, along the trunk in the middle of the band.
+`doc/layout_3_0_clock_zoom.png` shows the west end with the taps and drivers of the `u_ref0` and
+`u_ref2` gates.
 
 ![Release 2.2 macro port clock gates](doc/layout_2_2_gates.png)
 
-The first picture is the final database of release 2.2 (R26), drawn by `flow/gate_picture.tcl`
+The next picture is the final database of release 2.2 (R26), drawn by `flow/gate_picture.tcl`
 (`make lp-picture`): the sixteen macro port gates are green, beside the clock pins of the eight
 macros, and the drivers that feed them from the CK_CORE tree are yellow. `doc/layout_2_2_gates_zoom.png`
 shows `u_ref2` and `u_table0` at four times the scale: each `clk0` gate stands at its macro's west
@@ -42,12 +59,28 @@ ports, the peak unit and the segment buffer.
 
 ![Release 1.1 layout](doc/layout_1_1.png)
 
-The fourth picture is the routed database of release 1.0 (R14). The fifth is the release 1.1
+The next picture is the routed database of release 1.0 (R14), and the last one the release 1.1
 database, drawn by `flow/eco_picture.tcl` (`make eco-picture`) with each cell as a grey outline:
 the 258 cells of the patch are green and the 31 repair buffers yellow, in the corridor between the
 macro groups, most of them in its northern half among the input port and detector cells.
 
 ## Releases
+
+**Release 3.0: signed off.** The function of release 2.2, with REVISION at 0x0000_0300
+(`compact/`), as a new layout from RTL in a 2.5:1 outline of 3,405.4 x 1,362.7 um (4.641 mm2) that
+starts at 60% utilization as area recovery, with two rows of four macros, 1.0's pins in 1.0's order
+on the same edges (`constraints/pampanga_rsc_compact.pins`), 1.0's grid and 2.0's spare pool
+(specification, "Compact derivative (release 3.0)"). The CK_CORE tree keeps 2.2's hybrid for the
+registers, and each macro port gate hangs on a tap of its own (`MACRO_GATE_TAPS`), balanced at the
+macro pin. Its layout figures come from commit 298148a (R28), whose `--record` run gave SIGNOFF
+PASS (29 passed) and whose rows are committed alone in c009f7b. From a clean checkout of c009f7b with an empty
+build folder, `make compact-signoff` gave SIGNOFF PASS (30 passed, the record item included) with
+every own check, the spare check and the equivalence check passing, `make release-3.0` passed with
+nothing open, and `make compact-handoff` built every view; the final DEF is that of the working
+build byte for byte (R29). The 2.2, 2.1, 2.0, 1.1 and 1.0 sign-offs passed in a clean checkout of
+9f8d575, whose code is that of c009f7b, and their final DEFs are those of release 2.2's last commit
+byte for byte. It draws 97.75 mW on
+the workload against 98.29 mW in 2.2, and none of its settings runs for the other releases.
 
 **Release 2.2: signed off.** The function of release 2.1, with REVISION at 0x0000_0202, on a new
 layout from RTL in the outline, pins and pin order of release 1.0, with the macros in their places
@@ -55,7 +88,8 @@ and the spare pool of 2.0. Each macro port takes its clock through its own clock
 the port's enable (`power/01_gated_macro_clocks.patch`), and the layout setting
 `MACRO_CLOCK_GATES` places the gates beside their pins and builds their part of the CK_CORE tree
 (`flow/macro_gates.tcl`). Its figures come from commit ba8523c (R26, R27): from a clean checkout
-with an empty build folder, `make lp-signoff` gave SIGNOFF PASS (30 passed) with every own check,
+with an empty build folder, `make lp-signoff` gave SIGNOFF PASS (31 passed, the record item
+included) with every own check,
 the spare check and the equivalence check passing, `signoff run signoff/pampanga_rsc_90_lp.toml --release`
 passed with nothing open, and `make lp-handoff` built every view; the 2.1, 2.0, 1.1 and 1.0
 sign-offs passed in a clean checkout of commit d77e423, whose code is that of ba8523c, and their
@@ -88,6 +122,7 @@ which tool runs each step are in `tools/README.rst`.
 | 2.0, 90 MHz | `make grade-gds`, a new layout from RTL | `make grade-signoff`, `signoff/pampanga_rsc_90.toml` | `eco/` and then `grade/` patches on a copy in `build/grade/source` | commit 9db7705 (R21, R22), rebuilt byte for byte in R24 |
 | 2.1, 90 MHz | `make metal-gds`, a metal-only change on the 2.0 database | `make metal-signoff`, `signoff/pampanga_rsc_90_eco.toml` | `eco/`, `grade/` and then `eco/metal/` patches on a copy in `build/metal/source` | commit 3637b12 (R23, R24) |
 | 2.2, 90 MHz | `make lp-gds`, a new layout from RTL with `MACRO_CLOCK_GATES=1` | `make lp-signoff`, `signoff/pampanga_rsc_90_lp.toml` | `eco/`, `grade/`, `eco/metal/` and then `power/` patches on a copy in `build/lp/source` | commit ba8523c (R26, R27) |
+| 3.0, 90 MHz | `make compact-gds`, a new layout from RTL in the 2.5:1 outline with `MACRO_GATE_TAPS=1` | `make compact-signoff`, `signoff/pampanga_rsc_compact.toml`; `make release-3.0` | `eco/`, `grade/`, `eco/metal/`, `power/` and then `compact/` patches on a copy in `build/compact/source` | commit 298148a (R28), rows c009f7b, R29 |
 
 - The grade's sources are the patched copy of 1.1 with the grade's own patches on top, so that each
   patch of `grade/` is the whole of one difference from 1.1, named after the path report that called
@@ -119,7 +154,7 @@ which tool runs each step are in `tools/README.rst`.
   macro pin lands near the middle's mean latency (DR-P2, R26). The ECO rounds of 2.2 repair hold up
   to 0.05 ns and keep 30% of each capacitance limit. None of this runs for the other releases.
 
-Closed: every sign-off check and every target below in all five releases; the grade at 90 MHz
+Closed: every sign-off check and every target below in all six releases; the grade at 90 MHz
 with positive setup and hold slack in both modes at ss, tt and ff; its spare pool, placed where the
 one ECO so far needed cells. Open, and listed with their cases in the design review and the run
 records: the CK_CORE tree above its leaves is the tree builder's, and its insertion at ss is 3.46
@@ -129,8 +164,12 @@ the CK_HOST arrival in 2.1 is 12 ps later at ss than in 2.0, from the coupling o
 in 2.0 and 2.1 three mutants survive the locked bench in sign-off's draw, one in a lane's low half, which
 the extra bench `tests/tb_grade_lanes.sv` catches outside a release, and two equivalent ones; one
 survives in 1.1 and two in 1.0. In 2.2 mutant 98 (a register of the peak unit without its reset)
-survives sign-off's control draw as well, which sign-off proved equivalent on 2.0 and 2.1 and
-the design review shows equivalent. The further power fixes that R25 estimated are not built: a
+survives sign-off's control draw as well, in 2.2 and 3.0, which sign-off proved equivalent on
+2.0 and 2.1; a k-induction proof on the peak unit and its mutant now shows it equivalent
+(`make proof-mutant-98`). In 3.0, CK_CORE's margin at ss depends on the spread of the builder's
+span: the second placement at a density of 0.55 landed at 3.40 ns against 3.5 ns, and its CK_HOST
+tree stage missed the tree-stage budget (3.02 against 2.90 ns) while its routed database passed
+(R28). The further power fixes that R25 estimated are not built: a
 gated clock for each input FIFO word (2.5 to 3 mW) was tried and moved CK_CORE to 3.77 ns and
 0.75 ns at ss on its new placement, so it did not land (R26), and gating the 1,171 registers that
 load rarely (3.5 to 4.5 mW) was not tried. The macro gate drivers follow the tree that the builder
@@ -146,6 +185,31 @@ figures below, except where R23 gives its own: setup +0.383 and hold +0.078 ns, 
 3.46 ns and skew 0.56 ns at ss, CK_HOST insertion 3.19 ns, crossing gap 0.06 ns, clock pin slew
 132.8 ps, hold cells 0.73%, 134.9 mW and 19.2 mV, coverage 99.4% and 98.5%, mutants 30 of 30 and
 18 of 20 (locked bench 29 of 30), the model and hand-off SDC checks 132 of 132 rows each (R24).
+
+Release 3.0 meets every target of the grade with its own figures (R28):
+
+| Target | Limit | Release 3.0 | Release 2.2 |
+|---|---|---|---|
+| Die (goal) | <= 4,700,000 um2, 2.5:1 | 4,640,579 um2, 3,405.4 x 1,362.7 um, 2.499:1 | 6,062,902 um2, 4.43:1 |
+| Utilization at the floorplan | 59 to 61% (3.0's own) | 60.2%, 61.0% final | 46.1% |
+| Power on the workload at tt (goal) | <= 105 mW | 97.750 mW (macros 42.903, clock trees 16.420, registers 26.903, logic 11.525) | 98.293 mW |
+| Setup, both modes, ss, tt and ff | slack >= 0 | +0.404 ns worst (func at ss) | +0.242 ns |
+| Hold, both modes, ss, tt and ff | slack >= 0 | +0.061 ns worst, shift at ff | +0.071 ns |
+| Far macro read path at ss | slack >= 0 | +1.156 ns worst of the class (`u_table0` `dout1`); segment macros +2.08 to +2.99 ns | +1.676 ns |
+| CK_CORE insertion and skew at ss | 3.5 ns, 0.6 ns | 3.17 ns, 0.36 ns (tt 1.74, 0.19; ff 1.17, 0.14) | 3.31 ns, 0.41 ns |
+| CK_CORE at the tree stage (CI budget) | 2.9 ns, 0.53 ns | 2.71 ns, 0.32 ns | |
+| CK_HOST and CK_SMP insertion at ss | 3.5 ns, 3.0 ns | 2.81 ns, 1.65 ns | 3.22 ns, 1.61 ns |
+| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.16 / 0.09 / 0.05 ns | 0.01 ns |
+| Clock pin slew at tt, macro gates included | 150 ps | 121.6 ps worst (sign-off); clock gates 73 ps (own check) | 121.2 ps |
+| Hold at the macro inputs at ff | slack >= 0 | +0.190 ns worst (`make compact-macro-hold`) | +0.12 ns |
+| Segment time (goal) | <= 14,600 ns | 14,378 ns, 1,294 cycles | the same |
+| Hold cells | < 8% of cell area | 0.63% (crossing 4, macro 7, scan 246, other 189 cells) | 0.73% |
+| Static IR drop | 3% per rail | 9.5 mV (0.53%) | 15.7 mV |
+| DRC, LVS, antenna, equivalence | clean | clean, equivalent | clean |
+| Coverage | 90% of lines and branches | 99.4%, 98.5% | 99.4%, 98.5% |
+| Mutants | sign-off bars | 30 of 30, 17 of 20 in control logic; survivors 95, 98 (proved equivalent) and 102 | the same |
+| Model and hand-off SDC | within 20 ps | 132 of 132 rows each | 132 of 132 |
+| Wire length | | 2.035 m | 2.196 m |
 
 Release 2.2 meets every target of the grade with its own figures (R26, R27):
 
@@ -208,18 +272,34 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the synthesis and flow of release 2.2 through placement and the clock tree stage, then the
-sign-off command's lock, design and bench checks on 2.2 alone and its function checks (coverage,
-mutants, and placement on the placed DEF, which measures the die outline; the goals, which include
-the power on the workload, are judged by the whole sign-off on the final layout), the
-equivalence of the placed netlist with its RTL, the early sign-off run on its placed DEF, the strict
-model's bench and its bad input, the gate mutants, the floorplan and pin table check, the spare pool
-check on the tree stage, the own clock check on the tree stage, the scan-shift, reset-unknowns,
-utilization and 16-lane latency checks on the placed netlist, each own check with a run on a
-deliberately broken input, and the function checks (lock, design, bench) of the 1.0, 1.1, 2.0 and
-2.1 configurations. The layouts of 1.0, 1.1, 2.0 and 2.1 are rebuilt by their sign-off targets at
-each release. It took 18 minutes on a clean clone at commit a04a237, with the lock check of 2.2 and the function
-checks of the earlier releases side by side.
+It runs the synthesis and flow of release 3.0 through placement and the clock tree stage, then the
+sign-off command's lock, design, bench, coverage, mutants and placement checks on 3.0 (placement on
+the placed DEF, which measures the die; the goals, which include the power on the workload, are
+judged by the whole sign-off on the final layout), the equivalence of the placed netlist with its
+RTL, the early sign-off run on its placed DEF, 2.2's strict model bench and gate mutants, which 3.0
+shares, the proof of mutant 98 and its bad input, 3.0's floorplan and pin table check, utilization
+check, spare pool check on the tree stage and tree-stage clock budget, the scan-shift,
+reset-unknowns and 16-lane latency checks on the placed netlist, each own check with a run on a
+deliberately broken input, and the function checks (lock, design, bench) of the 1.0, 1.1, 2.0, 2.1
+and 2.2 configurations. The layouts of 1.0 to 2.2 are rebuilt by their sign-off targets at each
+release. It took 14 minutes on a clean clone at commit ad9b89d (36 passed, 0 failed).
+
+Release 3.0: `make compact-source` (the patched copy and 2.2's strict SRAM model), `make compact-synth`,
+`make compact-place`, `make compact-cts`, `make compact-gds`, `make compact-bench`,
+`make compact-equivalence`, `make compact-early`, `make compact-signoff` (the whole sign-off on the
+final layout, then every own check with 3.0's targets, the spare check and the equivalence of the
+final netlist), `make compact-views`, `make compact-handoff` (views in `build/compact/handoff`),
+`make compact-picture`, `make compact-floorplan-check`, `make compact-utilization-check` and
+`make compact-clock-budget` with their `-bad` inputs, `make compact-macro-hold` (hold at the macro
+inputs at ff after a sign-off run), `make compact-second-clock` (the second placement at a density
+of 0.55, routed, and its clock check), and `make compact-final-CHECK` or `make compact-placed-CHECK`
+for one own check. `make proof-mutant-98` and `make proof-mutant-98-bad` run the proof of mutant 98.
+
+Release runs: `make release-1.0`, `release-1.1`, `release-2.0`, `release-2.1`, `release-2.2` and
+`release-3.0` each make every file that the release's configuration reads and then run
+`signoff run ... --release` into `build/signoff/NAME_release`. The record item of a release run
+compares it with rows of `runs/signoff.csv` that only a `--record` run writes, so the rows are
+committed alone and the release runs from a checkout that holds them.
 
 Release 2.2: `make lp-source` (the patched copy and 2.2's strict SRAM model), `make lp-synth`,
 `make lp-place`, `make lp-cts`, `make lp-gds`, `make lp-bench`, `make lp-equivalence`, `make lp-early`,
@@ -277,10 +357,11 @@ are present.
 | `grade/` | patches of release 2.0 on the patched copy of 1.1, applied in name order |
 | `eco/metal/` | RTL and bench patches of release 2.1, applied after those of `eco/` and `grade/` |
 | `power/` | RTL and bench patches of release 2.2, applied after those of `eco/metal/` |
+| `compact/` | REVISION patches of release 3.0 (RTL and bench), applied after those of `power/` |
 | `tb/` | self-checking top-level bench and its bit-exact reference model (locked) |
-| `tests/` | the extra bench of the grade's lanes (locked), and the bench of 2.2's strict SRAM model |
-| `constraints/` | SDC for the functional and scan shift modes, the grade's functional SDC, and the pin table of the outline and pins (generated) |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, the release 1.1 patch stages, the spare cells of release 2.0, the metal-only change of release 2.1, the macro port gates of release 2.2, and the pictures |
+| `tests/` | the extra bench of the grade's lanes (locked), the bench of 2.2's strict SRAM model, and the proof of mutant 98 |
+| `constraints/` | SDC for the functional and scan shift modes, the grade's functional SDC, and the pin tables of the strip and of 3.0 (generated) |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, the release 1.1 patch stages, the spare cells of release 2.0, the metal-only change of release 2.1, the macro port gates of release 2.2, the floorplan of release 3.0, and the pictures |
 | `scripts/` | own checks, the power report, the strict SRAM model of 2.2, and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
