@@ -62,7 +62,17 @@ The release targets of the earlier releases ran in the same checkout, whose layo
 A first attempt with all five side by side ran out of memory: the kernel stopped the router
 sessions of three routing checks and the parser of a fourth run, so those runs ended in errors
 that say nothing about the designs, and they were stopped and started again two or three at a
-time.
+time. Then every release run passed with nothing open:
+
+::
+
+    make release-1.0   SIGNOFF PASS pampanga_rsc: 30 passed
+    make release-1.1   SIGNOFF PASS pampanga_rsc_eco: 31 passed
+    make release-2.0   SIGNOFF PASS pampanga_rsc_90: 31 passed
+    make release-2.1   SIGNOFF PASS pampanga_rsc_90_eco: 31 passed
+    make release-2.2   SIGNOFF PASS pampanga_rsc_90_lp: 31 passed
+
+Five sign-offs of this block side by side need more than the machine's 48 GB; two or three fit.
 
 Continuous integration
 ----------------------

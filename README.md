@@ -78,8 +78,8 @@ build folder, `make compact-signoff` gave SIGNOFF PASS (30 passed, the record it
 every own check, the spare check and the equivalence check passing, `make release-3.0` passed with
 nothing open, and `make compact-handoff` built every view; the final DEF is that of the working
 build byte for byte (R29). The 2.2, 2.1, 2.0, 1.1 and 1.0 sign-offs passed in a clean checkout of
-9f8d575, whose code is that of c009f7b, and their final DEFs are those of release 2.2's last commit
-byte for byte. It draws 97.75 mW on
+9f8d575, whose code is that of c009f7b, their final DEFs are those of release 2.2's last commit
+byte for byte, and `make release-1.0` to `make release-2.2` passed there with nothing open. It draws 97.75 mW on
 the workload against 98.29 mW in 2.2, and none of its settings runs for the other releases.
 
 **Release 2.2: signed off.** The function of release 2.1, with REVISION at 0x0000_0202, on a new
