@@ -1,7 +1,7 @@
 R22 Release 2.0 from a clean checkout
 =====================================
 
-A clean clone of commit 9db7705 with an empty build folder, ``../shared`` beside it, built and
+A clean clone of commit 9db7705 with an empty build folder and the locked limits beside it, built and
 signed off all three releases: ``make gds`` (1.0), then ``make grade-signoff``,
 ``signoff run signoff/pampanga_rsc_90.toml --release`` and ``make grade-handoff`` beside
 ``make signoff`` (1.0) and ``make eco-signoff`` (1.1), two at a time at six threads each. The

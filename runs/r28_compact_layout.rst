@@ -243,7 +243,7 @@ with 95, 98 and 102 surviving as in 2.2. Mutant 98 now has a k-induction proof
 shift on all eight chains (870, 273 and six of 1,285 or 1,286 flops), reset unknowns, the clock
 check above, hold cells 0.63%, utilization, the 16-lane latency (1,121 cycles), the model and
 hand-off SDC checks (132 of 132 rows each, within 20 ps), the spare check (560 spares, 280 within
-300 um of the input pins) and eqcheck of the final netlist (equivalent).
+300 um of the input pins) and the equivalence check of the final netlist (equivalent).
 
 The first layout's sign-off failed only its clock slew (above) and its record item, which needs
 rows that only a ``--record`` run writes; the second layout's ``--record`` run passed, and its rows

@@ -19,7 +19,7 @@ Release 3.0 (checkout of c009f7b)
 with every own check passing (scan shift on all eight chains, reset unknowns, the clock check at
 three corners, hold cells 0.63%, utilization 60.2% against 60 +- 1, the 16-lane latency of 1,121
 cycles, the model and hand-off SDC checks with 132 of 132 rows each), the spare check (280 spares
-within 300 um of the input pins) and eqcheck of the final netlist (equivalent). ``make release-3.0``
+within 300 um of the input pins) and the equivalence check of the final netlist (equivalent). ``make release-3.0``
 then ran ``signoff run signoff/pampanga_rsc_compact.toml --release``, which passed with nothing
 open (30 passed), and ``make compact-handoff`` wrote every view: GDS, LEF, netlist, Liberty of
 ``func`` and ``shift`` at ss, tt and ff, SPEF of each corner, the hand-off SDC of both modes at each
@@ -49,10 +49,10 @@ Releases 1.0 to 2.2 (checkout of 9f8d575)
    * - 2.1
      - ``make metal-signoff``
      - SIGNOFF PASS, 31 passed, every own check, the spare check with the taken list, the wiring
-       check, the patch proof and eqcheck
+       check, the patch proof and the equivalence check
    * - 2.2
      - ``make lp-signoff``
-     - SIGNOFF PASS, 31 passed, every own check, the spare check and eqcheck
+     - SIGNOFF PASS, 31 passed, every own check, the spare check and the equivalence check
 
 The final DEFs of all five are byte for byte those of a clean checkout of bdf4317, the last commit
 of release 2.2, built in the same way at the start of the 3.0 work; a checkout of fe194ac, the
