@@ -38,6 +38,7 @@ include tools/lp.mk
 include tools/lp_model.mk
 include tools/compact.mk
 include tools/compact_checks.mk
+include tools/gating.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
