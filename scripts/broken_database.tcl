@@ -112,4 +112,32 @@ if {$fault eq "gate-slew"} {
   puts "[$driver getName] before [$target getName] is now a clkbuf_1"
 }
 
+# GATE BELOW ONE INVERTER
+# An inverter in front of one clock gate's clock pin and another behind its output, so that its
+# registers keep their edge while the gate's latch sees the inverted clock.
+if {$fault eq "gate-invert"} {
+  set master [$db findMaster sky130_fd_sc_hd__clkinv_4]
+  set target ""
+  foreach inst [$block getInsts] {
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+      set target $inst
+      break
+    }
+  }
+  if {$target eq ""} {
+    error "no clock gate found"
+  }
+  insert_before [$target findITerm CLK] $master gate_invert_in
+  set output [$target findITerm GCLK]
+  set gated_net [$output getNet]
+  set inverter [odb::dbInst_create $block $master gate_invert_out]
+  set new_net [odb::dbNet_create $block gate_invert_out_net]
+  $output disconnect
+  $output connect $new_net
+  [$inverter findITerm A] connect $new_net
+  [$inverter findITerm Y] connect $gated_net
+  place_beside $inverter $target
+  puts "[$target getName] now sits between two inverters"
+}
+
 write_db $::env(OUT)

@@ -54,7 +54,8 @@ proc crossing_registers {first second} {
 # CLOCK TREE
 # Walks a clock from its port through buffers and clock gates. A sink with no buffer in front of
 # it means that the tree has not been built. A sink behind an odd number of inverters, gates and
-# macros included, would take its clock from the port's falling edge.
+# macros included, would take its clock from the port's falling edge. A clock gate behind an odd
+# number would close its latch on the rising edge and give its enable half a period.
 proc clock_tree {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -63,6 +64,8 @@ proc clock_tree {port} {
   }
   set sinks 0
   set inverted {}
+  set gates 0
+  set inverted_gates {}
   set unbuffered 0
   set cells {}
   set todo [list [list [$bterm getNet] 0 0]]
@@ -85,6 +88,10 @@ proc clock_tree {port} {
       }
       set output "NULL"
       if {[regexp $::clock_gate $master]} {
+        incr gates
+        if {$inversions % 2} {
+          lappend inverted_gates "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
         set output [$inst findITerm GCLK]
         set next_depth $depth
         set next_inversions $inversions
@@ -113,5 +120,6 @@ proc clock_tree {port} {
       }
     }
   }
-  return [dict create sinks $sinks unbuffered $unbuffered cells $cells inverted $inverted]
+  return [dict create sinks $sinks unbuffered $unbuffered cells $cells inverted $inverted gates $gates \
+    inverted_gates $inverted_gates]
 }

@@ -96,6 +96,11 @@ proc run {} {
     verdict [format "%s polarity, %d of %d sinks behind an odd number of inverters%s" $label \
       [llength $inverted] $sinks [expr {[llength $inverted] ? ", such as [lindex $inverted 0]" : ""}]] \
       [expr {[llength $inverted] == 0}]
+    set inverted_gates [dict get $tree inverted_gates]
+    verdict [format "%s gate polarity, %d of %d clock gates behind an odd number of inverters%s" $label \
+      [llength $inverted_gates] [dict get $tree gates] \
+      [expr {[llength $inverted_gates] ? ", such as [lindex $inverted_gates 0]" : ""}]] \
+      [expr {[llength $inverted_gates] == 0}]
 
     set latencies {}
     dict for {name pins} [clock_registers $clock] {
