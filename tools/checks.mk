@@ -107,7 +107,7 @@ check-clock: $(CHECK_SRAM_LIB)
 	done; exit $$failed
 
 # The placed design has no tree, and a built one gets twelve small buffers in front of one register,
-# or one inverter, or a clkbuf_1 in front of one clock gate.
+# or one inverter, or a clock gate between two inverters, or a clkbuf_1 in front of one clock gate.
 check-clock-bad: $(CHECK_SRAM_LIB)
 	@$(call need_file,$(FLOW_OUT)/3_place.odb,placed database)
 	@$(call expect_failure,$(call clock_check,$(FLOW_OUT)/3_place.odb,ss_100C_1v60,$(BAD)/clock_no_tree.log,),$(BAD)/clock_no_tree.txt,^clock CK_CORE ss_100C_1v60 tree none)
@@ -119,6 +119,9 @@ check-clock-bad: $(CHECK_SRAM_LIB)
 	DATABASE=$(abspath $(CLOCK_TREE_DATABASE)) OUT=$(abspath $(BAD)/clock_invert.odb) FAULT=clock-invert \
 	  $(CHECK_ROUTER) -log $(BAD)/clock_invert_copy.log $(abspath scripts/broken_database.tcl) > /dev/null
 	@$(call expect_failure,$(call clock_check,$(BAD)/clock_invert.odb,ss_100C_1v60,$(BAD)/clock_invert.log,),$(BAD)/clock_invert.txt,^clock CK_CORE ss_100C_1v60 polarity. 1 of [0-9]+ sinks behind an odd number of inverters.* FAIL$$)
+	DATABASE=$(abspath $(CLOCK_TREE_DATABASE)) OUT=$(abspath $(BAD)/gate_invert.odb) FAULT=gate-invert \
+	  $(CHECK_ROUTER) -log $(BAD)/gate_invert_copy.log $(abspath scripts/broken_database.tcl) > /dev/null
+	@$(call expect_failure,$(call clock_check,$(BAD)/gate_invert.odb,ss_100C_1v60,$(BAD)/gate_invert.log,),$(BAD)/gate_invert.txt,^clock CK_CORE ss_100C_1v60 gate polarity. 1 of [0-9]+ clock gates behind an odd number of inverters.* FAIL$$,1)
 	DATABASE=$(abspath $(CLOCK_TREE_DATABASE)) OUT=$(abspath $(BAD)/gate_slew.odb) FAULT=gate-slew \
 	  $(CHECK_ROUTER) -log $(BAD)/gate_slew_copy.log $(abspath scripts/broken_database.tcl) > /dev/null
 	@$(call expect_failure,$(call clock_check,$(BAD)/gate_slew.odb,tt_025C_1v80,$(BAD)/gate_slew.log,),$(BAD)/gate_slew.txt,^clock gates tt_025C_1v80 slew [0-9.]+ ns limit 0.150. worst of [0-9]+ clock pins .* FAIL$$)
