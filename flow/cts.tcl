@@ -45,6 +45,34 @@ proc crossing_gap {} {
   return [expr {[lindex $means 0] - [lindex $means 1]}]
 }
 
+# With HOST_CHAIN_REFERENCE=check the chain is sized on the figure of the own clock check, which
+# the tree-stage budget reads: the late arrival at the registers of the CK_CORE to CK_HOST paths,
+# with that check's wire estimate. The flow's own figure took every register of the two units and
+# read 3.0's second placement 0.12 ns later than the check did.
+if {[info exists ::env(HOST_CHAIN_REFERENCE)] && $::env(HOST_CHAIN_REFERENCE) eq "check"} {
+  source [file join [file dirname [info script]] .. scripts clock_network.tcl]
+  proc crossing_gap {} {
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock -layer met3
+    estimate_parasitics -placement
+    set crossing [crossing_registers CK_CORE CK_HOST]
+    set means {}
+    foreach clock {CK_CORE CK_HOST} {
+      set registers [clock_registers $clock]
+      set names [dict get $crossing $clock]
+      set total 0.0
+      foreach name $names {
+        set latest [lmap pin [dict get $registers $name] {get_property $pin arrival_max_rise}]
+        set total [expr {$total + [tcl::mathfunc::max {*}$latest]}]
+      }
+      lappend means [expr {$total / [llength $names]}]
+    }
+    set_wires
+    estimate_parasitics -placement
+    return [expr {[lindex $means 0] - [lindex $means 1]}]
+  }
+}
+
 set fence_x0 [expr {[[lindex [[$block findRegion crossing] getBoundaries] 0] xMin] / double($dbu)}]
 set host_net [[$block findBTerm CK_HOST] getNet]
 set host_chain {}

@@ -50,9 +50,18 @@ set centre_x1 $core_x0
 # stand at the macros, over the whole row, and hang on a tap or the middle's tree as their place
 # gives, like the macro pins that they clock.
 source [file join [file dirname [info script]] macro_gates.tcl]
+# SPAN_GATES_LEFT_OUT names the register gates that a release adds to the middle's gated groups.
+# They do not set the span, so that the taps keep the far sinks that they had before.
+set span_left_out {^$}
+if {[info exists ::env(SPAN_GATES_LEFT_OUT)] && $::env(SPAN_GATES_LEFT_OUT) ne ""} {
+  set span_left_out $::env(SPAN_GATES_LEFT_OUT)
+}
 foreach iterm [$core_net getITerms] {
   set inst [$iterm getInst]
   if {$macro_clock_gates && [macro_only_gate $inst]} {
+    continue
+  }
+  if {[regexp $span_left_out [$inst getName]]} {
     continue
   }
   if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
