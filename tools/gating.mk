@@ -67,3 +67,69 @@ gating-bench-%: $(GATING_SOURCE)/design.json $(GATING_STRICT_MODEL)
 	  || { tail -n 20 $(GATING_SIM)/$*.log; exit 1; }
 	@grep -h "^FIGURE" $(GATING_SIM)/$*.log | sed "s/^/bench $*: /" || true
 	@echo "bench $*: BENCH PASS"
+
+# LAYOUT
+# The released stages on 3.1's folder and netlist with 3.0's floorplan script, pin table, spare
+# plan, repair margins and leaf load. Two settings only 3.1 gives: the CK_HOST root chain is sized
+# on the own clock check's figure, and the register gates that 3.1 adds do not set the span of the
+# builder's middle. GATING_PLACE_DENSITY changes the placement density of the second placement.
+GATING_PLACE_DENSITY ?=
+GATING_NEW_GATES := [./]u_(load|word)_gate[./]u_cell
+GATING_INNER = $(MAKE) --no-print-directory FLOW_OUT=$(GATING_FLOW) PNR_NETLIST=$(GATING_NETLIST) \
+  PNR_SDC=$(GRADE_SDC_FUNC) SDC_FUNC=$(GRADE_SDC_FUNC) SDC_DIR=$(GATING_SDC_DIR) \
+  PNR_FLOORPLAN=flow/compact_floorplan.tcl PIN_TABLE=$(abspath $(COMPACT_PIN_TABLE)) \
+  SPARE_PLAN=$(abspath $(GRADE_SPARES)) ECO_SETUP_MARGIN=$(GRADE_ECO_MARGIN) \
+  CLOCK_GATE_DRIVERS=1 MACRO_CLOCK_GATES=1 MACRO_GATE_TAPS=1 ECO_HOLD_MARGIN=$(LP_ECO_HOLD_MARGIN) \
+  ECO_CAP_MARGIN=$(LP_ECO_CAP_MARGIN) PLACE_DENSITY=$(GATING_PLACE_DENSITY) LEAF_LOAD=$(COMPACT_LEAF_LOAD) \
+  HOST_CHAIN_REFERENCE=check SPAN_GATES_LEFT_OUT='$(GATING_NEW_GATES)'
+
+$(GATING_SDC_DIR)/$(TOP).func.sdc: $(GRADE_SDC_FUNC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(GATING_SDC_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: gating-floorplan gating-place gating-cts gating-route gating-final gating-gds gating-views gating-picture
+gating-floorplan: $(GATING_NETLIST) $(GATING_SDC_COPIES)
+	$(GATING_INNER) floorplan
+gating-place: $(GATING_NETLIST) $(GATING_SDC_COPIES)
+	$(GATING_INNER) place
+gating-cts: $(GATING_NETLIST) $(GATING_SDC_COPIES)
+	$(GATING_INNER) cts
+gating-route: $(GATING_NETLIST) $(GATING_SDC_COPIES)
+	$(GATING_INNER) route
+gating-final: $(GATING_NETLIST) $(GATING_SDC_COPIES)
+	$(GATING_INNER) final
+gating-gds: $(GATING_NETLIST) $(GATING_SDC_COPIES)
+	$(GATING_INNER) gds
+gating-views: $(GATING_NETLIST) $(GATING_SDC_COPIES)
+	$(GATING_INNER) views
+
+# EQUIVALENCE
+# eqcheck of the placed netlist (GATING_EQ_NETLIST names another stage) against 3.1's RTL, with
+# 3.1's synthesis stages
+GATING_EQ_NETLIST ?= $(GATING_FLOW)/3_place.v
+.PHONY: gating-equivalence
+gating-equivalence: $(GATING_NETLIST)
+	$(MAKE) --no-print-directory EQ_NETLIST=$(GATING_EQ_NETLIST) EQ_DIR=$(GATING_DIR)/eq SYNTH_NETLIST=$(GATING_NETLIST) \
+	  SYNTH_STAGES=$(GATING_SYNTH)/stages RTL="$(GATING_RTL)" -o $(GATING_NETLIST) equivalence
+
+# OWN CHECKS
+# The checks of tools/checks.mk on 3.1's folder, sources, constraints and period, with 3.0's
+# utilization target. CHECK_ variables on the command line pick the stage.
+GATING_CHECKS = $(MAKE) --no-print-directory FLOW_OUT=$(GATING_FLOW) PNR_NETLIST=$(GATING_NETLIST) \
+  SDC_FUNC=$(GRADE_SDC_FUNC) SDC_DIR=$(GATING_SDC_DIR) CHECKS_OUT=$(GATING_DIR)/checks RTL="$(GATING_RTL)" \
+  BENCH="$(GATING_BENCH)" LANES16_PERIOD=$(GRADE_PERIOD) BUILD=$(BUILD) UTILIZATION_TARGET=$(COMPACT_UTILIZATION_TARGET) \
+  -o $(GATING_NETLIST)
+GATING_PLACED_CHECKS = CHECK_NETLIST=$(GATING_FLOW)/3_place.v CHECK_DEF=$(GATING_FLOW)/3_place.def \
+  CHECK_FLOORPLAN_DEF=$(GATING_FLOW)/2_1_floorplan.def
+GATING_FINAL_CHECKS = CHECK_NETLIST=$(GATING_FLOW)/6_final.v CHECK_DATABASE=$(GATING_FLOW)/6_final.odb \
+  CHECK_DEF=$(GATING_FLOW)/6_final.def CHECK_FLOORPLAN_DEF=$(GATING_FLOW)/2_1_floorplan.def
+
+gating-placed-%: $(GATING_NETLIST) $(GATING_SDC_COPIES)
+	$(GATING_CHECKS) $(GATING_PLACED_CHECKS) $*
+
+gating-final-%:
+	$(GATING_CHECKS) $(GATING_FINAL_CHECKS) $*
