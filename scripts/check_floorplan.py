@@ -247,12 +247,70 @@ def compact_macros(components, cells, core, parts, scale):
     return True
 
 
+# AGAINST A RELEASED LAYOUT
+def macro_places(text):
+    places = {}
+    for match in re.finditer(r"^\s*- (\S+) (sky130_sram_\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)",
+                             text, re.M):
+        name, _, x, y, orient = match.groups()
+        places[plain(name)] = (int(x), int(y), orient)
+    return places
+
+
+def straps(text):
+    found = {}
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not special:
+        return found
+    for entry in special.group(1).split(";"):
+        net = re.search(r"^\s*- (\S+)", entry, re.M)
+        if not net:
+            continue
+        for layer, x0, y0, x1, y1 in re.findall(r"(met[45]) \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                                entry):
+            if layer == "met4" and x0 == x1:
+                found.setdefault((net.group(1), layer), set()).add(int(x0))
+            elif layer == "met5" and y0 == y1:
+                found.setdefault((net.group(1), layer), set()).add(int(y0))
+    return found
+
+
+def pitch_and_offset(places, scale):
+    ordered = sorted(places)
+    steps = {b - a for a, b in zip(ordered, ordered[1:])}
+    return (min(steps) / scale if steps else 0.0), ordered[0] / scale
+
+
+def compare_reference(text, reference_path, scale):
+    reference = open(reference_path).read()
+    ours, theirs = macro_places(text), macro_places(reference)
+    if not theirs:
+        fail(f"no macros in the reference {reference_path}")
+    for name in sorted(set(ours) | set(theirs)):
+        if ours.get(name) != theirs.get(name):
+            fail(f"macro {name} at {ours.get(name)}, the reference has {theirs.get(name)}")
+    print(f"macros against the reference: {len(theirs)} compared")
+    ours, theirs = straps(text), straps(reference)
+    if not theirs:
+        fail(f"no met4 or met5 straps in the reference {reference_path}")
+    for key in sorted(set(ours) | set(theirs)):
+        net, layer = key
+        if ours.get(key) != theirs.get(key):
+            moved = sorted(ours.get(key, set()) ^ theirs.get(key, set()))
+            fail(f"{layer} straps of {net} differ from the reference at {[v / scale for v in moved[:4]]}")
+        else:
+            pitch, offset = pitch_and_offset(theirs[key], scale)
+            print(f"{layer} straps of {net}: {len(theirs[key])}, pitch {pitch:.2f} um, first at {offset:.2f} um, "
+                  f"as in the reference")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef", action="append")
     parser.add_argument("--plan", choices=sorted(FLOORPLAN_SCRIPTS), default="strip")
+    parser.add_argument("--reference", help="released DEF whose macro places and straps must be kept")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
@@ -321,6 +379,9 @@ def main():
                  f"{100 * COMPACT_UTILIZATION[1]:.0f}%")
     elif abs(utilization - UTILIZATION[0]) > UTILIZATION[1]:
         fail(f"utilization {100 * utilization:.1f}% is not near {100 * UTILIZATION[0]:.0f}%")
+
+    if args.reference:
+        compare_reference(text, args.reference, scale)
 
     # MACROS
     if args.plan == "compact":
