@@ -74,7 +74,7 @@ gating-bench-%: $(GATING_SOURCE)/design.json $(GATING_STRICT_MODEL)
 # on the own clock check's figure, and the register gates that 3.1 adds do not set the span of the
 # builder's middle. GATING_PLACE_DENSITY changes the placement density of the second placement.
 GATING_PLACE_DENSITY ?=
-GATING_NEW_GATES := [./]u_(load|word)_gate[./]u_cell
+GATING_NEW_GATES := [./]u_\w*(load|word)_gate[./]u_cell
 GATING_INNER = $(MAKE) --no-print-directory FLOW_OUT=$(GATING_FLOW) PNR_NETLIST=$(GATING_NETLIST) \
   PNR_SDC=$(GRADE_SDC_FUNC) SDC_FUNC=$(GRADE_SDC_FUNC) SDC_DIR=$(GATING_SDC_DIR) \
   PNR_FLOORPLAN=flow/compact_floorplan.tcl PIN_TABLE=$(abspath $(COMPACT_PIN_TABLE)) \
@@ -133,3 +133,32 @@ gating-placed-%: $(GATING_NETLIST) $(GATING_SDC_COPIES)
 
 gating-final-%:
 	$(GATING_CHECKS) $(GATING_FINAL_CHECKS) $*
+
+# LOAD ENABLE GROUPS
+# The measurement that chose 3.1's groups: every register group of 3.0 that shares a load enable,
+# from 3.0's final netlist and layout and its sign-off run's activity and instance power.
+GATING_TABLE_DIR := $(GATING_DIR)/table
+GATING_TABLE_BAD := $(GATING_TABLE_DIR)/bad
+GATING_TABLE_RUN := $(BUILD)/signoff/$(TOP)_compact
+GATING_TABLE = python3 scripts/gating_groups.py --netlist $(COMPACT_FLOW)/6_final.v --def $(COMPACT_FLOW)/6_final.def \
+  --report $(GATING_TABLE_RUN)/report.json --config signoff/$(TOP)_compact.toml
+
+.PHONY: gating-table gating-table-bad
+gating-table:
+	mkdir -p $(GATING_TABLE_DIR)
+	$(GATING_TABLE) --instances $(GATING_TABLE_RUN)/power/instances.tsv \
+	  --activity $(GATING_TABLE_RUN)/activity/activity.tcl --out $(GATING_TABLE_DIR)/groups_3_0.txt
+
+# Copies of 3.0's run in which the enable net of the table's top group has lost its activity lines,
+# or one scan flop has lost its row in the instance table.
+gating-table-bad: gating-table
+	rm -rf $(GATING_TABLE_BAD)
+	python3 scripts/broken_copy.py no-enable-activity --groups $(GATING_TABLE_DIR)/groups_3_0.txt \
+	  --netlist $(COMPACT_FLOW)/6_final.v --activity $(GATING_TABLE_RUN)/activity/activity.tcl \
+	  --out $(GATING_TABLE_BAD)/activity.tcl
+	@$(call expect_failure,$(GATING_TABLE) --instances $(GATING_TABLE_RUN)/power/instances.tsv \
+	  --activity $(GATING_TABLE_BAD)/activity.tcl,$(GATING_TABLE_BAD)/top_enable.txt,^gating groups: enable net [^ ]+ has no activity line \(driver pin [^ ]+\) FAIL$$)
+	python3 scripts/broken_copy.py missing-flop-row --table $(GATING_TABLE_RUN)/power/instances.tsv \
+	  --out $(GATING_TABLE_BAD)/instances.tsv
+	@$(call expect_failure,$(GATING_TABLE) --instances $(GATING_TABLE_BAD)/instances.tsv \
+	  --activity $(GATING_TABLE_RUN)/activity/activity.tcl,$(GATING_TABLE_BAD)/flop_row.txt,^gating groups: flop [^ ]+ has no row in [^ ]+/instances.tsv FAIL$$)
