@@ -117,9 +117,10 @@ if {$fault eq "gate-slew"} {
 # registers keep their edge while the gate's latch sees the inverted clock.
 if {$fault eq "gate-invert"} {
   set master [$db findMaster sky130_fd_sc_hd__clkinv_4]
+  set pattern [expr {[info exists ::env(GATE_PATTERN)] ? $::env(GATE_PATTERN) : {}}]
   set target ""
   foreach inst [$block getInsts] {
-    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && [regexp $pattern [$inst getName]]} {
       set target $inst
       break
     }
