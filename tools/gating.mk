@@ -162,3 +162,73 @@ gating-table-bad: gating-table
 	  --out $(GATING_TABLE_BAD)/instances.tsv
 	@$(call expect_failure,$(GATING_TABLE) --instances $(GATING_TABLE_BAD)/instances.tsv \
 	  --activity $(GATING_TABLE_RUN)/activity/activity.tcl,$(GATING_TABLE_BAD)/flop_row.txt,^gating groups: flop [^ ]+ has no row in [^ ]+/instances.tsv FAIL$$)
+
+# PICTURES
+# The whole block, and the new gates with their registers drawn over it, by OpenROAD from the DEF
+.PHONY: gating-picture
+gating-picture: $(GATING_NETLIST) $(GATING_SDC_COPIES)
+	$(GATING_INNER) pnr_picture
+	@$(MAKE) --no-print-directory $(GATING_FLOW)/6_final_gates.png
+
+$(GATING_FLOW)/6_final_gates.png: $(GATING_FLOW)/6_final.odb flow/gating_picture.tcl
+	FLOW_OUT=$(abspath $(GATING_FLOW)) GATE_PATTERN='$(GATING_NEW_GATES)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(PNR_SCRIPTS)/gating_picture.tcl
+
+# SECOND PLACEMENT
+# The same netlist placed at another density and laid out with the same scripts in a folder of its
+# own. Its tree stage is held to the tree-stage budget before routing, and its routed database to the
+# final limits by the own clock check.
+GATING_SECOND_DENSITY ?= 0.55
+GATING_SECOND := $(GATING_DIR)/second
+.PHONY: gating-second-cts gating-second gating-second-clock
+gating-second-cts: $(GATING_NETLIST) $(GATING_SDC_COPIES)
+	$(MAKE) --no-print-directory GATING_FLOW=$(GATING_SECOND)/flow GATING_PLACE_DENSITY=$(GATING_SECOND_DENSITY) gating-cts
+	$(MAKE) --no-print-directory GATING_FLOW=$(GATING_SECOND)/flow gating-clock-budget
+
+gating-second: gating-second-cts
+	$(MAKE) --no-print-directory GATING_FLOW=$(GATING_SECOND)/flow GATING_PLACE_DENSITY=$(GATING_SECOND_DENSITY) gating-route
+
+gating-second-clock: gating-second
+	$(MAKE) --no-print-directory FLOW_OUT=$(GATING_SECOND)/flow SDC_FUNC=$(GRADE_SDC_FUNC) \
+	  CHECKS_OUT=$(GATING_SECOND)/checks CHECK_DATABASE=$(GATING_SECOND)/flow/5_route.odb check-clock
+
+# SIGN-OFF
+# 3.1's own configuration on its final layout, whose frozen outline and pins come from 3.0's final
+# DEF, then the own checks, the gate enables on the extracted wires, the spare pool's check and the
+# equivalence of the final netlist.
+GATING_SIGNOFF := signoff run signoff/$(TOP)_gated.toml -j $(THREADS)
+
+.PHONY: gating-early gating-signoff gating-handoff gating-spares-check gating-macro-hold
+gating-early: gating-place
+	$(GATING_SIGNOFF) --early $(GATING_FLOW)/3_place.def --out $(GATING_DIR)/signoff/early
+
+gating-spares-check:
+	@$(MAKE) --no-print-directory SPARES_DEF=$(GATING_FLOW)/6_final.def SPARES_PLAN=$(GATING_FLOW)/spare_plan.txt \
+	  spares-check
+
+gating-signoff: gating-gds gating-views $(GATING_STRICT_MODEL) compact-gds
+	@status=0; \
+	$(GATING_SIGNOFF) || status=1; \
+	$(GATING_CHECKS) $(GATING_FINAL_CHECKS) checks || status=1; \
+	$(MAKE) --no-print-directory GATING_ENABLE_STAGE=6_final gating-enable-check || status=1; \
+	$(MAKE) --no-print-directory gating-spares-check || status=1; \
+	$(MAKE) --no-print-directory GATING_EQ_NETLIST=$(GATING_FLOW)/6_final.v gating-equivalence || status=1; \
+	exit $$status
+
+gating-handoff: gating-gds gating-views
+	$(GATING_INNER) HANDOFF=$(GATING_DIR)/handoff handoff
+
+# MACRO INPUT HOLD
+# A report, not a check, as for 3.0
+GATING_HOLD_SPEF ?= $(BUILD)/signoff/$(TOP)_gated/parasitics/ff_n40C_1v95.spef
+gating-macro-hold:
+	@$(call need_file,$(GATING_FLOW)/6_final.odb,final database)
+	@$(call need_file,$(GATING_HOLD_SPEF),ff parasitics)
+	@mkdir -p $(GATING_DIR)/checks
+	FLOW_OUT=$(abspath $(GATING_FLOW)) DATABASE=$(abspath $(GATING_FLOW)/6_final.odb) SDC=$(abspath $(GRADE_SDC_FUNC)) \
+	  SRAM_LIB=$(abspath $(GATING_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lib) CORNER=ff_n40C_1v95 \
+	  SPEF=$(abspath $(GATING_HOLD_SPEF)) REPORT=$(abspath $(GATING_DIR)/checks/macro_hold_ff.txt) \
+	  laypnr -threads 4 -no_init -no_splash -exit -log $(GATING_DIR)/checks/macro_hold_ff.log \
+	  $(abspath scripts/macro_hold.tcl) > /dev/null
+	@cat $(GATING_DIR)/checks/macro_hold_ff.txt
+	@! grep -q "FAIL$$" $(GATING_DIR)/checks/macro_hold_ff.txt
