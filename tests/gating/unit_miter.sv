@@ -1,0 +1,43 @@
+// Unit of 3.0 against its gated copy of 3.1 from one reset, other inputs free and shared.
+module unit_proof_miter (
+  input logic clock,
+  input logic reset_n
+);
+
+  // Each reset pin stays low for at least 16 CK_CORE cycles. The proof assumes one cycle of the
+  // unit's clock, and the reset is free after it, like every other input.
+  localparam int RESET_CYCLES = 1;
+
+  logic [4:0] cycle = '0;
+  logic       mismatch;
+
+  always_ff @(posedge clock) begin
+    if (cycle != '1) begin
+      cycle <= cycle + 5'd1;
+    end
+  end
+
+  // The proof script renames the unit's clock and reset of the proven side to clk and rst_n, and
+  // gives the miter's other inputs free values that both copies see.
+  unit_miter u_miter (
+    .clk     (clock),
+    .rst_n   (reset_n),
+    .trigger (mismatch)
+  );
+
+  // RESET AND START STATE
+  always_comb begin
+    if (cycle < RESET_CYCLES) begin
+      assume (!reset_n);
+    end
+    if (cycle == '0) begin
+      assume (!mismatch);
+    end
+  end
+
+  // NEXT-STATE EQUALITY
+  always_comb begin
+    assert (!mismatch);
+  end
+
+endmodule
