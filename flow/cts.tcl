@@ -43,7 +43,7 @@ if {[info exists ::env(CLOCK_GATE_DRIVERS)] && $::env(CLOCK_GATE_DRIVERS) == 1} 
 # mean by more than half a pad gets a small pad in front of its clock pin, one a round.
 if {[info exists ::env(GATE_BALANCE_PATTERN)] && $::env(GATE_BALANCE_PATTERN) ne ""} {
   set gate_pad_master sky130_fd_sc_hd__clkbuf_4
-  set gate_pad_step 0.15
+  set gate_pad_step 0.20
   set gate_pad_rounds 4
   set balanced_gates {}
   foreach inst [$block getInsts] {

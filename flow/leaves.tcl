@@ -185,6 +185,15 @@ proc split_leaves {} {
 # the 0.15 ns limit (R20). A design may give each such gate, once the trees are balanced, a driver
 # of its own beside it, of the same cell as the shared driver and fed from the same net, so that
 # the tree keeps its depth and its polarity.
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc isolate_clock_gates {} {
   set gates 0
   foreach inst [$::block getInsts] {
@@ -195,6 +204,13 @@ proc isolate_clock_gates {} {
       continue
     }
     set clock [$inst findITerm CLK]
+    # GATE_DRIVERS_LEFT_OUT names gates that stay on a leaf like a register, so that a small group's
+    # gate does not pay for a clkbuf_16 of its own (about 19 uW at tt). A gate that the builder hung
+    # on a net of the tree above the leaves still gets one, since that net's slew is a leaf driver's.
+    if {[info exists ::env(GATE_DRIVERS_LEFT_OUT)] && $::env(GATE_DRIVERS_LEFT_OUT) ne "" &&
+        [regexp $::env(GATE_DRIVERS_LEFT_OUT) [$inst getName]] && [leaf_net [$clock getNet]]} {
+      continue
+    }
     set net [$clock getNet]
     set driver [leaf_driver $net]
     set loads 0

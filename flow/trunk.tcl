@@ -292,12 +292,20 @@ if {$macro_clock_gates && !$macro_gate_taps} {
   lassign [latency_figures $core_net] target least most count
   puts [format "balance middle with padded macro gates: %d sinks, mean %.3f, %.3f to %.3f ns" $count $target $least $most]
 }
+# A release may pad with a smaller cell (BALANCE_PAD_CELL, with its delay as BALANCE_PAD_STEP in ns):
+# a pad drives only the next pad or the tap, and a clkbuf_16 there draws about 18 uW at tt.
+set pad_cell $trunk_cell
+set pad_step $balance_step
+if {[info exists ::env(BALANCE_PAD_CELL)] && $::env(BALANCE_PAD_CELL) ne ""} {
+  set pad_cell $::env(BALANCE_PAD_CELL)
+  set pad_step $::env(BALANCE_PAD_STEP)
+}
 set pad_count 0
 for {set round 0} {$round <= $balance_rounds} {incr round} {
   set padded 0
   foreach net $tap_nets {
     lassign [latency_figures $net] mean least most count
-    set pads [expr {max(0, int(floor(($target - $mean) / $balance_step + 0.5)))}]
+    set pads [expr {max(0, int(floor(($target - $mean) / $pad_step + 0.5)))}]
     puts [format "balance round %d %s: %d sinks, mean %.3f, %.3f to %.3f ns, %d pads" $round \
       [$net getName] $count $mean $least $most $pads]
     if {$pads == 0 || $round == $balance_rounds} {
@@ -307,7 +315,7 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
     lassign [$tap getLocation] x y
     $tap setDoNotTouch 0
     for {set pad 0} {$pad < $pads} {incr pad} {
-      insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [$tap getName]/A] \
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$tap getName]/A] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clock_core_pad -net_name clock_core_pad_net
       incr pad_count
