@@ -1,10 +1,13 @@
 # Setup of each clock gate enable at ss, on the extracted wires of a routed stage or the placement
 # estimate. A gate of true polarity closes its latch at the rising edge one period after the launch,
-# so its required time lies past the period; below one inverter it closes half a period earlier.
+# so its required time lies near the period plus its insertion. Below one inverter it closes half a
+# period earlier, which leaves the required time under 90% of the period for any insertion under
+# 40% of the period plus the setup and uncertainty.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner ss_100C_1v60
 set least_slack 0.2
+set least_required_share 0.9
 set failures 0
 
 proc verdict {line pass} {
@@ -65,7 +68,7 @@ proc run {} {
     set required [get_property $path required]
     set line [format "gate enable %s clock %s slack %.3f ns required %.2f ns period %.3f" $name \
       [get_name [lindex $clocks 0]] $slack $required $period]
-    if {$slack < $::least_slack || $required < $period} {
+    if {$slack < $::least_slack || $required < $::least_required_share * $period} {
       verdict $line 0
     }
     if {$worst eq "" || $slack < [lindex $worst 0]} {
@@ -77,8 +80,8 @@ proc run {} {
     puts [format "gate enables %d gates, worst slack %.3f ns from %s to %s, required %.2f ns period %.3f REPORTED" \
       [llength $gates] $slack $start $name $required $period]
   }
-  verdict [format "gate enables %d gates, least slack %.2f ns and a required time past the period" [llength $gates] \
-    $::least_slack] [expr {$::failures == 0}]
+  verdict [format "gate enables %d gates, least slack %.2f ns and a required time of %.0f%% of the period" \
+    [llength $gates] $::least_slack [expr {100 * $::least_required_share}]] [expr {$::failures == 0}]
 }
 
 if {[catch run message]} {
