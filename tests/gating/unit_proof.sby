@@ -7,7 +7,7 @@ timeout 600
 smtbmc yices
 
 [script]
-read_slang --no-implicit-memories {sources} --top {unit}_original --top {unit}_gated
+{read_boxes}read_slang --no-implicit-memories {sources} --top {unit}_original --top {unit}_gated
 proc
 flatten -nocleanup -noscopeinfo
 
@@ -21,12 +21,20 @@ chformal -remove
 # between a gate and its registers, which hide the gate from the pass until they are removed.
 select -assert-min 1 {unit}_gated/t:$dlatch
 opt_clean
+
+# A gate's latch has no defined input while its clock is high. The pass takes that input as the
+# enable at the rising edge, where the clock is low, so the undefined branch is dropped; on a clock
+# whose registers become free inputs it would otherwise shut the gate in any step.
+opt_expr -mux_undef */t:$dlatch %ci2:+[D,Y] */t:$mux %i
+select -assert-none */t:$dlatch %ci2:+[D,Y] */t:$mux %i
 formalff -declockgate
 opt_clean -purge
 select -assert-none */t:$dlatch
-select -assert-none */t:$*dff* {clock_ports} %co1:+[CLK] %d
-{other_clocks}
-opt -nosdff
+select -assert-none */t:$*dff* {clock_ports} %co1:+[CLK] %d{black_boxes}{other_clocks}
+
+# No enables are formed here, since their hold branches would turn undefined on named signals,
+# which the proof compares.
+opt -nosdff -nodffe
 
 # PAIRED SIGNALS
 # Every signal that both copies name alike is paired, and the gated copy's logic reads the
