@@ -195,8 +195,8 @@ gating-second-clock: gating-second
 
 # SIGN-OFF
 # 3.1's own configuration on its final layout, whose frozen outline and pins come from 3.0's final
-# DEF, then the own checks, the gate enables on the extracted wires, the spare pool's check and the
-# equivalence of the final netlist.
+# DEF, then the own checks, the gate enables on the extracted wires, the spare pool's check, the
+# equivalence of the final netlist and the unit proofs of the gates with every bad copy.
 GATING_SIGNOFF := signoff run signoff/$(TOP)_gated.toml -j $(THREADS)
 
 .PHONY: gating-early gating-signoff gating-handoff gating-spares-check gating-macro-hold
@@ -214,6 +214,7 @@ gating-signoff: gating-gds gating-views $(GATING_STRICT_MODEL) compact-gds
 	$(MAKE) --no-print-directory GATING_ENABLE_STAGE=6_final gating-enable-check || status=1; \
 	$(MAKE) --no-print-directory gating-spares-check || status=1; \
 	$(MAKE) --no-print-directory GATING_EQ_NETLIST=$(GATING_FLOW)/6_final.v gating-equivalence || status=1; \
+	$(MAKE) --no-print-directory -j4 proof-gating proof-gating-bad || status=1; \
 	exit $$status
 
 gating-handoff: gating-gds gating-views
@@ -233,3 +234,43 @@ gating-macro-hold:
 	  $(abspath scripts/macro_hold.tcl) > /dev/null
 	@cat $(GATING_DIR)/checks/macro_hold_ff.txt
 	@! grep -q "FAIL$$" $(GATING_DIR)/checks/macro_hold_ff.txt
+
+# UNIT PROOFS
+# Each gated unit of 3.1 against 3.0 by k-induction, one proof a unit and clock: every register of
+# the gated copy loads as the original's in every cycle. Each bad copy narrows one gate's enable
+# and must end in a counterexample from reset. The proofs are independent and run side by side
+# under make -j. Each runs its base case and induction in turn, and keeps out of make's job slots,
+# so that make -j4 runs four solvers at most.
+GATING_PROOF_DIR := $(BUILD)/proofs/gating
+GATING_UNITS := rsc_async_fifo rsc_input_port rsc_lag_correlator rsc_segment_buffer rsc_peak_unit rsc_result_port \
+  rsc_register_port_core rsc_register_port_host
+GATING_BAD := rsc_async_fifo:fifo-word-decode rsc_async_fifo:fifo-first-lap rsc_lag_correlator:preload-step \
+  rsc_segment_buffer:index-decode rsc_peak_unit:forward-slot rsc_result_port:hold-late \
+  rsc_register_port_core:table-data-read rsc_register_port_host:host-operand
+GATING_BAD_CASES := $(foreach pair,$(GATING_BAD),$(lastword $(subst :, ,$(pair))))
+GATING_CI_BAD := fifo-word-decode fifo-first-lap host-operand
+
+GATING_COPIES = python3 tests/gating/unit_copies.py --unit $(1) --original $(COMPACT_SOURCE)/rtl \
+  --gated $(GATING_SOURCE)/rtl --out $(GATING_PROOF_DIR)/$(1)/$(2)$(if $(3), --narrow $(3))
+GATING_PROOF = MAKEFLAGS= timeout 660 sby -f -j 1 -d $(GATING_PROOF_DIR)/$(1)/$(2)/run \
+  $(GATING_PROOF_DIR)/$(1)/$(2)/unit_proof.sby
+gating_unit = $(firstword $(subst :, ,$(filter %:$(1),$(GATING_BAD))))
+gating_proof = $(call GATING_COPIES,$(1),good) && \
+  { $(call GATING_PROOF,$(1),good) > $(GATING_PROOF_DIR)/$(1)/good.log 2>&1; status=$$?; \
+  grep -E 'summary|DONE|ERROR' $(GATING_PROOF_DIR)/$(1)/good.log; \
+  [ $$status -eq 0 ] && grep -q 'summary: successful proof by k-induction' $(GATING_PROOF_DIR)/$(1)/good.log; }
+gating_proof_bad = $(call GATING_COPIES,$(1),$(2),$(2)) && \
+  $(call expect_failure,$(call GATING_PROOF,$(1),$(2)),$(GATING_PROOF_DIR)/$(1)/$(2).log,summary: counterexample trace \[basecase\])
+
+.PHONY: proof-gating proof-gating-bad proof-gating-ci-bad $(addprefix proof-gating-,$(GATING_UNITS)) \
+  $(addprefix proof-gating-bad-,$(GATING_BAD_CASES))
+proof-gating: $(addprefix proof-gating-,$(GATING_UNITS))
+proof-gating-bad: $(addprefix proof-gating-bad-,$(GATING_BAD_CASES))
+proof-gating-ci-bad: $(addprefix proof-gating-bad-,$(GATING_CI_BAD))
+
+$(addprefix proof-gating-,$(GATING_UNITS)): proof-gating-%: $(COMPACT_SOURCE)/design.json $(GATING_SOURCE)/design.json
+	@$(call gating_proof,$*)
+
+$(addprefix proof-gating-bad-,$(GATING_BAD_CASES)): proof-gating-bad-%: $(COMPACT_SOURCE)/design.json \
+  $(GATING_SOURCE)/design.json
+	@$(call gating_proof_bad,$(call gating_unit,$*),$*)
