@@ -281,16 +281,45 @@ def pitch_and_offset(places, scale):
     return (min(steps) / scale if steps else 0.0), ordered[0] / scale
 
 
+# A reference is a released DEF or the table that --write-reference makes of one.
+def write_reference(text, path, source):
+    with open(path, "w") as table:
+        table.write(f"# Macro places and met4 and met5 straps of {source}, in DEF units,\n")
+        table.write("# written by scripts/check_floorplan.py --write-reference\n")
+        for name, (x, y, orient) in sorted(macro_places(text).items()):
+            table.write(f"macro {name} {x} {y} {orient}\n")
+        for (net, layer), places in sorted(straps(text).items()):
+            table.write(f"strap {net} {layer} {' '.join(str(v) for v in sorted(places))}\n")
+
+
+def read_reference(path):
+    text = open(path).read()
+    if re.search(r"^DESIGN ", text, re.M):
+        return macro_places(text), straps(text)
+    places, found = {}, {}
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "macro" and len(words) == 5:
+            places[words[1]] = (int(words[2]), int(words[3]), words[4])
+        elif words[0] == "strap" and len(words) > 3:
+            found[(words[1], words[2])] = {int(v) for v in words[3:]}
+        else:
+            fail(f"{path}:{number}: unread reference line")
+    return places, found
+
+
 def compare_reference(text, reference_path, scale):
-    reference = open(reference_path).read()
-    ours, theirs = macro_places(text), macro_places(reference)
+    reference_places, reference_straps = read_reference(reference_path)
+    ours, theirs = macro_places(text), reference_places
     if not theirs:
         fail(f"no macros in the reference {reference_path}")
     for name in sorted(set(ours) | set(theirs)):
         if ours.get(name) != theirs.get(name):
             fail(f"macro {name} at {ours.get(name)}, the reference has {theirs.get(name)}")
     print(f"macros against the reference: {len(theirs)} compared")
-    ours, theirs = straps(text), straps(reference)
+    ours, theirs = straps(text), reference_straps
     if not theirs:
         fail(f"no met4 or met5 straps in the reference {reference_path}")
     for key in sorted(set(ours) | set(theirs)):
@@ -310,8 +339,13 @@ def main():
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef", action="append")
     parser.add_argument("--plan", choices=sorted(FLOORPLAN_SCRIPTS), default="strip")
-    parser.add_argument("--reference", help="released DEF whose macro places and straps must be kept")
+    parser.add_argument("--reference", help="released DEF, or its table, whose macro places and straps must be kept")
+    parser.add_argument("--write-reference", help="write the table of --def's macro places and straps and stop")
     args = parser.parse_args()
+    if args.write_reference:
+        write_reference(open(args.def_file).read(), args.write_reference, args.def_file)
+        print(f"wrote {args.write_reference}")
+        sys.exit(0)
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
     lefs = args.lef or [os.path.join(kit, "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef"),
