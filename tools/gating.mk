@@ -213,6 +213,7 @@ gating-signoff: gating-gds gating-views $(GATING_STRICT_MODEL) compact-gds
 	$(GATING_CHECKS) $(GATING_FINAL_CHECKS) checks || status=1; \
 	$(MAKE) --no-print-directory GATING_ENABLE_STAGE=6_final gating-enable-check || status=1; \
 	$(MAKE) --no-print-directory gating-spares-check || status=1; \
+	$(MAKE) --no-print-directory gating-reference-check gating-floorplan-check || status=1; \
 	$(MAKE) --no-print-directory GATING_EQ_NETLIST=$(GATING_FLOW)/6_final.v gating-equivalence || status=1; \
 	$(MAKE) --no-print-directory -j4 proof-gating proof-gating-bad || status=1; \
 	exit $$status

@@ -4,20 +4,28 @@
 # setup of the new gates' enables. They read the stages that the gating targets leave.
 GATING_CHECK_DIR := $(GATING_DIR)/checks
 GATING_CHECK_BAD := $(GATING_CHECK_DIR)/bad
+# 3.0's macro places and straps, as the committed table that scripts/check_floorplan.py wrote from
+# 3.0's final DEF; gating-reference-check writes it again from that DEF and compares.
+GATING_REFERENCE := constraints/$(TOP)_compact.floorplan
 GATING_REFERENCE_DEF := $(COMPACT_FLOW)/6_final.def
 GATING_CHECK_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(GATING_FLOW) SDC_FUNC=$(GRADE_SDC_FUNC) \
   SDC_DIR=$(GATING_SDC_DIR) CHECKS_OUT=$(GATING_CHECK_DIR) BUILD=$(BUILD)
-GATING_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --plan compact --flow flow --reference $(GATING_REFERENCE_DEF) --def
+GATING_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --plan compact --flow flow --reference $(GATING_REFERENCE) --def
 
 .PHONY: gating-floorplan-check gating-floorplan-check-bad gating-utilization-check gating-clock-budget \
-  gating-enable-check gating-enable-check-bad
+  gating-enable-check gating-enable-check-bad gating-reference-check
 
 # FLOORPLAN, PINS, MACROS AND STRAPS
 gating-floorplan-check:
 	@$(call need_file,$(GATING_FLOW)/3_place.def,placed DEF)
-	@$(call need_file,$(GATING_REFERENCE_DEF),3.0 final DEF)
 	$(GATING_FLOORPLAN_CHECK) $(GATING_FLOW)/3_place.def
 	python3 scripts/pin_table.py --def $(GATING_FLOW)/3_place.def --table $(COMPACT_PIN_TABLE) --check
+
+gating-reference-check:
+	@$(call need_file,$(GATING_REFERENCE_DEF),3.0 final DEF)
+	@mkdir -p $(GATING_CHECK_DIR)
+	python3 scripts/check_floorplan.py --def $(GATING_REFERENCE_DEF) --write-reference $(GATING_CHECK_DIR)/compact.floorplan
+	cmp $(GATING_CHECK_DIR)/compact.floorplan $(GATING_REFERENCE) && echo "3.0 floorplan table matches 3.0's final DEF"
 
 # One macro a site east of 3.0's place, and one met4 strap shifted by a site. Each must be the only
 # fault of its copy.
