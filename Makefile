@@ -39,6 +39,7 @@ include tools/lp_model.mk
 include tools/compact.mk
 include tools/compact_checks.mk
 include tools/gating.mk
+include tools/gating_checks.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
@@ -49,8 +50,8 @@ early: $(FLOW_OUT)/3_place.odb
 # A copy of the placed design with one segment macro turned, which the floorplan check must refuse.
 floorplan_check_bad: $(FLOW_OUT)/3_place.odb
 	mkdir -p $(BUILD)/flow_bad
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r'(- u_segbuf[./]u_ref1[./]u_macro \S+ \+ \w+ \( -?\d+ -?\d+ \)) FS', r'\1 N', t); assert n==1; open(sys.argv[2],'w').write(t)" \
-	  $(FLOW_OUT)/3_place.def $(BUILD)/flow_bad/3_place.def
+	python3 scripts/broken_copy.py turned-macro --def $(FLOW_OUT)/3_place.def --macro u_segbuf.u_ref1 --from FS --to N \
+	  --out $(BUILD)/flow_bad/3_place.def
 	! python3 scripts/check_floorplan.py --def $(BUILD)/flow_bad/3_place.def --flow flow > $(BUILD)/flow_bad/check.log 2>&1
 	grep -q "FAIL: u_segbuf.u_ref1 has orientation N" $(BUILD)/flow_bad/check.log
 	@echo "floorplan check refused the turned macro"
@@ -162,14 +163,13 @@ spares-check-bad:
 	@$(call need_file,$(SPARES_DEF),spare DEF)
 	@$(call need_file,$(SPARES_PLAN),spare plan)
 	mkdir -p $(SPARES_BAD)
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r'(- in_valid \( PIN in_valid \))', r'\1 ( spare_input_nand2_0 Y )', t); assert n==1; open(sys.argv[2],'w').write(t)" \
-	  $(SPARES_DEF) $(SPARES_BAD)/spare_output.def
+	python3 scripts/broken_copy.py spare-output --def $(SPARES_DEF) --spare spare_input_nand2_0 --pin Y --net in_valid \
+	  --out $(SPARES_BAD)/spare_output.def
 	@$(call expect_failure,python3 scripts/spare_list.py --def $(SPARES_BAD)/spare_output.def --plan $(SPARES_PLAN) --check,$(SPARES_BAD)/spare_output.txt,^spare spare_input_nand2_0: output Y drives net in_valid FAIL$$)
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r'\n *- spare_peak_mux2_0 [^;]*;', '', t); t,m=re.subn(r' \( spare_peak_mux2_0 \w+ \)', '', t); assert n==1 and m>0; open(sys.argv[2],'w').write(t)" \
-	  $(SPARES_DEF) $(SPARES_BAD)/spare_missing.def
+	python3 scripts/broken_copy.py missing-spare --def $(SPARES_DEF) --spare spare_peak_mux2_0 --out $(SPARES_BAD)/spare_missing.def
 	@$(call expect_failure,python3 scripts/spare_list.py --def $(SPARES_BAD)/spare_missing.def --plan $(SPARES_PLAN) --check,$(SPARES_BAD)/spare_missing.txt,^spare spare_peak_mux2_0 \(sky130_fd_sc_hd__mux2_2\) is missing FAIL$$)
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r' \( spare_input_dfrtp_0 D \)', '', t); t,m=re.subn(r'(- in_valid \( PIN in_valid \))', r'\1 ( spare_input_dfrtp_0 D )', t); assert n==1 and m==1; open(sys.argv[2],'w').write(t)" \
-	  $(SPARES_DEF) $(SPARES_BAD)/spare_flop.def
+	python3 scripts/broken_copy.py moved-spare-input --def $(SPARES_DEF) --spare spare_input_dfrtp_0 --pin D --net in_valid \
+	  --out $(SPARES_BAD)/spare_flop.def
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(SPARES_BAD)/spare_flop.def --flow flow,$(SPARES_BAD)/spare_flop.txt,FAIL: 1 flops have no scan twin. such as spare_input_dfrtp_0)
 
 # On a metal ECO's database and its list, one copy leaves the first input of the first taken spare
@@ -179,11 +179,10 @@ spares-check-taken-bad:
 	@$(call need_file,$(SPARES_PLAN),spare plan)
 	@$(call need_file,$(SPARES_TAKEN),taken spare list)
 	mkdir -p $(SPARES_BAD)
-	python3 -c "import re,sys; w=[l.split() for l in open(sys.argv[2]) if l.startswith('taken ')][0]; n,p,r=w[1],w[3].split('=')[0],w[1].split('_')[1]; assert p not in ('X','Y','Q'); t=open(sys.argv[1]).read(); t,a=re.subn(r' \( '+n+' '+p+r' \)', '', t); t,b=re.subn(r'(\n *- spare_'+r+r'_low_\d+ )', r'\1( '+n+' '+p+' ) ', t, count=1); assert a==1 and b==1; open(sys.argv[3],'w').write(t)" \
-	  $(SPARES_DEF) $(SPARES_TAKEN) $(SPARES_BAD)/taken_tied.def
+	python3 scripts/broken_copy.py tied-taken-spare --def $(SPARES_DEF) --taken $(SPARES_TAKEN) --out $(SPARES_BAD)/taken_tied.def
 	@$(call expect_failure,python3 scripts/spare_list.py --def $(SPARES_BAD)/taken_tied.def --plan $(SPARES_PLAN) --check --taken $(SPARES_TAKEN),$(SPARES_BAD)/taken_tied.txt,^taken spare spare_[a-z0-9_]+: input [A-Z0-9]+ is on the tie net spare_[a-z]+_low_[0-9]+ FAIL$$)
-	python3 -c "import sys; t=[l for l in open(sys.argv[2]) if l.startswith('taken ')]; w=t[0].split(); names={l.split()[1] for l in t}; s=[l.split()[1] for l in open(sys.argv[1]) if l.startswith('spare ') and l.split()[2]==w[2] and l.split()[1] not in names][0]; open(sys.argv[3],'w').writelines(t+[' '.join(['taken',s]+w[2:])+'\n'])" \
-	  $(SPARES_PLAN) $(SPARES_TAKEN) $(SPARES_BAD)/taken_free_list.txt
+	python3 scripts/broken_copy.py free-spare-taken --plan $(SPARES_PLAN) --taken $(SPARES_TAKEN) \
+	  --out $(SPARES_BAD)/taken_free_list.txt
 	@$(call expect_failure,python3 scripts/spare_list.py --def $(SPARES_DEF) --plan $(SPARES_PLAN) --check --taken $(SPARES_BAD)/taken_free_list.txt,$(SPARES_BAD)/taken_free.txt,^taken spare spare_[a-z0-9_]+: listed as taken but free in the DEF FAIL$$,3)
 
 # HAND-OFF VIEWS
@@ -231,14 +230,13 @@ power-report-bad:
 	  for file in $(POWER_INPUTS); do ln -s $(abspath $(POWER_RUN))/$$file $(POWER_BAD)/$$copy/$$file; done; \
 	done
 	rm $(POWER_BAD)/cut_row/power/instances.tsv $(POWER_BAD)/no_macro/report.json $(POWER_BAD)/high_total/report.json
-	python3 -c "import sys; rows=open(sys.argv[1]).readlines(); rows[1000]=rows[1000].rsplit('\t', 1)[0]+'\n'; open(sys.argv[2], 'w').writelines(rows)" \
-	  $(POWER_RUN)/power/instances.tsv $(POWER_BAD)/cut_row/power/instances.tsv
+	python3 scripts/broken_copy.py cut-row --table $(POWER_RUN)/power/instances.tsv --line 1001 \
+	  --out $(POWER_BAD)/cut_row/power/instances.tsv
 	@$(call expect_failure,$(POWER_REPORT) $(POWER_BAD)/cut_row,$(POWER_BAD)/cut_row.txt,instances.tsv line 1001: 5 fields where 6 are expected FAIL$$)
-	python3 -c "import json,sys; r=json.load(open(sys.argv[1])); [f.pop('macro_power_mw') for f in (r['figures'], r['checks']['power']['figures'])]; json.dump(r, open(sys.argv[2], 'w'))" \
-	  $(POWER_RUN)/report.json $(POWER_BAD)/no_macro/report.json
+	python3 scripts/broken_copy.py no-macro-power --report $(POWER_RUN)/report.json --out $(POWER_BAD)/no_macro/report.json
 	@$(call expect_failure,$(POWER_REPORT) $(POWER_BAD)/no_macro,$(POWER_BAD)/no_macro.txt,report.json: figure macro_power_mw is missing FAIL$$)
-	python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['figures']['power_mw']*=1.02; r['checks']['power']['figures']['power_mw']['value']=r['figures']['power_mw']; json.dump(r, open(sys.argv[2], 'w'))" \
-	  $(POWER_RUN)/report.json $(POWER_BAD)/high_total/report.json
+	python3 scripts/broken_copy.py high-power-total --report $(POWER_RUN)/report.json --factor 1.02 \
+	  --out $(POWER_BAD)/high_total/report.json
 	@$(call expect_failure,$(POWER_REPORT) $(POWER_BAD)/high_total,$(POWER_BAD)/high_total.txt,^clock \+ sequential \+ combinational \+ macro [0-9.]+ mW against power_mw [0-9.]+ mW.* FAIL$$)
 
 # RELEASE RUNS
@@ -290,3 +288,44 @@ proof-mutant-98: $(COMPACT_SOURCE)/design.json
 proof-mutant-98-bad: $(COMPACT_SOURCE)/design.json
 	$(call MUTANT98_COPIES,bad,stuck-1)
 	@$(call expect_failure,$(call MUTANT98_PROOF,bad),$(MUTANT98_DIR)/bad.log,summary: counterexample trace \[basecase\])
+
+# Mutants 95 and 102 of 3.0's draw, by the same kind of proof (tests/mutants). Each bad input is
+# the same proof on a copy with another change, which must end in a counterexample from reset.
+MUTANT_PROOFS := $(BUILD)/proofs
+mutant_copies = python3 tests/mutants/copies.py --source $(COMPACT_SOURCE)/rtl/$(1).sv --out $(MUTANT_PROOFS)/$(2) $(3)
+mutant_proof = MUTANT_SOURCE=$(COMPACT_SOURCE)/rtl MUTANT_COPIES=$(MUTANT_PROOFS)/$(1) \
+  timeout 960 sby -f -d $(MUTANT_PROOFS)/$(1)/run tests/mutants/$(2).sby $(3)
+
+# proof_holds: folder, proof, task
+proof_holds = mkdir -p $(MUTANT_PROOFS)/$(1) && $(call mutant_proof,$(1),$(2),$(3)) > $(MUTANT_PROOFS)/$(1).log 2>&1; \
+  status=$$?; grep -E 'summary|DONE|ERROR' $(MUTANT_PROOFS)/$(1).log; \
+  [ $$status -eq 0 ] && grep -q 'summary: successful proof by k-induction' $(MUTANT_PROOFS)/$(1).log
+
+# proof_fails: folder, proof, task
+proof_fails = $(call expect_failure,$(call mutant_proof,$(1),$(2),$(3)),$(MUTANT_PROOFS)/$(1).log,summary: counterexample trace \[basecase\])
+
+.PHONY: proof-mutant-95 proof-mutant-95-bad proof-mutant-102 proof-mutant-102-bad
+
+# Mutant 95: the clock enable of lane group 1 without the term of the accumulate stage. The bad
+# input drops the term of the operand stage instead.
+proof-mutant-95: $(COMPACT_SOURCE)/design.json
+	$(call mutant_copies,rsc_lag_correlator,mutant95/good,--change dropped-term --group 1 --stage ACCUMULATE_STAGE)
+	$(call proof_holds,mutant95/good,mutant95)
+
+proof-mutant-95-bad: $(COMPACT_SOURCE)/design.json
+	$(call mutant_copies,rsc_lag_correlator,mutant95/bad,--change dropped-term --group 1 --stage OPERAND_STAGE)
+	@$(call proof_fails,mutant95/bad,mutant95)
+
+# Mutant 102: fraction_negative loaded in finish steps 1 to 23 instead of step 0. Its proof assumes
+# the lag spacing that a proof of the correlator gives. The bad inputs load the sign in every
+# cycle, and run the correlator with passes of 16 cycles.
+proof-mutant-102: $(COMPACT_SOURCE)/design.json
+	$(call mutant_copies,rsc_peak_unit,mutant102/good,--change inverted-condition --register fraction_negative)
+	$(call proof_holds,mutant102/good,mutant102)
+	$(call proof_holds,mutant102/spacing,lag_spacing,proof)
+
+proof-mutant-102-bad: $(COMPACT_SOURCE)/design.json
+	$(call mutant_copies,rsc_peak_unit,mutant102/bad,--change every-cycle --register fraction_negative)
+	@$(call proof_fails,mutant102/bad,mutant102)
+	$(call mutant_copies,rsc_lag_correlator,mutant102/spacing_bad,--change short-pass)
+	@$(call proof_fails,mutant102/spacing_bad,lag_spacing,bad)
