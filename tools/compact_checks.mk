@@ -26,14 +26,14 @@ compact-floorplan-check:
 compact-floorplan-check-bad:
 	@$(call need_file,$(COMPACT_FLOW)/3_place.def,placed DEF)
 	@mkdir -p $(COMPACT_CHECK_BAD)
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r'(- u_segbuf[./]u_ref2[./]u_macro \S+ \+ \w+ \( -?\d+ -?\d+ \)) N ', r'\1 FS ', t); assert n==1; open(sys.argv[2],'w').write(t)" \
-	  $(COMPACT_FLOW)/3_place.def $(COMPACT_CHECK_BAD)/turned.def
+	python3 scripts/broken_copy.py turned-macro --def $(COMPACT_FLOW)/3_place.def --macro u_segbuf.u_ref2 --from N --to FS \
+	  --out $(COMPACT_CHECK_BAD)/turned.def
 	@$(call expect_failure,$(COMPACT_FLOORPLAN_CHECK) $(COMPACT_CHECK_BAD)/turned.def,$(COMPACT_CHECK_BAD)/turned.txt,^FAIL: u_segbuf.u_ref2 has orientation FS)
 	@test $$(grep -c '^FAIL: ' $(COMPACT_CHECK_BAD)/turned.txt) -eq 1 || { echo "the turned macro was not the only fault"; exit 1; }
 	python3 scripts/broken_copy.py rows --def $(COMPACT_FLOW)/3_place.def --out $(COMPACT_CHECK_BAD)/rows_place.def
 	@$(call expect_failure,$(COMPACT_FLOORPLAN_CHECK) $(COMPACT_CHECK_BAD)/rows_place.def,$(COMPACT_CHECK_BAD)/rows_place.txt,^FAIL: utilization [0-9.]+% is outside 59 to 61%)
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r'(- res_valid \+ NET [^;]*?\+ PLACED \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 460), t); assert n==1; open(sys.argv[2],'w').write(t)" \
-	  $(COMPACT_FLOW)/3_place.def $(COMPACT_CHECK_BAD)/moved_pin.def
+	python3 scripts/broken_copy.py moved-pin --def $(COMPACT_FLOW)/3_place.def --pin res_valid --east 460 \
+	  --out $(COMPACT_CHECK_BAD)/moved_pin.def
 	@$(call expect_failure,python3 scripts/pin_table.py --def $(COMPACT_CHECK_BAD)/moved_pin.def --table $(COMPACT_PIN_TABLE) --check,$(COMPACT_CHECK_BAD)/moved_pin.txt,^FAIL: pin res_valid at)
 
 # UTILIZATION
@@ -46,8 +46,8 @@ compact-utilization-check:
 compact-utilization-check-bad:
 	@$(COMPACT_CHECK_MAKE) $(COMPACT_UTILIZATION_PLAN) CHECK_FLOORPLAN_DEF=$(COMPACT_FLOW)/2_1_floorplan.def check-utilization-bad
 	@mkdir -p $(COMPACT_CHECK_BAD)
-	python3 -c "import sys; lines=open(sys.argv[1]).read().split('\n'); rows=[int(l.split()[4]) for l in lines if l.startswith('ROW ')]; top=max(rows)-0.02*(max(rows)-min(rows)); open(sys.argv[2],'w').write('\n'.join(l for l in lines if not (l.startswith('ROW ') and int(l.split()[4]) > top)))" \
-	  $(COMPACT_FLOW)/2_1_floorplan.def $(COMPACT_CHECK_BAD)/north_rows.def
+	python3 scripts/broken_copy.py north-rows --def $(COMPACT_FLOW)/2_1_floorplan.def --share 0.02 \
+	  --out $(COMPACT_CHECK_BAD)/north_rows.def
 	@$(call expect_failure,python3 scripts/utilization.py --def $(COMPACT_CHECK_BAD)/north_rows.def --floorplan --target $(COMPACT_UTILIZATION_TARGET) --tolerance $(COMPACT_UTILIZATION_TOLERANCE),$(COMPACT_CHECK_BAD)/north_rows.txt,^utilization north_rows [0-9.]+ % .* FAIL$$,1)
 
 # CLOCK TREES AT THE TREE STAGE

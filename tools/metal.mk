@@ -172,11 +172,11 @@ metal-wiring-check:
 metal-wiring-check-bad:
 	@$(call need_file,$(METAL_FLOW)/6_final.def,2.1 DEF)
 	mkdir -p $(METAL_DIR)/checks/bad
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); t,n=re.subn(r'(\n    - clknet_leaf_1_CK_HOST [^;]*?\+ ROUTED \w+ \( )(\d+)', lambda m: m.group(1)+str(int(m.group(2))+460), t, count=1); assert n==1; open(sys.argv[2],'w').write(t)" \
-	  $(METAL_FLOW)/6_final.def $(METAL_DIR)/checks/bad/clock_wire.def
+	python3 scripts/broken_copy.py moved-wire --def $(METAL_FLOW)/6_final.def --net clknet_leaf_1_CK_HOST --east 460 \
+	  --out $(METAL_DIR)/checks/bad/clock_wire.def
 	@$(call expect_failure,$(call metal_wiring,$(METAL_DIR)/checks/bad/clock_wire.def),$(METAL_DIR)/checks/bad/clock_wire.txt,^clock net clknet_leaf_1_CK_HOST has other wiring than in the start design FAIL$$)
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); m=re.search(r'\n    - (revision_\w+) [^;]*?\n      (?:\+ ROUTED|NEW) (met[123]) \( (\d+) (\d+) \)', t); assert m; a=m.start(2); t=t[:a]+'met4'+t[a+4:]; open(sys.argv[2],'w').write(t); print(m.group(1))" \
-	  $(METAL_FLOW)/6_final.def $(METAL_DIR)/checks/bad/held_layer.def
+	python3 scripts/broken_copy.py held-layer --def $(METAL_FLOW)/6_final.def --prefix revision_ --layer met4 \
+	  --out $(METAL_DIR)/checks/bad/held_layer.def
 	@$(call expect_failure,$(call metal_wiring,$(METAL_DIR)/checks/bad/held_layer.def),$(METAL_DIR)/checks/bad/held_layer.txt,^held layer met4 changed in [0-9]+ shapes FAIL$$)
 
 # EQUIVALENCE OF THE FINAL NETLIST

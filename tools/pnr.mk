@@ -51,7 +51,7 @@ $(FLOW_OUT)/2_2_pdn.odb: flow/pdn.tcl $(PNR_COMMON) $(FLOW_OUT)/2_1_floorplan.od
 $(FLOW_OUT)/3_place.odb: flow/place.tcl flow/macro_gates.tcl $(PNR_COMMON) $(FLOW_OUT)/2_2_pdn.odb
 	$(PNR_RUN) -log $(FLOW_OUT)/3_place.log $(PNR_SCRIPTS)/place.tcl
 
-$(FLOW_OUT)/4_cts.odb: flow/cts.tcl flow/trunk.tcl flow/leaves.tcl flow/macro_gates.tcl $(PNR_COMMON) $(FLOW_OUT)/3_place.odb $(SPARE_PLAN)
+$(FLOW_OUT)/4_cts.odb: flow/cts.tcl flow/host_chain.tcl flow/trunk.tcl flow/leaves.tcl flow/macro_gates.tcl $(PNR_COMMON) $(FLOW_OUT)/3_place.odb $(SPARE_PLAN)
 	$(PNR_RUN) -log $(FLOW_OUT)/4_cts.log $(PNR_SCRIPTS)/cts.tcl
 
 $(FLOW_OUT)/5_route.odb: flow/route.tcl $(PNR_COMMON) $(FLOW_OUT)/4_cts.odb
@@ -186,11 +186,8 @@ MODEL_CHECK_BAD := $(MODEL_CHECK_OUT)/bad
 model-check-bad:
 	@test -s $(MODEL_CHECK_MODELS)/$(TOP)_ss_100C_1v60.lib || { echo "no functional model at ss FAIL"; exit 1; }
 	@mkdir -p $(MODEL_CHECK_BAD)/models
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); a=t.index('pin(\"in_credit\")'); b=t.index('pin(',a+1); \
-	  g=t[a:b].split('timing() {'); k=[i for i in range(1,len(g)) if 'sdf_cond' not in g[i]][0]; \
-	  g[k]=re.sub(r'(cell_(rise|fall)\(\w+\) \{\s*values\()([^;]*)', lambda m: m.group(1)+re.sub(r'-?[0-9.]+', \
-	  lambda n: '%.5f' % (float(n.group())-0.1), m.group(3)), g[k]); open(sys.argv[2],'w').write(t[:a]+'timing() {'.join(g)+t[b:])" \
-	  $(MODEL_CHECK_MODELS)/$(TOP)_ss_100C_1v60.lib $(MODEL_CHECK_BAD)/models/$(TOP)_ss_100C_1v60.lib
+	python3 scripts/broken_copy.py fast-model --lib $(MODEL_CHECK_MODELS)/$(TOP)_ss_100C_1v60.lib --pin in_credit --earlier 0.1 \
+	  --out $(MODEL_CHECK_BAD)/models/$(TOP)_ss_100C_1v60.lib
 	@$(MAKE) --no-print-directory MODEL_CHECK_MODES=func MODEL_CHECK_CORNERS=ss_100C_1v60 \
 	  MODEL_CHECK_MODELS=$(MODEL_CHECK_BAD)/models MODEL_CHECK_OUT=$(MODEL_CHECK_BAD) model-check \
 	  > $(MODEL_CHECK_BAD)/check.txt 2>&1; status=$$?; cat $(MODEL_CHECK_BAD)/check.txt; \
@@ -259,10 +256,8 @@ SDC_CHECK_BAD := $(SDC_CHECK_OUT)/bad
 sdc-check-bad: $(SDC_CHECK_HANDOFF)/$(TOP).func.ss_100C_1v60.sdc $(SDC_CHECK_HANDOFF)/$(TOP).common.sdc
 	@mkdir -p $(SDC_CHECK_BAD)/sdc
 	cp $(SDC_CHECK_HANDOFF)/$(TOP).common.sdc $(SDC_CHECK_BAD)/sdc/
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
-	  t,n=re.subn(r'(set_input_delay -clock CK_SMP -max )([0-9.]+)( \[get_ports \{in_bin)', \
-	  lambda m: m.group(1)+'%.4f' % (float(m.group(2))-0.1)+m.group(3), t); assert n==1; open(sys.argv[2],'w').write(t)" \
-	  $(SDC_CHECK_HANDOFF)/$(TOP).func.ss_100C_1v60.sdc $(SDC_CHECK_BAD)/sdc/$(TOP).func.ss_100C_1v60.sdc
+	python3 scripts/broken_copy.py early-input --sdc $(SDC_CHECK_HANDOFF)/$(TOP).func.ss_100C_1v60.sdc --clock CK_SMP \
+	  --port in_bin --earlier 0.1 --out $(SDC_CHECK_BAD)/sdc/$(TOP).func.ss_100C_1v60.sdc
 	@$(MAKE) --no-print-directory SDC_CHECK_MODES=func SDC_CHECK_CORNERS=ss_100C_1v60 \
 	  SDC_CHECK_HANDOFF=$(SDC_CHECK_BAD)/sdc SDC_CHECK_OUT=$(SDC_CHECK_BAD) sdc-check \
 	  > $(SDC_CHECK_BAD)/check.txt 2>&1; status=$$?; cat $(SDC_CHECK_BAD)/check.txt; \
