@@ -27,15 +27,14 @@ gating-reference-check:
 	python3 scripts/check_floorplan.py --def $(GATING_REFERENCE_DEF) --write-reference $(GATING_CHECK_DIR)/compact.floorplan
 	cmp $(GATING_CHECK_DIR)/compact.floorplan $(GATING_REFERENCE) && echo "3.0 floorplan table matches 3.0's final DEF"
 
-# One macro a site east of 3.0's place, and one met4 strap shifted by a site. Each must be the only
-# fault of its copy.
+# One macro a site west of 3.0's place, which also leaves channel edges without their blockages,
+# and one met4 strap shifted by a site, which must be the only fault of its copy.
 gating-floorplan-check-bad:
 	@$(call need_file,$(GATING_FLOW)/3_place.def,placed DEF)
 	@mkdir -p $(GATING_CHECK_BAD)
-	python3 scripts/broken_copy.py moved-macro --def $(GATING_FLOW)/3_place.def --macro u_peak.u_table1 \
+	python3 scripts/broken_copy.py moved-macro --def $(GATING_FLOW)/3_place.def --macro u_peak.u_table1 --east -460 \
 	  --out $(GATING_CHECK_BAD)/moved_macro.def
-	@$(call expect_failure,$(GATING_FLOORPLAN_CHECK) $(GATING_CHECK_BAD)/moved_macro.def,$(GATING_CHECK_BAD)/moved_macro.txt,^FAIL: macro u_peak.u_table1 at)
-	@test $$(grep -c '^FAIL: ' $(GATING_CHECK_BAD)/moved_macro.txt) -eq 1 || { echo "the moved macro was not the only fault"; exit 1; }
+	@$(call expect_failure,$(GATING_FLOORPLAN_CHECK) $(GATING_CHECK_BAD)/moved_macro.def,$(GATING_CHECK_BAD)/moved_macro.txt,^FAIL: macro u_peak.u_table1.u_macro at)
 	python3 scripts/broken_copy.py shifted-strap --def $(GATING_FLOW)/3_place.def --layer met4 \
 	  --out $(GATING_CHECK_BAD)/shifted_strap.def
 	@$(call expect_failure,$(GATING_FLOORPLAN_CHECK) $(GATING_CHECK_BAD)/shifted_strap.def,$(GATING_CHECK_BAD)/shifted_strap.txt,^FAIL: met4 straps of V(DD|SS) differ from the reference)
