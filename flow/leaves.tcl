@@ -99,9 +99,11 @@ proc net_load {net} {
 }
 
 set ::leaf_count 0
-proc split_leaf {net} {
+proc split_leaf {net {sinks {}}} {
   set driver [leaf_driver $net]
-  set sinks [leaf_sinks $net]
+  if {[llength $sinks] == 0} {
+    set sinks [leaf_sinks $net]
+  }
   if {$driver eq "NULL" || [llength $sinks] < 2} {
     return 0
   }
@@ -173,6 +175,55 @@ proc split_leaves {} {
     puts [format "leaf left over: %s, %.3f pF, %d sinks" [$net getName] [net_load $net] [llength [leaf_sinks $net]]]
   }
   puts "leaf drivers added: $::leaf_count"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+
+# INNER NETS
+# The builder drives up to seventeen clkinv_16 inputs from one tree cell below a clock gate, and
+# such a net of 0.41 pF added 0.45 ns to a whole gated branch of the second 3.1 placement. A design
+# may give every net of the trees above the leaves a load limit (INNER_LOAD, in pF): a net over it
+# is cut in two like a leaf, its second half with a driver of its own from the same net, so the tree
+# keeps its depth and polarity.
+proc inner_loads {net} {
+  set loads {}
+  set tree 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      incr tree
+    }
+    lappend loads $iterm
+  }
+  return [expr {$tree > 0 ? $loads : {}}]
+}
+
+proc split_inner_nets {limit} {
+  set split 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    foreach net [clock_tree_nets] {
+      set loads [inner_loads $net]
+      if {[llength $loads] > 1 && [leaf_driver $net] ne "NULL" && [net_load $net] > $limit} {
+        lappend over [list $net $loads]
+      }
+    }
+    if {[llength $over] == 0} {
+      break
+    }
+    foreach entry $over {
+      lassign $entry net loads
+      puts [format "inner net %s: %.3f pF over %.3f pF, %d loads, cut in two" [$net getName] [net_load $net] \
+        $limit [llength $loads]]
+      incr split [split_leaf $net $loads]
+    }
+  }
+  puts "inner nets cut: $split"
   global_connect
   detailed_placement
   estimate_parasitics -placement

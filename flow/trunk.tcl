@@ -237,8 +237,12 @@ global_connect
 set_propagated_clock [all_clocks]
 
 # LEAF NETS
-# Every leaf over the load limit is split before the taps are balanced to the middle.
+# Every leaf over the load limit is split before the taps are balanced to the middle, and with
+# INNER_LOAD every net above the leaves over its limit too.
 split_leaves
+if {[info exists ::env(INNER_LOAD)] && $::env(INNER_LOAD) ne ""} {
+  split_inner_nets $::env(INNER_LOAD)
+}
 
 # TAP BALANCE
 # Each round measures the mean sink latency of the middle and of every tap at the slow corner,
