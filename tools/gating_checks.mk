@@ -79,3 +79,22 @@ gating-enable-check-bad:
 	DATABASE=$(abspath $(GATING_FLOW)/4_cts.odb) OUT=$(abspath $(GATING_CHECK_BAD)/gate_invert.odb) FAULT=gate-invert \
 	  GATE_PATTERN='word_gate' $(CHECK_ROUTER) -log $(GATING_CHECK_BAD)/gate_invert_copy.log $(abspath scripts/broken_database.tcl) > /dev/null
 	@$(call expect_failure,$(call gating_enable_check,$(GATING_CHECK_BAD)/gate_invert.odb,$(GATING_CHECK_BAD)/enables_invert.log,),$(GATING_CHECK_BAD)/enables_invert.txt,^gate enable \S+word_gate\S* clock CK_SMP slack -?[0-9.]+ ns required [0-9.]+ ns period 10.000 FAIL$$,2)
+
+# CLOCK STAGES
+# A report for the specification's stage table: the stages at ss to the latest newly gated CK_CORE
+# register, the latest CK_CORE register, the latest FIFO word and the latest ungated CK_SMP register,
+# on the tree stage (placement estimate) or, with GATING_STAGES_STAGE=6_final or 5_route, on the
+# extracted wires.
+GATING_STAGES_STAGE ?= 4_cts
+GATING_STAGES_SPEF = $(if $(filter 4_cts,$(GATING_STAGES_STAGE)),,$(abspath $(GATING_FLOW)/$(GATING_STAGES_STAGE)_ss_100C_1v60.spef))
+GATING_NEW_REGISTERS := u_correlator\.(start_|preload_|centre_index)|u_segbuf\.(slot_index|queue_slot)|u_peak\.slot_forward|u_result\.hold_|u_regs\.table_rdata
+.PHONY: gating-stages
+gating-stages:
+	@$(call need_file,$(GATING_FLOW)/$(GATING_STAGES_STAGE).odb,database)
+	@mkdir -p $(GATING_FLOW)/checks
+	DATABASE=$(abspath $(GATING_FLOW)/$(GATING_STAGES_STAGE).odb) SDC=$(abspath $(GRADE_SDC_FUNC)) CORNER=ss_100C_1v60 \
+	  SRAM_LIB=$(abspath $(GATING_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lib) SPEF=$(GATING_STAGES_SPEF) \
+	  SINKS='CK_CORE {^($(GATING_NEW_REGISTERS))} CK_CORE {.} CK_SMP {u_fifo\.storage} CK_SMP {^(?!u_input\.(u_fifo\.storage|even_bin))}' \
+	  $(CHECK_ROUTER) -log $(GATING_FLOW)/checks/stages_$(GATING_STAGES_STAGE).log $(abspath scripts/clock_stages.tcl) > /dev/null
+	@sed -n '/^stages /,$$p' $(GATING_FLOW)/checks/stages_$(GATING_STAGES_STAGE).log | grep -vE '^\[|^read |^generated' 
+	@! grep -q "FAIL$$" $(GATING_FLOW)/checks/stages_$(GATING_STAGES_STAGE).log
