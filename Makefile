@@ -245,7 +245,7 @@ power-report-bad:
 # release runs from a checkout that holds them.
 RELEASE_RUN = signoff run signoff/$(1).toml -j $(THREADS) --release --out $(BUILD)/signoff/$(1)_release
 
-.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-3.1
 release-1.0: $(FLOW_OUT)/6_final.gds
 	$(call RELEASE_RUN,$(TOP))
 
@@ -263,6 +263,10 @@ release-2.2: lp-gds $(LP_STRICT_MODEL) $(FLOW_OUT)/6_final.odb
 
 release-3.0: compact-gds $(COMPACT_STRICT_MODEL)
 	$(call RELEASE_RUN,$(TOP)_compact)
+
+# 3.1's frozen check reads 3.0's final DEF.
+release-3.1: gating-gds $(GATING_STRICT_MODEL) compact-gds
+	$(call RELEASE_RUN,$(TOP)_gated)
 
 # CONTINUOUS INTEGRATION
 ci:
