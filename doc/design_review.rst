@@ -13,8 +13,9 @@ worked case by case from the requirements and the specification alone. DR-26 is 
 defect that release 1.1 corrects, and DR-27 was found while its bench case was
 written. DR-28 to DR-32 come from the review of the plan of release 2.0, the 90 MHz grade,
 DR-M1 to DR-M5 from that of release 2.1, the metal-only change that adds REVISION, DR-P1
-to DR-P3 from that of release 2.2, the power recovery with gated macro port clocks, and DR-C1
-to DR-C5 from that of release 3.0, the compact derivative.
+to DR-P3 from that of release 2.2, the power recovery with gated macro port clocks, DR-C1
+to DR-C5 from that of release 3.0, the compact derivative, and DR-E1 to DR-E7 from that of
+release 3.1, the register clock gates on the compact derivative.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
 reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
@@ -476,6 +477,70 @@ run's figures, and the sign-off checks behind them passed again in R14.
        what its release run reads and then runs it.
      - ``make release-3.0`` and the earlier release targets from a clean checkout of the
        rows' commit (R29).
+   * - DR-E1
+     - 3.0's second placement reached CK_CORE 2.89 ns at the tree stage and 3.40 ns routed, with
+       CK_HOST at 3.02 ns against 2.9 ns there. A netlist change alone had moved the builder's
+       middle 0.17 ns later in R26, which gives 3.57 ns, and a gate with a driver of its own costs
+       0.06 to 0.61 ns more than the stage that it replaces.
+     - high
+     - The CK_HOST root chain sized on the own clock check's figure (``HOST_CHAIN_REFERENCE``),
+       which on 3.0's second placement gives 2.58 ns; groups added in order of saving while both
+       placements hold the tree-stage budget for all three clocks; a pad in front of a gate whose
+       registers come out early, new gates on a leaf without a driver of their own, and nets above
+       the leaves cut in two over 0.25 pF.
+     - ``make gating-clock-budget`` on both placements before routing, and the own clock check on
+       the routed second placement and the final database (R30).
+   * - DR-E2
+     - The trunk takes the builder's span from every register behind a gate, so a gate on the
+       capture registers beside ``u_ref2`` or ``u_meas2`` (32 flops each, duty 0.034 and 0.037)
+       stretches the span to about x 72 to 3,334 um and empties the taps, the failure of DR-P2.
+     - high
+     - Under 3.1's rules the new gates do not set the span (``SPAN_GATES_LEFT_OUT``), and the six
+       capture register groups beyond or across it get no gate.
+     - The tree stage's span line in both placements' logs (R30).
+   * - DR-E3
+     - A gate in place of a stage under one clkinv_16 sees the inverted clock, closes its latch at
+       the falling edge and leaves its enable 5.56 ns; the detector, peak unit and segment buffer
+       classes at +0.44 to +0.54 ns over a full period would fail by about 5 ns.
+     - medium
+     - Gates only at true polarity: the builder hangs each new gate as a sink, where every sink
+       has true polarity, and the flow adds only buffer pads in front of a gate.
+     - The own clock check's gate polarity item, which fails on a copy with a gate between two
+       inverters (``make check-clock-bad``), and the gate enable check with required times of at
+       least 90% of the period (``make gating-enable-check``, with its bad copy).
+   * - DR-E4
+     - The tree-stage check holds each clock 0.6 ns under its own limit, so CK_SMP's budget is
+       2.4 ns, not 2.9 ns; a FIFO word of 78 flops needs its gate and at least one stage below
+       it, 1.9 to 2.8 ns from 1.48 ns.
+     - medium
+     - CK_SMP held to 2.4 ns and 0.53 ns at the tree stage, with a FIFO word and an ungated CK_SMP
+       register in the specification's stage table.
+     - The CK_SMP lines of CI's tree-stage check, and ``make gating-stages`` (R30).
+   * - DR-E5
+     - With the load conditions kept behind each gate, dropping an AND term from a gate's enable
+       only widens it, so a bad input of that kind passes any check, and a bench assertion would
+       break the rule that 3.1's bench patch changes only REVISION.
+     - medium
+     - Next-state equality with 3.0 by a k-induction proof for each gated unit and clock
+       (``tests/gating``), and bad copies that narrow an enable.
+     - ``make proof-gating`` (eight proofs) and ``make proof-gating-bad`` (eight narrowed copies,
+       each ending in a counterexample from reset), in CI with three of the bad copies.
+   * - DR-E6
+     - Sign-off's frozen check keeps pins, pin order and outline, not the grid or the macro
+       places, and its placement item would fail every cell of a new layout.
+     - medium
+     - The frozen table of 2.0 and 2.2 against 3.0's final DEF, and the floorplan check against
+       3.0's macro origins, orientations and strap sets (``constraints/pampanga_rsc_compact.floorplan``,
+       written from 3.0's final DEF).
+     - Sign-off's frozen item (R30); ``make gating-floorplan-check`` and its bad copies (one macro
+       a site west, one met4 strap a site east), and ``make gating-reference-check``.
+   * - DR-E7
+     - Eight unit proofs in sequence at the 56 s and 13 s of mutant 98's proof would take about
+       9 minutes, which with 3.0's 13 min 48 s passes CI's 20 minutes.
+     - medium
+     - Proofs side by side, each one solver, with boxed submodules; CI runs every proof and three
+       bad copies, ``gating-signoff`` the rest.
+     - The CI run's step times (R31).
 
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
 root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock
@@ -556,9 +621,12 @@ at seeds 1 to 3.
        accumulate stage (group 1).
      - Equivalent. The step valids are one pulse of ``run_active`` delayed, and that pulse
        is never one cycle long, so whenever the accumulate stage is valid the stage before
-       or after it is too, and its term adds nothing. A k-induction proof (depth 24) on a
-       copy of the correlator with every input free holds, and fails at step 25 where the
-       first stage's term is taken out instead.
+       or after it is too, and its term adds nothing. Sign-off's draws on 3.0 and 3.1 number
+       the same change 95 again. A k-induction proof on 3.0's correlator and its mutant side by
+       side holds at depth 8 (``make proof-mutant-95``, ``tests/mutants``); besides the outputs
+       it compares each register and each lane group's enable with its twin in every cycle.
+       With the operand stage's term taken out instead, the same proof fails 25 cycles after
+       reset, at the first run's operand stage (``make proof-mutant-95-bad``).
      - None can be written. The enable terms that are not redundant are caught: the
        first stage's by the locked bench, and the new last stage's of each group only by
        the extra bench's busy_edges run, which ends busy periods on the first and last
@@ -568,8 +636,13 @@ at seeds 1 to 3.
      - Equivalent as in 1.1. Every dump and lag moves one cycle later together in 2.0,
        and the new step decodes drive neither the register nor the finish gate. Over 219
        finishes of the locked runs and 210 of the extra bench no lag came in steps 0 to
-       23. A proof did not finish in 15 minutes.
-     - None can be written. It survives in 1.1, 2.0, 2.1 and 2.2.
+       23. A k-induction proof on 3.0's peak unit and its mutant side by side holds at depth
+       32 (``make proof-mutant-102``, ``tests/mutants``). It holds scan_en low and assumes no
+       lag in the 23 cycles after lag 63, which a k-induction proof of the correlator shows at
+       depth 40; without that assumption it fails four cycles after reset. With the sign
+       loaded in every cycle it fails one cycle after reset, and the correlator's proof fails
+       127 cycles after reset on a copy with passes of 16 cycles (``make proof-mutant-102-bad``).
+     - None can be written. It survives in 1.1 and in 2.0 to 3.1.
    * - 98, release 2.2, default draw, control
      - ``rsc_peak_unit``, ``quality_step`` loses its reset.
      - Equivalent. The register loads its next value on every CK_CORE edge, from
@@ -587,4 +660,14 @@ at seeds 1 to 3.
        same proof fails four cycles after reset in the quality divider's quotient
        (``make proof-mutant-98-bad``).
      - None can be written.
+   * - 20, release 3.1, default draw
+     - ``rsc_peak_unit``, the enable of the forward centre gate of slot 0
+       (``finish_busy && finish_step == 5'd0``) stuck at 1, so the gate stays open.
+     - Equivalent. Each new gate only widens the clocking of a register that keeps its own
+       load condition behind the gate, so an open gate loads nothing that a shut one would
+       not; only a narrowed enable changes the function (design review, DR-E5), and the unit
+       proofs fail on each narrowed copy. It is the kind of mutant that ``make
+       lp-mutant-gate-open`` showed equivalent for the macro port gates of 2.2.
+     - None can be written. The unit proof of the peak unit (``make proof-gating-rsc_peak_unit``)
+       states the function that the open gate keeps.
 

@@ -396,13 +396,14 @@ ignore writes.
    * - 0x2C
      - REVISION
      - R
-     - 0x0000_0201 (2.1), 0x0000_0202 (2.2), 0x0000_0300 (3.0)
+     - 0x0000_0201 (2.1), 0x0000_0202 (2.2), 0x0000_0300 (3.0), 0x0000_0301 (3.1)
      - [15:8] major release, [7:0] minor release, from release 2.1
 
 The reset column gives the values once every reset and the table clear have ended.
 ID and REVISION are constants, which no reset changes, and a write to either is
 acknowledged and ignored. REVISION reads 0x0000_0201 in release 2.1, 0x0000_0202 in
-release 2.2 and 0x0000_0300 in release 3.0. Earlier releases do not list 0x2C, so it reads 0 there.
+release 2.2, 0x0000_0300 in release 3.0 and 0x0000_0301 in release 3.1. Earlier releases do not
+list 0x2C, so it reads 0 there.
 The five counters wrap at 2^16. RESULTS, BAD_PAIRS and DARK_PAIRS are read as they
 stand at the sampling edge. DROPPED_PAIRS and PROTOCOL_ERRORS are counted on the
 input side and reach the register port as Gray counts, so they lag the input side
@@ -667,3 +668,12 @@ Release 3.0 has the ports, protocols, registers, latencies and rules of release 
 clocks, and REVISION reads 0x0000_0300 (major release 3, minor release 0). It is laid out in a
 2.5:1 outline of its own (*Pampanga-RSC integration notes*, section "Release 3.0"), which no port
 or register shows.
+
+Release 3.1
+===========
+
+Release 3.1 has the ports, protocols, registers, latencies and rules of release 3.0, at its
+clocks, in 3.0's outline and pins, and REVISION reads 0x0000_0301 (major release 3, minor
+release 1). Registers that load rarely and the input FIFO's words take their clock through
+gates that open only in the cycles where they load, which no port or register shows
+(*Pampanga-RSC specification*, section "Gated register clocks (release 3.1)").
