@@ -74,11 +74,14 @@ gating-bench-%: $(GATING_SOURCE)/design.json $(GATING_STRICT_MODEL)
 # on the own clock check's figure, and the register gates that 3.1 adds do not set the span of the
 # builder's middle. GATING_PLACE_DENSITY changes the placement density of the second placement.
 GATING_PLACE_DENSITY ?=
+# The ECO rounds repair setup to +0.25 ns, against the grade's +0.15 ns, so that every path class
+# keeps +0.2 ns at sign-off's extraction: with +0.15 ns the detector's class ended at +0.144 ns.
+GATING_ECO_MARGIN := 0.25
 GATING_NEW_GATES := [./]u_\w*(load|word)_gate[./]u_cell
 GATING_INNER = $(MAKE) --no-print-directory FLOW_OUT=$(GATING_FLOW) PNR_NETLIST=$(GATING_NETLIST) \
   PNR_SDC=$(GRADE_SDC_FUNC) SDC_FUNC=$(GRADE_SDC_FUNC) SDC_DIR=$(GATING_SDC_DIR) \
   PNR_FLOORPLAN=flow/compact_floorplan.tcl PIN_TABLE=$(abspath $(COMPACT_PIN_TABLE)) \
-  SPARE_PLAN=$(abspath $(GRADE_SPARES)) ECO_SETUP_MARGIN=$(GRADE_ECO_MARGIN) \
+  SPARE_PLAN=$(abspath $(GRADE_SPARES)) ECO_SETUP_MARGIN=$(GATING_ECO_MARGIN) \
   CLOCK_GATE_DRIVERS=1 MACRO_CLOCK_GATES=1 MACRO_GATE_TAPS=1 ECO_HOLD_MARGIN=$(LP_ECO_HOLD_MARGIN) \
   ECO_CAP_MARGIN=$(LP_ECO_CAP_MARGIN) PLACE_DENSITY=$(GATING_PLACE_DENSITY) LEAF_LOAD=$(COMPACT_LEAF_LOAD) \
   HOST_CHAIN_REFERENCE=check SPAN_GATES_LEFT_OUT='$(GATING_NEW_GATES)' GATE_BALANCE_PATTERN='$(GATING_NEW_GATES)' \
