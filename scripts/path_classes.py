@@ -7,6 +7,7 @@ import sys
 
 # The first class whose pattern fits "start end launch capture" takes the path.
 CLASSES = [
+    ("register clock gate enable", r" \S*u_\w*(load|word)_gate[./]u_cell/GATE "),
     ("ports", r"^(in_|res_|reg_|scan_|RST_)\S* |\S+ (in_|res_|reg_|scan_)\S* "),
     ("sram read (falling edge)", r"u_macro/dout"),
     ("sram address and write", r" \S*u_macro/"),
