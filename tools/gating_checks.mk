@@ -98,3 +98,16 @@ gating-stages:
 	  $(CHECK_ROUTER) -log $(GATING_FLOW)/checks/stages_$(GATING_STAGES_STAGE).log $(abspath scripts/clock_stages.tcl) > /dev/null
 	@sed -n '/^stages /,$$p' $(GATING_FLOW)/checks/stages_$(GATING_STAGES_STAGE).log | grep -vE '^\[|^read |^generated' 
 	@! grep -q "FAIL$$" $(GATING_FLOW)/checks/stages_$(GATING_STAGES_STAGE).log
+
+# PATH CLASSES
+# A report: the worst setup path of each class at ss on the final database with its extracted
+# wires, the new gates' enables a class of their own.
+.PHONY: gating-path-classes
+gating-path-classes:
+	@$(call need_file,$(GATING_FLOW)/6_final.odb,final database)
+	@mkdir -p $(GATING_CHECK_DIR)
+	FLOW_OUT=$(abspath $(GATING_FLOW)) DATABASE=$(abspath $(GATING_FLOW)/6_final.odb) SDC=$(abspath $(GRADE_SDC_FUNC)) \
+	  SRAM_LIB=$(abspath $(GATING_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lib) CORNER=ss_100C_1v60 TREE_BUILT=1 \
+	  SPEF=$(abspath $(GATING_FLOW)/6_final_ss_100C_1v60.spef) REPORT=$(abspath $(GATING_CHECK_DIR)/classes_final_ss.txt) \
+	  $(CHECK_ROUTER) -log $(GATING_CHECK_DIR)/classes_final.log $(abspath scripts/path_classes.tcl) > /dev/null
+	python3 scripts/path_classes.py $(GATING_CHECK_DIR)/classes_final_ss.txt
