@@ -1066,6 +1066,249 @@ At the tree stage the latest CK_CORE sink is at 2.71 ns and the earliest at 2.39
 skew, within the budget. CK_HOST keeps the root chain of 1.0 at the crossing fence and CK_SMP stays
 local to the north corridor.
 
+Gated register clocks (release 3.1)
+===================================
+
+Release 3.1 has the function of release 3.0 and reads 0x0000_0301 at REVISION (major 3, minor 1).
+It keeps 3.0's outline, pins and pin order, so it drops into 3.0's place, and it is a new layout
+from RTL. Registers that load rarely and the eight words of the input FIFO take their clock
+through gates that open only in the cycles where they load. Power on the sign-off workload falls
+from 97.75 mW (R28) to 92.09 mW (R30), against the 93 mW of 3.1's limits.
+
+Groups and enables
+------------------
+
+``make gating-table`` (``scripts/gating_groups.py``) reads 3.0's final netlist and layout and its
+sign-off run, and groups every register by its clock and load enable: the ``DE`` net of a
+``sedfxtp`` or the select of a multiplexer that feeds back the flop's own output. The enable's
+duty is its share of cycles on the workload. A group's saving is its flop power and its share of
+its leaf drivers' power times the share of cycles without a load, less 12 uW for the gate and
+its driver. The mean enable flop draws 6.4 uW with its leaf share, so a group pays for its gate
+from two flops at a duty of 0.05, and all 47 ungated groups pay, 7.13 mW in all. Registers without
+a load enable (6,551 flops, synchronizers and registers that load every cycle) and the 25 groups
+already behind a gate leave the estimate. The 454 flops whose enable synthesis folded into AND-OR
+logic (1.47 mW) are not found by the table and are not gated.
+
+Groups were added in order of saving. The six groups of capture registers beside the outer
+segment macros lie beyond or across the builder's span and get no gate (design review, DR-E2).
+Every other group got one, 41 groups in all, and both placements kept the tree-stage budget with
+them.
+
+.. list-table:: Gated groups of 3.1 (estimates from 3.0's run, R28)
+   :header-rows: 1
+   :widths: 24 10 8 26 8 8 16
+
+   * - Registers
+     - Clock
+     - Flops
+     - Enable (the load condition of the RTL)
+     - Duty
+     - Saving, mW
+     - Gate
+   * - ``u_input.u_fifo.storage``, eight words
+     - CK_SMP
+     - 8 x 78
+     - ``push`` and the write pointer on the word
+     - 0.020
+     - 3.792
+     - ``gen_word[w].u_word_gate``
+   * - ``u_correlator.start_index``, ``start_eref``, ``start_emeas``, ``start_centre``
+     - CK_CORE
+     - 98
+     - next state ``NEXT_CENTRE`` with ``centre_valid``
+     - 0.001
+     - 0.663
+     - ``u_start_load_gate``
+   * - ``u_segbuf.slot_index``, twelve slots
+     - CK_CORE
+     - 12 x 10
+     - ``pair_begin``, ``filling`` or ``allocate``, and ``word_slot`` on the slot
+     - 0.000
+     - 0.585
+     - ``gen_index[s].u_index_load_gate``
+   * - ``u_result.hold_shift_xing``, ``hold_quality_xing``, ``hold_index_xing``
+     - CK_CORE
+     - 42
+     - ``take`` (``result_valid`` and ``result_ready``)
+     - 0.001
+     - 0.257
+     - ``u_hold_load_gate``
+   * - ``u_regs.table_rdata_xing``
+     - CK_CORE
+     - 32
+     - ``tbl_req`` and ``tbl_ack``
+     - 0.000
+     - 0.190
+     - ``u_table_data_load_gate``
+   * - ``u_segbuf.queue_slot``, twelve entries
+     - CK_CORE
+     - 12 x 4
+     - ``pair_complete`` and ``queue_tail`` on the entry
+     - 0.000
+     - 0.156
+     - ``gen_queue[e].u_queue_load_gate``
+   * - ``u_input.even_bin``
+     - CK_SMP
+     - 32
+     - ``beat_valid``
+     - 0.321
+     - 0.153
+     - ``u_even_load_gate``
+   * - ``u_regs.table_index_xing``, ``table_wdata_xing``, ``table_write_xing``
+     - CK_HOST
+     - 43
+     - ``table_start``
+     - 0.000
+     - 0.114
+     - ``u_table_operand_load_gate``
+   * - ``u_peak.slot_forward``, two slots
+     - CK_CORE
+     - 2 x 8
+     - ``finish_busy``, ``finish_step`` 0 and ``finish_slot`` on the slot
+     - 0.000
+     - 0.078
+     - ``gen_forward[slot].u_forward_load_gate``
+   * - ``u_correlator.preload_bin``, ``preload_left``
+     - CK_CORE
+     - 15
+     - ``preload_begin`` or ``preload_step``
+     - 0.011
+     - 0.050
+     - ``u_preload_load_gate``
+   * - ``u_correlator.centre_index``
+     - CK_CORE
+     - 10
+     - next state ``NEXT_NONE``
+     - 0.222
+     - 0.040
+     - ``u_centre_load_gate``
+
+No gated group has a clear or reset term: the clears of the FIFO and of the slot tables act on
+ungated pointers and states. The table found ten flops of the preload counters; the RTL group has
+fifteen, five of them with their enable folded into logic.
+
+Gates and scan
+--------------
+
+Every gate is an ``rsc_clock_gate`` in the RTL (``gating/03`` to ``gating/10``), the latch-based
+``sdlclkp_4`` with ``scan_en`` on its scan enable, so shift opens all of them. Synthesis infers no
+gate. Each gated register keeps its load condition behind its gate, so an open gate loads nothing
+that the ungated register would not, and only a narrowed enable could change the function. No
+gate stands on a path that ``test_mode`` or a reset synchronizer needs. The arrays whose words
+load on clocks of their own (the FIFO's words, the slot indexes, the queue entries and the forward
+centres) are packed vectors (``gating/11``), since sign-off's RTL reader would otherwise make each
+a memory with a write clock for every word, which it cannot map.
+
+Each gated unit is proved against 3.0's unit, one clock at a time, by k-induction
+(``make proof-gating``, ``tests/gating``): from one reset, with every input free and shared, every
+register of 3.1's unit must load as its twin in 3.0's in every cycle. Registers of the other clock,
+unchanged submodules and the macros become shared free inputs whose pins are compared. The eight
+proofs close in under 20 s side by side, and each of eight copies with one narrowed enable (word
+3's gate on word 4's decode, a gate that misses the second lap of the FIFO pointer, the preload
+gate without ``preload_step``, slot 3's index gate on slot 4's decode and four more) ends in a
+counterexample from reset (``make proof-gating-bad``).
+
+Place in the clock trees
+------------------------
+
+The builder takes each new gate as a sink of its tree and builds the branch below it. Every sink
+of the builder's tree has true polarity, so every gate does: the own clock check counts the
+inversions at each gate's clock pin (design review, DR-E3). A gate of up to ten flops drives them
+itself in the place of the leaf stage that they would hang on; the builder puts one stage below a
+gate of 15 to 43 flops and two or three below the even bin's, the start registers' and each FIFO
+word's.
+3.1's rules, which only ``tools/gating.mk`` gives, then set:
+
+- The builder's span comes from 3.0's gates alone (``SPAN_GATES_LEFT_OUT``), so the new gates,
+  all inside it, leave the taps as they were: x 635 to 2,626 um on the release placement, with
+  292 sinks beyond it.
+- A new gate on a leaf keeps the leaf's driver (``GATE_DRIVERS_LEFT_OUT``), which saves a
+  clkbuf_16 of about 19 uW at tt; a gate that the builder hung above the leaves gets a driver of
+  its own like 3.0's gates.
+- A new gate whose registers come out more than 0.1 ns early against their clock's mean gets a
+  clkbuf_4 in front of its clock pin, one a round (``GATE_BALANCE_PATTERN``). On the first 3.1
+  layout the result port's hold registers, beside the CK_CORE pin, were 0.34 ns early and set the
+  skew.
+- Nets above the leaves over 0.25 pF are cut in two like a leaf (``INNER_LOAD``). The builder had
+  put ten clkinv_16 inputs, 0.41 pF, on one net below the peak unit's finish gate of the second
+  placement, and that branch was the latest CK_CORE sink.
+- The taps are balanced with clkbuf_4 pads of about 0.23 ns in place of clkbuf_16 stages
+  (``BALANCE_PAD_CELL``), about a third of the power each.
+- The CK_HOST root chain is sized after the gate drivers and pads, on the own clock check's figure
+  at the crossing registers (``HOST_CHAIN_REFERENCE``). On 3.0's second placement the old figure
+  left CK_HOST at 3.02 ns at the tree stage, and this one at 2.58 ns.
+
+Stage count
+-----------
+
+The table gives the cells from the pin to the latest sink of four kinds at ss (``make
+gating-stages``), at the tree stage by the own clock check's estimate and on the routed database
+with extracted wires. The tree-stage budget is 2.9 ns and 0.53 ns for CK_CORE and CK_HOST, and
+2.4 ns and 0.53 ns for CK_SMP.
+
+.. list-table:: Stages at ss to the latest sink of each kind (R30)
+   :header-rows: 1
+   :widths: 22 30 9 9 30 9 9
+
+   * - Sink
+     - Release placement
+     - Tree
+     - Final
+     - Second placement
+     - Tree
+     - Routed
+   * - latest newly gated CK_CORE register
+     - a slot index: five builder stages, a split leaf driver, the gate
+     - 2.58 ns
+     - 3.05 ns
+     - the preload counters (tree stage) and the start registers (routed): five to eight
+       builder stages, the gate, one to three stages below it
+     - 2.85 ns
+     - 3.15 ns
+   * - latest CK_CORE register
+     - ``u_input.u_fifo.write_gray_visible``, seven builder stages
+     - 2.64 ns
+     - 3.14 ns
+     - the same newly gated registers
+     - 2.85 ns
+     - 3.15 ns
+   * - latest FIFO word
+     - five builder stages, the gate, three stages below it
+     - 2.38 ns
+     - 2.55 ns
+     - four builder stages, the gate, two stages below it
+     - 2.09 ns
+     - 2.35 ns
+   * - latest ungated CK_SMP register
+     - a spare flop (tree stage) and ``u_input.beat_bin`` (final), nine builder stages
+     - 2.34 ns
+     - 2.52 ns
+     - ``u_input.beat_bin`` and a pointer synchronizer, eight builder stages
+     - 2.12 ns
+     - 2.33 ns
+
+Both placements meet the tree-stage budget for all three clocks before routing:
+
+.. list-table:: Tree-stage budget check at ss, insertion and skew (``make gating-clock-budget``, R30)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Placement
+     - CK_CORE (2.9, 0.53 ns)
+     - CK_HOST (2.9, 0.53 ns)
+     - CK_SMP (2.4, 0.53 ns)
+   * - release (default density)
+     - 2.64, 0.38 ns
+     - 2.45, 0.01 ns
+     - 2.38, 0.22 ns
+   * - second (density 0.55)
+     - 2.85, 0.43 ns
+     - 2.70, 0.06 ns
+     - 2.16, 0.21 ns
+
+The release layout's final database reads CK_CORE 3.14 ns and 0.49 ns at ss, and the routed second
+placement 3.15 ns and 0.43 ns, against 3.5 ns and 0.6 ns (R30).
+
 Decisions
 =========
 
@@ -1104,6 +1347,9 @@ These points were settled beyond the first plan of the block.
 - Release 3.0 leaves the strip for a 2.5:1 outline of 4.64 mm2 at 60% utilization, as area
   recovery, with the macros in two rows of four and a tap of its own for each macro port gate
   (R28). Releases 1.0 to 2.2 keep the strip.
+- Release 3.1 gates the clock of every rarely loaded register group inside the builder's span and
+  of each input FIFO word, with the block's own gate in the RTL and the load condition kept behind
+  it, and leaves the capture registers beside the outer macros ungated (R30).
 
 RTL freeze
 ==========
