@@ -123,3 +123,24 @@ pampanga_rsc_eco,setup_slack_ns,0.328347
 pampanga_rsc_eco,synth_cells,34741
 pampanga_rsc_eco,timed_endpoints,50001
 pampanga_rsc_eco,wire_length_um,1.99959e+06
+pampanga_rsc_gated,bench_idle_latency_cycles,1367
+pampanga_rsc_gated,bench_lane_passes,5
+pampanga_rsc_gated,bench_same_index_segment_cycles,1309
+pampanga_rsc_gated,bench_segment_cycles,1294
+pampanga_rsc_gated,cell_area_um2,503781
+pampanga_rsc_gated,core_area_um2,4.53934e+06
+pampanga_rsc_gated,die_area_um2,4.64058e+06
+pampanga_rsc_gated,excepted_endpoints,3160
+pampanga_rsc_gated,exceptions,9
+pampanga_rsc_gated,hold_slack_ns,0.096744
+pampanga_rsc_gated,idle_latency_overhead_cycles,87
+pampanga_rsc_gated,max_delays_ns,10
+pampanga_rsc_gated,period_ns,11.111
+pampanga_rsc_gated,power_mw,92.093
+pampanga_rsc_gated,same_index_overhead_cycles,29
+pampanga_rsc_gated,segment_overhead_cycles,14
+pampanga_rsc_gated,segment_time_ns,14377.6
+pampanga_rsc_gated,setup_slack_ns,0.462395
+pampanga_rsc_gated,synth_cells,36043
+pampanga_rsc_gated,timed_endpoints,52867
+pampanga_rsc_gated,wire_length_um,2.0612e+06
