@@ -284,6 +284,16 @@ and is an estimate.
      - as R28
      - 0
      - as R28
+   * - R30
+     - 9152a85, 3ba4c8b
+     - release 3.1: CK_HOST chain on the check's figure, 41 register gates, tree stage of two
+       placements, second placement routed, sign-off with its record
+     - +0.462 ns, shift at ss
+     - 0
+     - +0.097 ns at ff
+     - 0 over the real capacity (28 edges over the adjusted)
+     - 0
+     - 503,781 um2
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
@@ -304,3 +314,5 @@ R25 to R27 are release 2.2: R25 read the power of 2.1 before the fixes, R26 is t
 gated macro port clocks and its sign-off, and R27 rebuilt all five releases from clean checkouts.
 R28 and R29 are release 3.0: R28 is the compact layout with its clock trees, second placement and
 sign-off, and R29 rebuilt all six releases from clean checkouts.
+R30 and R31 are release 3.1: R30 is the layout with gated register clocks, its two placements and
+sign-off, and R31 rebuilt all seven releases from clean checkouts.
