@@ -10,8 +10,9 @@ receives. The ports, protocols and registers are given in *Pampanga-RSC
 interface*. Figures marked with a run, such as R14, come from that run's record in
 ``runs/``.
 
-Release 3.0, the compact derivative, has an outline and pin map of its own and is described first,
-in "Release 3.0". Release 2.2, the power recovery, follows in "Release 2.2". Release 2.1, release 2.0
+Release 3.1, the compact derivative with gated register clocks, drops into the place of release
+3.0 and is described first, in "Release 3.1". Release 3.0, the compact derivative, has an outline and
+pin map of its own and follows in "Release 3.0". Release 2.2, the power recovery, follows in "Release 2.2". Release 2.1, release 2.0
 with a revision register added, follows in "Release 2.1". Release 2.0, the 90 MHz grade, follows in "Release 2.0". It takes the place of
 release 1.1 with the same outline, pins, sides, ports, protocols, scan chains and power sources,
 and the sections after it hold for 2.0 where that section does not replace them.
@@ -22,6 +23,53 @@ These notes are for release 1.1, a functional ECO on the routed database of rele
 pins and outline are those of 1.0, so the pins, clocks, insertion, scan and power figures
 of 1.0 (R14) hold for 1.1, and the sign-off of 1.1 (R16, R17) repeats them. The views
 below are taken from the 1.1 database. What stays open is listed at the end.
+
+Release 3.1
+===========
+
+Release 3.1 has the function, clocks, ports, protocols, registers and scan chains of release 3.0
+and reads 0x0000_0301 at REVISION. It drops into 3.0's place: the same outline, pins, pin order,
+macro places and grid, which sign-off's frozen check holds against 3.0's final DEF and the
+floorplan check against 3.0's macro places and straps. Its registers that load rarely and the
+input FIFO's words take their clock through gates in the RTL, which no port shows (*Pampanga-RSC
+specification*, section "Gated register clocks (release 3.1)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.1 (R30)
+     - Release 3.0 (R28)
+   * - die, core
+     - as 3.0
+     - 3,405.38 x 1,362.72 um; 10.12, 10.88 to 3,395.26, 1,351.84 um
+   * - power on the workload at tt, the specification's 5 mW per SRAM included
+     - 92.1 mW
+     - 97.8 mW
+   * - static drop on each rail
+     - 8.9 mV (0.49%)
+     - 9.5 mV (0.53%)
+   * - CK_CORE insertion and skew at ss
+     - 3.14 ns, 0.49 ns
+     - 3.17 ns, 0.36 ns
+   * - CK_HOST and CK_SMP insertion at ss
+     - 2.70 ns, 2.55 ns
+     - 2.81 ns, 1.65 ns
+   * - CK_CORE against CK_HOST at the crossing registers, ss
+     - 0.20 ns
+     - 0.16 ns
+
+- Pins, supply and sides are those of 3.0 above; ``constraints/pampanga_rsc_compact.pins`` and the
+  hand-off LEF give every pin's box.
+- Clocks: CK_SMP reaches the FIFO words 0.9 ns later than in 3.0, through a gate and its own
+  branch, and the chip's CK_SMP tree must allow for the insertion above. CK_CORE and CK_HOST are as
+  for 3.0.
+- Scan: ``scan_en`` opens every gate, so shift reaches every flop as in 3.0, on the same eight
+  chains by clock.
+- The hand-off views of 3.1 come from its own database (``make gating-handoff``, in
+  ``build/gating/handoff``). The views, SDC and timing models of 3.0 do not apply.
+- A host tells 3.1 from 3.0 by REVISION alone (0x0000_0301 against 0x0000_0300).
 
 Release 3.0
 ===========
