@@ -11,11 +11,25 @@ clock (CK_SMP); releases 1.0 and 1.1 run CK_CORE at 75 MHz. Release 2.1 is relea
 REVISION register, added from its spare cells by a metal-only change. Release 2.2 is a new layout
 of the 2.1 function with a clock gate on each SRAM port, and draws 98.3 mW on the sign-off
 workload against 134.9 mW. Release 3.0 is the 2.2 function in a compact 2.5:1 outline of
-4.64 mm2 in place of the 6.06 mm2 strip, with its own floorplan, pins, grid and clock tree.
+4.64 mm2 in place of the 6.06 mm2 strip, with its own floorplan, pins, grid and clock tree. Release
+3.1 drops into 3.0's place with a clock gate on each rarely loaded register group and on each input
+FIFO word, and draws 92.1 mW against 3.0's 97.75 mW.
+
+![Release 3.1 routed layout](doc/layout_3_1.png)
+
+The first picture is the final database of release 3.1 (R30), drawn by `flow/route_picture.tcl`
+(`make gating-picture`), in 3.0's outline and floorplan.
+
+![Release 3.1 register clock gates](doc/layout_3_1_gates.png)
+
+The second picture, drawn by `flow/gating_picture.tcl`, shows 3.1's 41 new gates in the first
+highlight colour and the 1,080 registers behind them in the second: the FIFO words and the even bin
+in the north corridor, the slot indexes, queue slots and start registers in the band, and the hold
+and table registers of the result and register ports in the south corridor.
 
 ![Release 3.0 routed layout](doc/layout_3_0.png)
 
-The first picture is the final database of release 3.0 (R28), drawn by `flow/route_picture.tcl`
+The next picture is the final database of release 3.0 (R28), drawn by `flow/route_picture.tcl`
 (`make compact-picture`): the four segment macros that the detector fills from the north channel
 form the north row, the table macros either side of the peak unit and the third segment pair form
 the south row, and the correlator fills the band between them, with the input port in the north
@@ -23,7 +37,7 @@ corridor and the result and register ports in the south one.
 
 ![Release 3.0 CK_CORE tree above the leaves](doc/layout_3_0_clock.png)
 
-The second picture is the CK_CORE tree of 3.0 above its leaves, drawn by
+The next picture is the CK_CORE tree of 3.0 above its leaves, drawn by
 `flow/compact_clock_picture.tcl`: the nets into the sixteen macro port gates in the first colour,
 the rest of the tree above the leaves in the third, along the trunk in the middle of the band.
 `doc/layout_3_0_clock_zoom.png` shows the west end with the taps and drivers of the `u_ref0` and
@@ -65,6 +79,20 @@ the 258 cells of the patch are green and the 31 repair buffers yellow, in the co
 macro groups, most of them in its northern half among the input port and detector cells.
 
 ## Releases
+
+**Release 3.1: signed off.** The function of release 3.0, with REVISION at 0x0000_0301, in 3.0's
+outline, pins, pin order, macro places and grid, as a new layout from RTL with a clock gate on 41
+register groups that load rarely, the eight input FIFO words among them (`gating/`; specification,
+"Gated register clocks (release 3.1)"). The groups come from a table of 3.0's load enables
+(`make gating-table`), each gate is the block's own in the RTL with the load condition kept behind
+it, and a k-induction proof per unit and clock shows that each gated register loads as in 3.0
+(`make proof-gating`). The layout keeps 3.0's clock structure; 3.1's settings size the CK_HOST
+root chain on the own clock check's figure, keep the new gates out of the builder's span, pad early
+gates and cut heavy nets above the leaves. Its layout figures come from commit 9152a85 (R30), whose
+`--record` run gave SIGNOFF PASS (30 passed) and whose rows are committed alone in 3ba4c8b; R31
+gives the clean-checkout runs. It draws 92.09 mW on the workload against the limit of 93 mW and
+3.0's 97.75 mW; the aim of 92 mW is missed by 0.09 mW. Both placements met the tree-stage budget
+for all three clocks before routing, and routed they hold CK_CORE at 3.14 and 3.15 ns.
 
 **Release 3.0: signed off.** The function of release 2.2, with REVISION at 0x0000_0300
 (`compact/`), as a new layout from RTL in a 2.5:1 outline of 3,405.4 x 1,362.7 um (4.641 mm2) that
@@ -123,6 +151,7 @@ which tool runs each step are in `tools/README.rst`.
 | 2.1, 90 MHz | `make metal-gds`, a metal-only change on the 2.0 database | `make metal-signoff`, `signoff/pampanga_rsc_90_eco.toml` | `eco/`, `grade/` and then `eco/metal/` patches on a copy in `build/metal/source` | commit 3637b12 (R23, R24) |
 | 2.2, 90 MHz | `make lp-gds`, a new layout from RTL with `MACRO_CLOCK_GATES=1` | `make lp-signoff`, `signoff/pampanga_rsc_90_lp.toml` | `eco/`, `grade/`, `eco/metal/` and then `power/` patches on a copy in `build/lp/source` | commit ba8523c (R26, R27) |
 | 3.0, 90 MHz | `make compact-gds`, a new layout from RTL in the 2.5:1 outline with `MACRO_GATE_TAPS=1` | `make compact-signoff`, `signoff/pampanga_rsc_compact.toml`; `make release-3.0` | `eco/`, `grade/`, `eco/metal/`, `power/` and then `compact/` patches on a copy in `build/compact/source` | commit 298148a (R28), rows c009f7b, R29 |
+| 3.1, 90 MHz | `make gating-gds`, a new layout from RTL in 3.0's outline with 3.1's clock settings | `make gating-signoff`, `signoff/pampanga_rsc_gated.toml`; `make release-3.1` | `eco/`, `grade/`, `eco/metal/`, `power/`, `compact/` and then `gating/` patches on a copy in `build/gating/source` | commit 9152a85 (R30), rows 3ba4c8b, R31 |
 
 - The grade's sources are the patched copy of 1.1 with the grade's own patches on top, so that each
   patch of `grade/` is the whole of one difference from 1.1, named after the path report that called
@@ -154,7 +183,7 @@ which tool runs each step are in `tools/README.rst`.
   macro pin lands near the middle's mean latency (DR-P2, R26). The ECO rounds of 2.2 repair hold up
   to 0.05 ns and keep 30% of each capacitance limit. None of this runs for the other releases.
 
-Closed: every sign-off check and every target below in all six releases; the grade at 90 MHz
+Closed: every sign-off check and every target below in all seven releases; the grade at 90 MHz
 with positive setup and hold slack in both modes at ss, tt and ff; its spare pool, placed where the
 one ECO so far needed cells. Open, and listed with their cases in the design review and the run
 records: the CK_CORE tree above its leaves is the tree builder's, and its insertion at ss is 3.46
@@ -166,14 +195,19 @@ the extra bench `tests/tb_grade_lanes.sv` catches outside a release, and two equ
 survives in 1.1 and two in 1.0. In 2.2 mutant 98 (a register of the peak unit without its reset)
 survives sign-off's control draw as well, in 2.2 and 3.0, which sign-off proved equivalent on
 2.0 and 2.1; a k-induction proof on the peak unit and its mutant now shows it equivalent
-(`make proof-mutant-98`). In 3.0, CK_CORE's margin at ss depends on the spread of the builder's
-span: the second placement at a density of 0.55 landed at 3.40 ns against 3.5 ns, and its CK_HOST
-tree stage missed the tree-stage budget (3.02 against 2.90 ns) while its routed database passed
-(R28). The further power fixes that R25 estimated are not built: a
-gated clock for each input FIFO word (2.5 to 3 mW) was tried and moved CK_CORE to 3.77 ns and
-0.75 ns at ss on its new placement, so it did not land (R26), and gating the 1,171 registers that
-load rarely (3.5 to 4.5 mW) was not tried. The macro gate drivers follow the tree that the builder
-makes, and that trial showed that a different placement can leave them outside the skew.
+(`make proof-mutant-98`), and mutants 95 and 102 have proofs of the same kind
+(`make proof-mutant-95`, `make proof-mutant-102`). In 3.0, CK_CORE's margin at ss depends on the
+spread of the builder's span: the second placement at a density of 0.55 landed at 3.40 ns against
+3.5 ns, and its CK_HOST tree stage missed the tree-stage budget (3.02 against 2.90 ns) while its
+routed database passed (R28); 3.1's chain on the check's figure gives 2.58 ns there (R30). In 2.2
+the macro gate drivers follow the tree that the builder makes, and a trial showed that a different
+placement can leave them outside the skew (R26); 3.0 and 3.1 hang each macro gate on a tap of its
+own instead. In 3.1 the builder's tree still decides much of the margin: a netlist change moved the
+second placement's tree stage from 2.67 to 2.92 ns before nets above the leaves were cut, and the
+release placement's CK_SMP sits at 2.38 ns against its 2.4 ns tree-stage budget (R30). 3.1 misses
+its aim of 92 mW by 0.09 mW; the 454 flops whose enables synthesis folded into logic (1.47 mW) are
+not gated, and the capture registers beside the outer macros are left out by rule. The survivor
+of 3.1's draw that opens a gate is equivalent, as every widened gate is.
 
 ## Targets
 
@@ -185,6 +219,31 @@ figures below, except where R23 gives its own: setup +0.383 and hold +0.078 ns, 
 3.46 ns and skew 0.56 ns at ss, CK_HOST insertion 3.19 ns, crossing gap 0.06 ns, clock pin slew
 132.8 ps, hold cells 0.73%, 134.9 mW and 19.2 mV, coverage 99.4% and 98.5%, mutants 30 of 30 and
 18 of 20 (locked bench 29 of 30), the model and hand-off SDC checks 132 of 132 rows each (R24).
+
+Release 3.1 meets every target of the grade with its own figures (R30):
+
+| Target | Limit | Release 3.1 | Release 3.0 |
+|---|---|---|---|
+| Power on the workload at tt (goal) | <= 93 mW, aim 92 mW | 92.093 mW (macros 42.897, clock trees 14.852, registers 22.132, logic 12.212) | 97.750 mW |
+| Drop-in: outline, pins, pin order | those of 3.0 | 0 changes each (frozen); macro places and straps as 3.0's | |
+| Setup, both modes, ss, tt and ff | slack >= 0 | +0.462 ns worst (shift at ss), func +0.527 ns | +0.404 ns |
+| Hold, both modes, ss, tt and ff | slack >= 0 | +0.097 ns worst at ff | +0.061 ns |
+| Path classes at ss, gate enables their own | >= +0.2 ns | +0.272 ns worst (detector); new gate enables +2.762 ns, required time at least 90% of the period | +0.404 ns |
+| CK_CORE insertion and skew at ss | 3.5 ns, 0.6 ns | 3.14 ns, 0.49 ns (tt 1.76, 0.30; ff 1.19, 0.20); second placement 3.15 ns, 0.43 ns | 3.17 ns, 0.36 ns |
+| CK_HOST and CK_SMP insertion at ss | 3.5 ns, 3.0 ns | 2.70 ns, 2.55 ns; second placement 2.88 ns, 2.38 ns | 2.81 ns, 1.65 ns |
+| Tree stage, both placements (CI budget) | 2.9 / 2.9 / 2.4 ns, 0.53 ns | CK_CORE 2.64 and 2.85 ns, CK_HOST 2.45 and 2.70 ns, CK_SMP 2.38 and 2.16 ns; skew at most 0.43 ns | 2.71 ns, 0.32 ns |
+| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.20 / 0.10 / 0.07 ns; second placement 0.14 ns | 0.16 ns |
+| Clock pin slew at tt, gates included | 150 ps | 115.5 ps worst (sign-off); clock gates 127 ps worst of 79, all at true polarity (own check) | 121.6 ps |
+| Hold at the macro inputs at ff | slack >= 0 | +0.198 ns worst (`make gating-macro-hold`) | +0.190 ns |
+| Segment time (goal) | <= 14,600 ns | 14,378 ns, 1,294 cycles | the same |
+| Hold cells | < 8% of cell area | 0.83% (711 cells) | 0.63% |
+| Static IR drop | 3% per rail | 8.9 mV (0.49%) | 9.5 mV |
+| Die, utilization | <= 4.7 mm2; 59 to 61% at the floorplan | 4.641 mm2; 60.2% | the same |
+| DRC, LVS, antenna, equivalence | clean | clean, equivalent | clean |
+| Coverage | 90% of lines and branches | 99.4%, 96.1% | 99.4%, 98.5% |
+| Mutants | sign-off bars | 29 of 30, 18 of 20 in control logic; survivors 20 (an opened gate), 95 and 103 (3.0's 102), all equivalent | 30 of 30, 17 of 20 |
+| Gate proofs | every gated unit and clock | 8 of 8 by k-induction; 8 narrowed copies fail | |
+| Model and hand-off SDC | within 20 ps | 132 of 132 rows each | 132 of 132 |
 
 Release 3.0 meets every target of the grade with its own figures (R28):
 
@@ -272,17 +331,34 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the synthesis and flow of release 3.0 through placement and the clock tree stage, then the
-sign-off command's lock, design, bench, coverage, mutants and placement checks on 3.0 (placement on
+It runs the synthesis and flow of release 3.1 through placement and the clock tree stage, then the
+sign-off command's lock, design, bench, coverage, mutants and placement checks on 3.1 (placement on
 the placed DEF, which measures the die; the goals, which include the power on the workload, are
 judged by the whole sign-off on the final layout), the equivalence of the placed netlist with its
-RTL, the early sign-off run on its placed DEF, 2.2's strict model bench and gate mutants, which 3.0
-shares, the proof of mutant 98 and its bad input, 3.0's floorplan and pin table check, utilization
-check, spare pool check on the tree stage and tree-stage clock budget, the scan-shift,
-reset-unknowns and 16-lane latency checks on the placed netlist, each own check with a run on a
-deliberately broken input, and the function checks (lock, design, bench) of the 1.0, 1.1, 2.0, 2.1
-and 2.2 configurations. The layouts of 1.0 to 2.2 are rebuilt by their sign-off targets at each
-release. It took 14 minutes on a clean clone at commit ad9b89d (36 passed, 0 failed).
+RTL, the early sign-off run on its placed DEF, the eight unit proofs of 3.1's gates side by side
+and three of their narrowed copies, 2.2's strict model bench and gate mutants, which 3.0 and 3.1
+share, the proof of mutant 98 and its bad input, 3.1's floorplan check against 3.0's macro places
+and straps, pin table, utilization and spare pool checks, the tree-stage clock budget of all three
+clocks and the gate enable check on the tree stage, the scan-shift, reset-unknowns and 16-lane
+latency checks on the placed netlist, each own check with a run on a deliberately broken input, and
+the function checks (lock, design, bench) of the 1.0 to 3.0 configurations. The layouts of 1.0 to
+3.0 are rebuilt by their sign-off targets at each release.
+
+Release 3.1: `make gating-source` (the patched copy and 2.2's strict SRAM model), `make gating-synth`,
+`make gating-place`, `make gating-cts`, `make gating-gds`, `make gating-bench`,
+`make gating-equivalence`, `make gating-early`, `make gating-signoff` (the whole sign-off on the
+final layout, then every own check with 3.0's targets, the gate enables on the extracted wires, the
+spare check, the floorplan check against 3.0's table, the equivalence of the final netlist and every
+unit proof with its bad copies), `make gating-views`, `make gating-handoff` (views in
+`build/gating/handoff`), `make gating-picture`, `make gating-table` (3.0's load enable groups) with
+`-bad`, `make gating-floorplan-check`, `make gating-clock-budget`, `make gating-enable-check` with
+their `-bad` inputs, `make gating-reference-check` (3.0's floorplan table written again from 3.0's
+final DEF), `make gating-stages` and `make gating-path-classes` (reports), `make gating-macro-hold`,
+`make gating-second-cts` and `make gating-second-clock` (the second placement at a density of 0.55
+through its tree-stage budget, then routed with its clock check), `make proof-gating`,
+`make proof-gating-bad` and `make proof-gating-ci-bad`, and `make gating-final-CHECK` or
+`make gating-placed-CHECK` for one own check. `make proof-mutant-95`, `proof-mutant-102` and their
+`-bad` inputs run the proofs of mutants 95 and 102.
 
 Release 3.0: `make compact-source` (the patched copy and 2.2's strict SRAM model), `make compact-synth`,
 `make compact-place`, `make compact-cts`, `make compact-gds`, `make compact-bench`,
@@ -295,8 +371,8 @@ inputs at ff after a sign-off run), `make compact-second-clock` (the second plac
 of 0.55, routed, and its clock check), and `make compact-final-CHECK` or `make compact-placed-CHECK`
 for one own check. `make proof-mutant-98` and `make proof-mutant-98-bad` run the proof of mutant 98.
 
-Release runs: `make release-1.0`, `release-1.1`, `release-2.0`, `release-2.1`, `release-2.2` and
-`release-3.0` each make every file that the release's configuration reads and then run
+Release runs: `make release-1.0`, `release-1.1`, `release-2.0`, `release-2.1`, `release-2.2`,
+`release-3.0` and `release-3.1` each make every file that the release's configuration reads and then run
 `signoff run ... --release` into `build/signoff/NAME_release`. The record item of a release run
 compares it with rows of `runs/signoff.csv` that only a `--record` run writes, so the rows are
 committed alone and the release runs from a checkout that holds them.
@@ -358,10 +434,11 @@ are present.
 | `eco/metal/` | RTL and bench patches of release 2.1, applied after those of `eco/` and `grade/` |
 | `power/` | RTL and bench patches of release 2.2, applied after those of `eco/metal/` |
 | `compact/` | REVISION patches of release 3.0 (RTL and bench), applied after those of `power/` |
+| `gating/` | RTL and bench patches of release 3.1 (REVISION and the register clock gates), applied after those of `compact/` |
 | `tb/` | self-checking top-level bench and its bit-exact reference model (locked) |
-| `tests/` | the extra bench of the grade's lanes (locked), the bench of 2.2's strict SRAM model, and the proof of mutant 98 |
-| `constraints/` | SDC for the functional and scan shift modes, the grade's functional SDC, and the pin tables of the strip and of 3.0 (generated) |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, the release 1.1 patch stages, the spare cells of release 2.0, the metal-only change of release 2.1, the macro port gates of release 2.2, the floorplan of release 3.0, and the pictures |
+| `tests/` | the extra bench of the grade's lanes (locked), the bench of 2.2's strict SRAM model, the proofs of mutants 95, 98 and 102, and the unit proofs of 3.1's gates |
+| `constraints/` | SDC for the functional and scan shift modes, the grade's functional SDC, the pin tables of the strip and of 3.0, and 3.0's macro places and straps (generated) |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, the release 1.1 patch stages, the spare cells of release 2.0, the metal-only change of release 2.1, the macro port gates of release 2.2, the floorplan of release 3.0, the clock settings of release 3.1, and the pictures |
 | `scripts/` | own checks, the power report, the strict SRAM model of 2.2, and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
