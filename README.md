@@ -89,8 +89,13 @@ it, and a k-induction proof per unit and clock shows that each gated register lo
 (`make proof-gating`). The layout keeps 3.0's clock structure; 3.1's settings size the CK_HOST
 root chain on the own clock check's figure, keep the new gates out of the builder's span, pad early
 gates and cut heavy nets above the leaves. Its layout figures come from commit 9152a85 (R30), whose
-`--record` run gave SIGNOFF PASS (30 passed) and whose rows are committed alone in 3ba4c8b; R31
-gives the clean-checkout runs. It draws 92.09 mW on the workload against the limit of 93 mW and
+`--record` run gave SIGNOFF PASS (30 passed) and whose rows are committed alone in 3ba4c8b. From a
+clean checkout of 3ba4c8b with an empty build folder, `make gating-signoff` gave SIGNOFF PASS (31
+passed) with every own check, the gate enables, the spare and floorplan checks, the equivalence
+check and every unit proof passing, `make release-3.1` passed with nothing open, and
+`make gating-handoff` built every view; the final DEFs of 3.1 and 3.0 are those of the working
+build byte for byte. The 1.0 to 2.2 sign-offs passed in a clean checkout of 9152a85, and their
+final DEFs are those of R29 byte for byte (R31). It draws 92.09 mW on the workload against the limit of 93 mW and
 3.0's 97.75 mW; the aim of 92 mW is missed by 0.09 mW. Both placements met the tree-stage budget
 for all three clocks before routing, and routed they hold CK_CORE at 3.14 and 3.15 ns.
 
@@ -342,7 +347,8 @@ and straps, pin table, utilization and spare pool checks, the tree-stage clock b
 clocks and the gate enable check on the tree stage, the scan-shift, reset-unknowns and 16-lane
 latency checks on the placed netlist, each own check with a run on a deliberately broken input, and
 the function checks (lock, design, bench) of the 1.0 to 3.0 configurations. The layouts of 1.0 to
-3.0 are rebuilt by their sign-off targets at each release.
+3.0 are rebuilt by their sign-off targets at each release. It took 16 min 52 s on a clean clone at
+commit 50da3ad (41 passed, 0 failed), beside two sign-off runs (R31).
 
 Release 3.1: `make gating-source` (the patched copy and 2.2's strict SRAM model), `make gating-synth`,
 `make gating-place`, `make gating-cts`, `make gating-gds`, `make gating-bench`,
