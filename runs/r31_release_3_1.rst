@@ -12,7 +12,7 @@ Release 3.1 (checkout of 3ba4c8b)
 ``make gating-signoff`` built 3.0's layout, then 3.1's from RTL, and gave::
 
     PASS  frozen       3 of 3 items passed
-    PASS  record       ...
+    PASS  record       23 of 23 items passed
     SIGNOFF PASS pampanga_rsc_gated: 31 passed; not applicable: rebuilt, levels, faults
 
 with every own check passing (scan shift on all eight chains, reset unknowns, the clock check at
