@@ -23,6 +23,16 @@ if {$budget eq "tree"} {
   set skew_limit 0.53
   puts [format "clock %s tree-stage budget, insertion limits %.2f ns under the final ones, skew limit %.2f ns REPORTED" \
     $corner $insertion_growth $skew_limit]
+} elseif {$budget eq "tree-4.0"} {
+  # Release 3.1's release placement grew by 0.11 ns of skew from the tree stage to its routed
+  # database (0.38 to 0.49 ns), so 4.0 holds its tree stage to 0.49 ns.
+  set insertion_growth 0.6
+  dict for {clock limit} $insertion_limit {
+    dict set insertion_limit $clock [expr {round(($limit - $insertion_growth) * 100) / 100.0}]
+  }
+  set skew_limit 0.49
+  puts [format "clock %s tree-stage budget of 4.0, insertion limits %.2f ns under the final ones, skew limit %.2f ns REPORTED" \
+    $corner $insertion_growth $skew_limit]
 } elseif {$budget ne ""} {
   puts "clock $corner budget $budget is unknown FAIL"
   exit 1
