@@ -222,74 +222,79 @@ def proof_script(unit, entry, depth, sources, boxes, files):
     )
 
 
-parser = argparse.ArgumentParser(description="Write a unit of two releases under new module names, and its proof.")
-parser.add_argument("--unit", required=True, help="entry of units.toml")
-parser.add_argument("--original", required=True, type=pathlib.Path, help="RTL folder of release 3.0")
-parser.add_argument("--gated", required=True, type=pathlib.Path, help="RTL folder of release 3.1")
-parser.add_argument("--out", required=True, type=pathlib.Path)
-parser.add_argument("--narrow", choices=sorted(NARROWINGS))
-arguments = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser(description="Write a unit of two releases under new module names, and its proof.")
+    parser.add_argument("--unit", required=True, help="entry of units.toml")
+    parser.add_argument("--original", required=True, type=pathlib.Path, help="RTL folder of release 3.0")
+    parser.add_argument("--gated", required=True, type=pathlib.Path, help="RTL folder of release 3.1")
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--narrow", choices=sorted(NARROWINGS))
+    arguments = parser.parse_args()
 
-units = tomllib.loads((HERE / "units.toml").read_text())
-if arguments.unit not in units:
-    fail(f"{arguments.unit} is not in units.toml")
-entry = units[arguments.unit]
-unit = entry.get("module", arguments.unit)
-arguments.out.mkdir(parents=True, exist_ok=True)
+    units = tomllib.loads((HERE / "units.toml").read_text())
+    if arguments.unit not in units:
+        fail(f"{arguments.unit} is not in units.toml")
+    entry = units[arguments.unit]
+    unit = entry.get("module", arguments.unit)
+    arguments.out.mkdir(parents=True, exist_ok=True)
 
-# SHARED MODULES
-# The proof reads each of them once, so they must be the same in both releases.
-files = [same_in_both(name, arguments.original, arguments.gated).absolute() for name in entry.get("shared", [])]
+    # SHARED MODULES
+    # The proof reads each of them once, so they must be the same in both releases.
+    files = [same_in_both(name, arguments.original, arguments.gated).absolute() for name in entry.get("shared", [])]
 
-# BOXED MODULES
-boxes = []
-shells = []
-for name, clocks in entry.get("boxes", {}).items():
-    module, box, shell = box_texts(same_in_both(name, arguments.original, arguments.gated), clocks)
-    boxes.append((arguments.out / f"{module}_pins.sv").absolute())
-    boxes[-1].write_text(box)
-    shells.append((arguments.out / f"{module}_shell.sv").absolute())
-    shells[-1].write_text(shell)
+    # BOXED MODULES
+    boxes = []
+    shells = []
+    for name, clocks in entry.get("boxes", {}).items():
+        module, box, shell = box_texts(same_in_both(name, arguments.original, arguments.gated), clocks)
+        boxes.append((arguments.out / f"{module}_pins.sv").absolute())
+        boxes[-1].write_text(box)
+        shells.append((arguments.out / f"{module}_shell.sv").absolute())
+        shells[-1].write_text(shell)
 
-# COPIES
-modules = []
-texts = {}
-for name in entry["files"]:
-    for release, folder in (("original", arguments.original), ("gated", arguments.gated)):
-        path = folder / name
-        if not path.is_file():
-            fail(f"{path} is missing")
-        texts[(name, release)] = path.read_text()
-        modules += re.findall(r"^module (\w+)", texts[(name, release)], flags=re.MULTILINE)
-modules = sorted(set(modules), key=len, reverse=True)
-if unit not in modules:
-    fail(f"module {unit} is not in {', '.join(entry['files'])}")
+    # COPIES
+    modules = []
+    texts = {}
+    for name in entry["files"]:
+        for release, folder in (("original", arguments.original), ("gated", arguments.gated)):
+            path = folder / name
+            if not path.is_file():
+                fail(f"{path} is missing")
+            texts[(name, release)] = path.read_text()
+            modules += re.findall(r"^module (\w+)", texts[(name, release)], flags=re.MULTILINE)
+    modules = sorted(set(modules), key=len, reverse=True)
+    if unit not in modules:
+        fail(f"module {unit} is not in {', '.join(entry['files'])}")
 
-# Changes that 3.1 makes on purpose, such as REVISION, go into the original copy.
-for name, edits in entry.get("original_edits", {}).items():
-    if (name, "original") not in texts:
-        fail(f"{name} is not a file of {arguments.unit}")
-    texts[(name, "original")] = edited(texts[(name, "original")], edits, name)
+    # Changes that 3.1 makes on purpose, such as REVISION, go into the original copy.
+    for name, edits in entry.get("original_edits", {}).items():
+        if (name, "original") not in texts:
+            fail(f"{name} is not a file of {arguments.unit}")
+        texts[(name, "original")] = edited(texts[(name, "original")], edits, name)
 
-if arguments.narrow:
-    case = NARROWINGS[arguments.narrow]
-    if case["unit"] != arguments.unit:
-        fail(f"{arguments.narrow} is a case of {case['unit']}")
-    gated = {key: text for key, text in texts.items() if key[1] == "gated"}
-    narrowed(gated, case)
-    texts.update(gated)
+    if arguments.narrow:
+        case = NARROWINGS[arguments.narrow]
+        if case["unit"] != arguments.unit:
+            fail(f"{arguments.narrow} is a case of {case['unit']}")
+        gated = {key: text for key, text in texts.items() if key[1] == "gated"}
+        narrowed(gated, case)
+        texts.update(gated)
 
-copies = []
-for (name, release), text in texts.items():
-    copy = arguments.out / f"{pathlib.Path(name).stem}_{release}.sv"
-    copy.write_text(renamed(text, modules, release))
-    copies.append(copy.absolute())
+    copies = []
+    for (name, release), text in texts.items():
+        copy = arguments.out / f"{pathlib.Path(name).stem}_{release}.sv"
+        copy.write_text(renamed(text, modules, release))
+        copies.append(copy.absolute())
 
-sources = [path.name for path in files + shells] + [CELLS.name] + [path.name for path in copies]
-depth = NARROWINGS[arguments.narrow]["depth"] if arguments.narrow else entry["depth"]
-script = proof_script(unit, entry, depth, sources, boxes, boxes + files + shells + [CELLS] + copies + [MITER])
-(arguments.out / "unit_proof.sby").write_text(script)
-if arguments.narrow:
-    print(f"{unit}_gated: {arguments.narrow}, {NARROWINGS[arguments.narrow]['summary']}")
-else:
-    print(f"{unit}_original and {unit}_gated: {len(copies)} files, {len(files)} shared, {len(boxes)} boxed")
+    sources = [path.name for path in files + shells] + [CELLS.name] + [path.name for path in copies]
+    depth = NARROWINGS[arguments.narrow]["depth"] if arguments.narrow else entry["depth"]
+    script = proof_script(unit, entry, depth, sources, boxes, boxes + files + shells + [CELLS] + copies + [MITER])
+    (arguments.out / "unit_proof.sby").write_text(script)
+    if arguments.narrow:
+        print(f"{unit}_gated: {arguments.narrow}, {NARROWINGS[arguments.narrow]['summary']}")
+    else:
+        print(f"{unit}_original and {unit}_gated: {len(copies)} files, {len(files)} shared, {len(boxes)} boxed")
+
+
+if __name__ == "__main__":
+    main()
