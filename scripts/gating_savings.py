@@ -53,18 +53,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True, help="instance table of 3.0's sign-off run")
     parser.add_argument("--after", required=True, help="instance table of 3.1's sign-off run")
+    parser.add_argument("--releases", nargs=2, default=["3.0", "3.1"], help="names of the two runs")
     arguments = parser.parse_args()
     before = read_table(arguments.before)
     after = read_table(arguments.after)
 
-    print(f"{'group':18} {'flops':>6} {'3.0 mW':>8} {'3.1 mW':>8} {'gates':>6} {'gate mW':>8} {'saved':>8} {'estimate':>9}")
+    first, second = arguments.releases
+    print(f"{'group':18} {'flops':>6} {first + ' mW':>8} {second + ' mW':>8} {'gates':>6} {'gate mW':>8} {'saved':>8} {'estimate':>9}")
     sums = [0.0, 0.0, 0.0, 0.0]
     for name, registers, gate, estimate in GROUPS:
         count, old = total(before, registers, FLOP)
         count_after, new = total(after, registers, FLOP)
         gates, gate_power = total(after, gate, GATE)
         if count == 0 or count != count_after or gates == 0:
-            sys.exit(f"{name}: {count} flops in 3.0, {count_after} in 3.1, {gates} gates FAIL")
+            sys.exit(f"{name}: {count} flops in {first}, {count_after} in {second}, {gates} gates FAIL")
         saved = old - new - gate_power
         print(f"{name:18} {count:6d} {old:8.3f} {new:8.3f} {gates:6d} {gate_power:8.3f} {saved:8.3f} {estimate:9.3f}")
         for index, value in enumerate((old, new, gate_power, estimate)):
@@ -73,7 +75,7 @@ def main():
           f"{sums[0] - sums[1] - sums[2]:8.3f} {sums[3]:9.3f}")
 
     # The leaf drivers' share of each group is in the clock trees, which change as a whole.
-    for label, rows in (("3.0", before), ("3.1", after)):
+    for label, rows in ((first, before), (second, after)):
         cells = [(cell, watts) for name, (cell, watts) in rows.items() if CLOCK_CELL.match(name) or GATE.search(cell)]
         print(f"clock trees and gates of {label}: {len(cells)} cells, {1e3 * sum(w for _, w in cells):.3f} mW")
 
