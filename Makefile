@@ -40,6 +40,10 @@ include tools/compact.mk
 include tools/compact_checks.mk
 include tools/gating.mk
 include tools/gating_checks.mk
+include tools/speed.mk
+include tools/speed_checks.mk
+include tools/speed_proofs.mk
+include tools/speed_bench.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
@@ -245,7 +249,7 @@ power-report-bad:
 # release runs from a checkout that holds them.
 RELEASE_RUN = signoff run signoff/$(1).toml -j $(THREADS) --release --out $(BUILD)/signoff/$(1)_release
 
-.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-3.1
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-3.1 release-4.0
 release-1.0: $(FLOW_OUT)/6_final.gds
 	$(call RELEASE_RUN,$(TOP))
 
@@ -267,6 +271,10 @@ release-3.0: compact-gds $(COMPACT_STRICT_MODEL)
 # 3.1's frozen check reads 3.0's final DEF.
 release-3.1: gating-gds $(GATING_STRICT_MODEL) compact-gds
 	$(call RELEASE_RUN,$(TOP)_gated)
+
+# Release 4.0 drops into 3.1's place: its frozen outline and pins come from 3.1's final DEF.
+release-4.0: speed-gds $(SPEED_STRICT_MODEL) gating-gds
+	$(call RELEASE_RUN,$(TOP)_100)
 
 # CONTINUOUS INTEGRATION
 ci:
