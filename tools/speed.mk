@@ -261,3 +261,21 @@ speed-savings:
 	python3 scripts/gating_savings.py --before $(BUILD)/signoff/$(TOP)_compact/power/instances.tsv \
 	  --after $(BUILD)/signoff/$(TOP)_100/power/instances.tsv --releases 3.0 4.0 > $(SPEED_DIR)/checks/savings_3_0.txt; \
 	  status=$$?; cat $(SPEED_DIR)/checks/savings_3_0.txt; exit $$status
+
+# CELLS AND AREA BY UNIT
+# A report: 4.0's and 3.1's final DEFs by unit. The bad input is 4.0's DEF cut inside its
+# components, which must fail.
+UNIT_AREA = python3 scripts/unit_area.py --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef --def
+.PHONY: speed-unit-area speed-unit-area-bad
+speed-unit-area:
+	@mkdir -p $(SPEED_DIR)/checks
+	$(UNIT_AREA) $(SPEED_FLOW)/6_final.def > $(SPEED_DIR)/checks/unit_area_4_0.txt; status=$$?; \
+	  cat $(SPEED_DIR)/checks/unit_area_4_0.txt; exit $$status
+	$(UNIT_AREA) $(GATING_FLOW)/6_final.def > $(SPEED_DIR)/checks/unit_area_3_1.txt; status=$$?; \
+	  cat $(SPEED_DIR)/checks/unit_area_3_1.txt; exit $$status
+
+speed-unit-area-bad:
+	@mkdir -p $(SPEED_CHECK_BAD)
+	sed '/^END COMPONENTS/,$$d' $(SPEED_FLOW)/6_final.def > $(SPEED_CHECK_BAD)/cut_components.def
+	@$(call expect_failure,$(UNIT_AREA) $(SPEED_CHECK_BAD)/cut_components.def,$(SPEED_CHECK_BAD)/cut_components.txt,^unit area: \S+ has no END COMPONENTS FAIL$$)
