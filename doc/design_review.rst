@@ -14,8 +14,9 @@ defect that release 1.1 corrects, and DR-27 was found while its bench case was
 written. DR-28 to DR-32 come from the review of the plan of release 2.0, the 90 MHz grade,
 DR-M1 to DR-M5 from that of release 2.1, the metal-only change that adds REVISION, DR-P1
 to DR-P3 from that of release 2.2, the power recovery with gated macro port clocks, DR-C1
-to DR-C5 from that of release 3.0, the compact derivative, and DR-E1 to DR-E7 from that of
-release 3.1, the register clock gates on the compact derivative.
+to DR-C5 from that of release 3.0, the compact derivative, DR-E1 to DR-E7 from that of
+release 3.1, the register clock gates on the compact derivative, and DR-S1 to DR-S9 from that of
+release 4.0, the 100 MHz grade of 3.1.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
 reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
@@ -541,6 +542,77 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - Proofs side by side, each one solver, with boxed submodules; CI runs every proof and three
        bad copies, ``gating-signoff`` the rest.
      - The CI run's step times (R31).
+   * - DR-S1
+     - A class closed at +0.3 ns at placement ends under +0.2 ns at sign-off with 2.0's loss of
+       0.25 ns from placement to sign-off (R19, R21) or 3.0's 0.17 ns (R28); 2.0's detector class
+       reached the ECO stage at +0.067 ns (R20).
+     - high
+     - Every class at +0.6 ns at placement with ideal clocks, read from a placed report of the 3.1
+       RTL at 10 ns, and at +0.3 ns at the tree stage with propagated clocks before routing.
+     - ``make speed-classes`` at placement (+0.651 ns worst, lane products), at the tree stage
+       (+0.648 ns) and on the final database (+0.473 ns on sign-off's extraction, peak unit), in
+       R32. On the router's own extraction the detector lost 0.77 ns from the tree stage to the
+       routed database, more than the plan allowed; the ECO rounds closed it there at +0.240 ns.
+   * - DR-S2
+     - A speed fix that adds no port cycle can change a unit's function where no bench case looks:
+       ``owed`` loaded from the registered ``occupied`` at a clear loses the credit of a slot freed
+       in the clear's last cycle.
+     - high
+     - Each unit whose source differs from 3.1 proved against 3.1's unit at every output and macro
+       pin from reset with free inputs, clears and resets included, with a bad copy.
+     - ``make proof-speed-patches`` (only the register port differs, by REVISION) and
+       ``make proof-speed-patches-bad``, where the ``owed`` copy ends in a counterexample (R32).
+   * - DR-S3
+     - 3.1's gate proofs pair every register with 3.0's and stop when a shared or boxed file
+       differs, so any new register would stop the proof of gates that did not move.
+     - high
+     - Gates proved on 4.0's own sources against an ungated copy of the same unit, with 3.1's
+       eight narrowed-enable bad copies moved to 4.0, in ``speed-signoff`` and CI.
+     - ``make proof-speed-gating`` (eight proofs) and ``make proof-speed-gating-bad`` (eight copies,
+       each a counterexample), CI with two of them (R32, R33).
+   * - DR-S4
+     - A power goal of 105 mW passes a 4.0 that lost 3.1's register gates (3.0's 97.75 mW scales
+       to about 104 mW at 100 MHz).
+     - medium
+     - At most 102 mW: 3.1's 93 mW with all but the SRAMs' 40 mW scaled (98.9 mW) and about 3 mW
+       for pipeline registers.
+     - Sign-off's power goal, 97.58 mW (R32), and each gated group against 3.0 and 3.1
+       (``make speed-savings``, 4.73 mW of flop power saved against 3.0).
+   * - DR-S5
+     - The tree-stage skew budget of 0.53 ns assumes 0.07 ns of growth, but 3.1's release
+       placement grew 0.11 ns (0.38 to 0.49 ns).
+     - medium
+     - 0.49 ns at the tree stage on both placements, derived in the specification.
+     - ``make speed-clock-budget`` on both placements (0.45 and 0.38 ns) and both routed clock
+       checks (0.47 and 0.38 ns), R32; CI's tree-stage step.
+   * - DR-S6
+     - CI took 16 min 52 s with 3.1's flow part (R31); 3.1's function checks joining the earlier
+       groups add about 185 s before 4.0's netlist, proofs and off-period benches.
+     - medium
+     - A time per step, the earlier releases' function groups beside 4.0's flow, and the 9.99
+       and 10.01 ns benches in ``speed-signoff`` only.
+     - The timed clean-clone CI run with its step times (R33).
+   * - DR-S7
+     - An area budget counted against 3.1's final 503,781 um2 at 61.2% puts every 4.0 netlist
+       outside the 59 to 61% floorplan band before anything is added.
+     - medium
+     - The count against 60.2% at the floorplan (about 456,600 um2), and a band of 4.0's own only
+       if the first synthesis moves it past 61%.
+     - ``make speed-utilization-check``: 60.3% at the floorplan, inside 3.0's band (R32).
+   * - DR-S8
+     - The plan froze every latency that the specification lists as fixed, the detector's and the
+       centre lookup's among them, where the bench checks only four edge by edge.
+     - low
+     - Only the four stay; the others may take a stage, with the ``table_race`` transition inside
+       -24 to +32 cycles.
+     - No stage was needed (specification, "Speed grade of 100 MHz (release 4.0)"); the four
+       cases and the ``table_race`` printout pass in sign-off's bench and at 9.99, 10.0 and
+       10.01 ns (R32).
+   * - DR-S9
+     - A segment-time goal of 13,150 ns allows 1,315 cycles where 2.0's 14,600 ns allows 1,314.
+     - low
+     - 13,140 ns in the locked limits.
+     - Sign-off's goal item: 12,940 ns (R32).
 
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
 root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock
@@ -661,13 +733,21 @@ at seeds 1 to 3.
        (``make proof-mutant-98-bad``).
      - None can be written.
    * - 20, release 3.1, default draw
-     - ``rsc_peak_unit``, the enable of the forward centre gate of slot 0
-       (``finish_busy && finish_step == 5'd0``) stuck at 1, so the gate stays open.
-     - Equivalent. Each new gate only widens the clocking of a register that keeps its own
-       load condition behind the gate, so an open gate loads nothing that a shut one would
-       not; only a narrowed enable changes the function (design review, DR-E5), and the unit
-       proofs fail on each narrowed copy. It is the kind of mutant that ``make
-       lp-mutant-gate-open`` showed equivalent for the macro port gates of 2.2.
-     - None can be written. The unit proof of the peak unit (``make proof-gating-rsc_peak_unit``)
-       states the function that the open gate keeps.
-
+     - ``rsc_peak_unit``, the term ``finish_busy && finish_step == 5'd0`` of slot 0's
+       ``forward_load`` stuck at 1, so both the forward centre gate and the load condition kept
+       behind it hold whenever ``finish_slot`` is 0, and slot 0's centre is loaded in every such
+       cycle, not only at finish step 0.
+     - Equivalent under the peak unit's neighbour rules. The centre that is loaded again is the
+       same as long as no lag arrives and no other finish runs, so a forward request sees the
+       centre of step 0. A k-induction proof on 3.1's peak unit and its mutant side by side holds
+       at depth 2 (``make proof-mutant-20``, ``tests/speed``), with scan_en low and no lag in the 24
+       cycles after lag 63, which a k-induction proof of 3.1's correlator shows; a request taken at
+       finish step 24 is answered from the reloaded centre, so this needs one quiet cycle more
+       than mutant 102. It also assumes three rules of the unit's own checks that no proof shows:
+       a pair starts only into a free slot, no last lag comes while a finish runs, and lags come
+       only for a started pair whose last lag has not come, which is stronger than the unit's own
+       check (the slot in use). With the centre loaded at finish step 1 the proof fails three
+       cycles after reset, and the correlator's proof fails 127 cycles after reset with passes of
+       16 cycles (``make proof-mutant-20-bad``). 4.0 keeps the peak unit byte for byte, and its
+       draw leaves the same survivor (R32).
+     - None can be written at the ports. It is listed as proved under the three assumed rules.

@@ -10,8 +10,9 @@ receives. The ports, protocols and registers are given in *Pampanga-RSC
 interface*. Figures marked with a run, such as R14, come from that run's record in
 ``runs/``.
 
-Release 3.1, the compact derivative with gated register clocks, drops into the place of release
-3.0 and is described first, in "Release 3.1". Release 3.0, the compact derivative, has an outline and
+Release 4.0, the 100 MHz grade of release 3.1, drops into the place of release 3.1 and is
+described first, in "Release 4.0". Release 3.1, the compact derivative with gated register clocks,
+drops into the place of release 3.0 and follows in "Release 3.1". Release 3.0, the compact derivative, has an outline and
 pin map of its own and follows in "Release 3.0". Release 2.2, the power recovery, follows in "Release 2.2". Release 2.1, release 2.0
 with a revision register added, follows in "Release 2.1". Release 2.0, the 90 MHz grade, follows in "Release 2.0". It takes the place of
 release 1.1 with the same outline, pins, sides, ports, protocols, scan chains and power sources,
@@ -23,6 +24,59 @@ These notes are for release 1.1, a functional ECO on the routed database of rele
 pins and outline are those of 1.0, so the pins, clocks, insertion, scan and power figures
 of 1.0 (R14) hold for 1.1, and the sign-off of 1.1 (R16, R17) repeats them. The views
 below are taken from the 1.1 database. What stays open is listed at the end.
+
+Release 4.0
+===========
+
+Release 4.0 has the function, ports, protocols, registers and scan chains of release 3.1 with
+CK_CORE at 100 MHz (10.000 ns) and CK_HOST at 50 MHz (20.000 ns), and reads 0x0000_0400 at
+REVISION. It drops into 3.1's place: the same outline, pins, pin order, macro places and grid,
+which sign-off's frozen check holds against 3.1's final DEF and the floorplan check against the
+macro places and straps of 3.0 and 3.1. Its RTL is 3.1's but for REVISION, and every latency in
+cycles is 3.1's (*Pampanga-RSC specification*, section "Speed grade of 100 MHz (release 4.0)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 4.0 (R32)
+     - Release 3.1 (R30)
+   * - CK_CORE, CK_HOST, CK_SMP
+     - 10.000, 20.000, 10.0 ns
+     - 11.111, 22.222, 10.0 ns
+   * - power on the workload at tt, the specification's 5 mW per SRAM included
+     - 97.6 mW
+     - 92.1 mW
+   * - static drop on each rail
+     - 9.6 mV (0.53%)
+     - 8.9 mV (0.49%)
+   * - CK_CORE insertion and skew at ss
+     - 3.27 ns, 0.47 ns
+     - 3.14 ns, 0.49 ns
+   * - CK_HOST and CK_SMP insertion at ss
+     - 2.85 ns, 2.00 ns
+     - 2.70 ns, 2.55 ns
+   * - CK_CORE against CK_HOST at the crossing registers, ss
+     - 0.24 ns
+     - 0.20 ns
+   * - hold cells (crossing, macro, scan, other)
+     - 39, 1, 321, 241 cells, 0.72%
+     - 12, 5, 429, 265 cells, 0.83%
+   * - a result under sustained load
+     - every 1,294 CK_CORE cycles, 12.94 us
+     - every 1,294 cycles, 14.38 us
+
+- Clocks: the chip's clock unit gives CK_CORE at 10.000 ns and CK_HOST at exactly twice that, with
+  rising edges aligned at the ports, and CK_SMP at 100 MHz from its own source. CK_SMP's insertion
+  is 2.00 ns at ss on 4.0 against 2.55 ns on 3.1, so the chip's CK_SMP tree must allow for 4.0's
+  figure, not 3.1's; CK_CORE's is 0.13 ns longer than 3.1's.
+- Resets: each reset pin stays low for at least 16 CK_CORE cycles, 160 ns.
+- Scan: the eight chains of 3.1 by clock, ordered by 4.0's placement; shift stays at 25 MHz.
+- The hand-off views of 4.0 come from its own database (``make speed-handoff``, in
+  ``build/speed/handoff``). The views, SDC and timing models of 3.1 do not apply, and the
+  functional SDC is ``constraints/pampanga_rsc_100.func.sdc``.
+- A host tells 4.0 from 3.1 by REVISION alone (0x0000_0400 against 0x0000_0301).
 
 Release 3.1
 ===========
@@ -59,6 +113,9 @@ specification*, section "Gated register clocks (release 3.1)").
    * - CK_CORE against CK_HOST at the crossing registers, ss
      - 0.20 ns
      - 0.16 ns
+   * - hold cells (crossing, macro, scan, other)
+     - 12, 5, 429, 265 cells, 0.83% (own hold check, R31)
+     - 4, 7, 248, 265 cells, 0.63% (the same check)
 
 - Pins, supply and sides are those of 3.0 above; ``constraints/pampanga_rsc_compact.pins`` and the
   hand-off LEF give every pin's box.

@@ -396,13 +396,15 @@ ignore writes.
    * - 0x2C
      - REVISION
      - R
-     - 0x0000_0201 (2.1), 0x0000_0202 (2.2), 0x0000_0300 (3.0), 0x0000_0301 (3.1)
+     - 0x0000_0201 (2.1), 0x0000_0202 (2.2), 0x0000_0300 (3.0), 0x0000_0301 (3.1),
+       0x0000_0400 (4.0)
      - [15:8] major release, [7:0] minor release, from release 2.1
 
 The reset column gives the values once every reset and the table clear have ended.
 ID and REVISION are constants, which no reset changes, and a write to either is
 acknowledged and ignored. REVISION reads 0x0000_0201 in release 2.1, 0x0000_0202 in
-release 2.2, 0x0000_0300 in release 3.0 and 0x0000_0301 in release 3.1. Earlier releases do not
+release 2.2, 0x0000_0300 in release 3.0, 0x0000_0301 in release 3.1 and 0x0000_0400 in release
+4.0. Earlier releases do not
 list 0x2C, so it reads 0 there.
 The five counters wrap at 2^16. RESULTS, BAD_PAIRS and DARK_PAIRS are read as they
 stand at the sampling edge. DROPPED_PAIRS and PROTOCOL_ERRORS are counted on the
@@ -677,3 +679,14 @@ clocks, in 3.0's outline and pins, and REVISION reads 0x0000_0301 (major release
 release 1). Registers that load rarely and the input FIFO's words take their clock through
 gates that open only in the cycles where they load, which no port or register shows
 (*Pampanga-RSC specification*, section "Gated register clocks (release 3.1)").
+
+Release 4.0
+===========
+
+Release 4.0 has the ports, protocols, registers and rules of release 3.1 with CK_CORE at 10.000 ns
+and CK_HOST at 20.000 ns, in 3.1's outline and pins, and REVISION reads 0x0000_0400 (major release
+4, minor release 0). Every latency that this interface states in CK_CORE or CK_HOST cycles is the
+same in cycles as in 3.1 and shorter in time by the periods: a reset pin must stay low for at least
+16 CK_CORE cycles, 160 ns, and a result follows each pair every 1,294 CK_CORE cycles under
+sustained load, 12.94 us (*Pampanga-RSC specification*, section "Speed grade of 100 MHz (release
+4.0)").

@@ -1309,6 +1309,139 @@ Both placements meet the tree-stage budget for all three clocks before routing:
 The release layout's final database reads CK_CORE 3.14 ns and 0.49 ns at ss, and the routed second
 placement 3.15 ns and 0.43 ns, against 3.5 ns and 0.6 ns (R30).
 
+Speed grade of 100 MHz (release 4.0)
+====================================
+
+Release 4.0 has the function of release 3.1 at 14 lanes and reads 0x0000_0400 at REVISION (major
+4, minor 0). CK_CORE runs at 100 MHz (10.000 ns) and CK_HOST at 50 MHz (20.000 ns, CK_CORE divided
+by two outside the block, rising edges aligned at the ports); CK_SMP stays at 100 MHz, asynchronous
+to both, and scan shift at 25 MHz. Setup uncertainty is 3% of each period (0.3 ns, 0.6 ns and
+0.3 ns) and hold uncertainty 50 ps. Port budgets in ns are those of the earlier releases, and the
+SRAM pins keep 0.3 ns of setup and 0.15 ns of hold beyond CK_CORE's own uncertainty. The SDC is
+``constraints/pampanga_rsc_100.func.sdc``; shift uses the released one.
+
+The block keeps 3.1's outline, pins and pin order, its macro origins and orientations and its met4
+and met5 straps, so it drops into 3.1's place. Placement, clock trees and routing are new, from
+RTL. Register and macro port clock gates are those of 3.1.
+
+Closure at 10 ns
+----------------
+
+The 3.1 RTL was synthesized and placed at 4.0's clocks with scan, every clock gate, OCV and
+uncertainty in, and the placed paths were read by class at ss with ideal clocks
+(``make speed-classes``). With the grade's synthesis figures, which aim at 95% of the period, four
+classes stood under the +0.6 ns that every class needs at placement:
+
+.. list-table:: Worst setup slack by class at ss, 3.1 RTL at 10 ns (R32)
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Class
+     - Placed, aim 95%
+     - Placed, aim 90%
+     - Tree stage, aim 90%
+   * - lane products
+     - +0.135 ns
+     - +0.651 ns
+     - +0.648 ns
+   * - lane accumulators
+     - +0.341 ns
+     - +0.715 ns
+     - +0.662 ns
+   * - detector
+     - +0.471 ns
+     - +0.660 ns
+     - +0.698 ns
+   * - peak unit
+     - +0.592 ns
+     - +0.831 ns
+     - +0.788 ns
+   * - correlator control, segment buffer
+     - +1.031, +1.070 ns
+     - +0.910, +1.565 ns
+     - +0.828, +1.262 ns
+
+Synthesis builds each adder as wide as its estimate of the path asks, and the lanes' 20-bit
+accumulate came out as a short carry chain that just fitted the 95% aim. Aimed at 90% of the
+period, the same RTL places every class at +0.651 ns or more and keeps +0.648 ns at the tree stage
+with propagated clocks, so no path report called for an RTL stage, and 4.0 adds none: its only RTL
+change is REVISION. The aim is a 4.0 setting (``SPEED_FIGURES``); the first synthesis gives 36,514
+cells against 3.1's 36,051.
+
+On the router's own extraction the detector's class lost 0.77 ns from the tree stage to the routed
+database (+0.698 to -0.076 ns before the ECO rounds) and the lanes 0.29 ns, more than the 0.25 ns
+that 2.0 lost. The ECO rounds, which repair setup to +0.25 ns as in 3.1, close the detector at
++0.240 ns there. Sign-off's extraction reads the final database 0.16 to 0.36 ns faster in every
+class: the peak unit is then the worst class at +0.473 ns, and the detector stands at +0.602 ns.
+
+Latency and throughput
+----------------------
+
+With no new stage, every latency of 3.1 stays in cycles: the four that the bench checks edge by
+edge (``RST_CORE_N`` rising to STATUS[0] low in 7 edges and to STATUS[2] low in 516, the table
+lookup race with its transition inside -24 to +32 cycles, the CK_SMP counts in 32 cycles), and
+the detector's 12 cycles, the centre lookup's 4 or 5 and the handover to ``res_valid`` in 3 or 4.
+In CK_CORE cycles at 14 lanes, with ``PASSES = 5``:
+
+- segment time under sustained load ``256 * PASSES + 14`` = 1,294 cycles, 12,940 ns at 10 ns
+  against the grade's 13,140 ns (3.1: 14,378 ns at 11.111 ns),
+- segment time on a repeated index ``256 * PASSES + 28`` = 1,308 cycles,
+- idle latency ``256 * PASSES + 88`` = 1,368 cycles, 13.68 us, as sign-off's bench measures it
+  (the simulator's four-state runs give 1,366 and 1,367 cycles),
+- idle latency at 16 lanes 1,120 cycles against the specification's 1,200 (``make
+  speed-placed-latency16``).
+
+At 10.0 ns CK_CORE and CK_SMP have the same period, so each bench run sees one phase between them;
+in the own runs CK_CORE rises 5.300 ns after CK_SMP. The own function checks also run the locked bench at 9.99 and
+10.01 ns, where CK_CORE drifts 10 ps a cycle and covers the whole CK_SMP period, 0 to 9.99 ns, in
+its first 1,000 cycles, inside the first segment (``make speed-bench-off-period``).
+
+Area
+----
+
+The outline is fixed, so area is a budget: one point of utilization is about 45,400 um2 of the
+4,539,337 um2 core. 4.0's floorplan stands at 60.3% (459,413 um2 of cells) against 3.1's 60.2%
+(457,389 um2), inside 3.0's band of 60% +- 1%, which the own utilization check holds.
+
+Clock trees
+-----------
+
+CK_CORE keeps 3.1's structure: the builder's tree in its span with trunk taps for the far sinks,
+the macro port gates on designed taps and the register gates at true polarity, with 3.1's rules
+from ``tools/gating.mk``. 4.0 adds no sink, so the tree above the leaves stays the builder's.
+
+The tree stage is held to a budget of its own before routing. Insertion grew by up to 0.60 ns from
+the tree stage to the final database of releases 2.0 and 2.2, which gives 2.9 ns for CK_CORE and
+CK_HOST and 2.4 ns for CK_SMP against the final 3.5 and 3.0 ns. Skew grew by 0.11 ns on 3.1's
+release placement (0.38 to 0.49 ns), more than the 0.07 ns from which 3.1's 0.53 ns was derived,
+so 4.0 holds its tree stage to 0.6 - 0.11 = 0.49 ns on both placements (``make
+speed-clock-budget``).
+
+.. list-table:: Clock trees at ss, insertion and skew (R32)
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Placement and stage
+     - CK_CORE
+     - CK_HOST
+     - CK_SMP
+   * - release, tree stage (2.9 / 2.9 / 2.4, 0.49 ns)
+     - 2.77, 0.45 ns
+     - 2.64, 0.01 ns
+     - 1.77, 0.09 ns
+   * - release, final database
+     - 3.27, 0.47 ns
+     - 2.85, 0.03 ns
+     - 2.00, 0.16 ns
+   * - second (density 0.55), tree stage
+     - 2.87, 0.38 ns
+     - 2.64, 0.01 ns
+     - 1.97, 0.26 ns
+   * - second, routed
+     - 3.28, 0.38 ns
+     - 2.87, 0.04 ns
+     - 2.14, 0.22 ns
+
 Decisions
 =========
 
@@ -1350,6 +1483,9 @@ These points were settled beyond the first plan of the block.
 - Release 3.1 gates the clock of every rarely loaded register group inside the builder's span and
   of each input FIFO word, with the block's own gate in the RTL and the load condition kept behind
   it, and leaves the capture registers beside the outer macros ungated (R30).
+- Release 4.0 runs 3.1's RTL at 100 MHz with no added stage: synthesis aims at 90% of the period,
+  which placed every class at +0.6 ns or more, and the layout keeps 3.1's floorplan and clock rules
+  (R32).
 
 RTL freeze
 ==========

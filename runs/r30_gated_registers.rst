@@ -298,5 +298,16 @@ check, the floorplan check against 3.0's table, the equivalence of the final net
 unit proofs and their eight bad copies; hold cells 0.83% (711 cells). ``make gating-handoff`` built
 every view.
 
+Hold cells by cause, added from the own hold check on the clean rebuild (R31) and read again on the
+working build in R32: crossing 12, macro 5, scan 429 and other 265 cells, against 3.0's 4, 7, 248
+and 265 on the same check. ``scripts/hold_hops.py`` puts 134 of the 181 added scan cells on chain
+hops from a CK_CORE register behind a gate of 2.2 or 3.0 (the correlator's preload line and lane
+groups, the detector, the energy registers) into an ungated one such as ``tap``, ``ref_hold`` or
+``measurement``: at ff those gated registers get their clock 0.02 to 0.10 ns earlier than in 3.0
+while the ungated ones moved about 0.03 ns, so the hold need of such a hop grew by 0.03 ns on
+average. 25 more stand on hops between ungated registers, 10 between two older gates and 14 on hops
+that touch 3.1's new gates; only 2 stand between FIFO words, since the ungated CK_SMP registers
+moved with the words.
+
 Not run here: a sign-off of the second placement (only its routed clock check), and any proof of the
 netlist's gates beyond the equivalence check.
