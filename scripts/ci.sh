@@ -51,24 +51,31 @@ together() {
 }
 
 # RELEASE 4.0: SYNTHESIS TO THE CLOCK TREE
+# The function items of 4.0's sign-off read the sources and the synthesized netlist, so they run
+# from synthesis on beside the layout steps and report once these have ended.
 speed_flow() {
   step speed_source make speed-source
   step speed_synthesis make speed-synth
-  step speed_placement make speed-place
-  step speed_clock_tree make speed-cts
 
   # FUNCTION
   # The goals of 4.0 include its power on the workload, which only the whole sign-off on the final
   # layout measures, so they are judged there; placement on the placed design measures the outline.
-  step speed_function signoff run signoff/pampanga_rsc_100.toml -j 4 \
-    --only lock,design,bench,coverage,mutants,placement -D def=build/speed/flow/3_place.def --out build/ci/speed_function
+  step speed_function signoff run signoff/pampanga_rsc_100.toml -j 8 \
+    --only lock,design,bench,coverage,mutants --out build/ci/speed_function >build/ci/speed_function.out 2>&1 &
+  local function_pid=$!
+  step speed_placement make speed-place
+  step speed_clock_tree make speed-cts
+  step speed_outline signoff run signoff/pampanga_rsc_100.toml -j 4 \
+    --only placement -D def=build/speed/flow/3_place.def --out build/ci/speed_outline
   step speed_equivalence make speed-equivalence
   step speed_early make speed-early
 
-  # GATES ON 4.0'S OWN SOURCES
-  # Every unit proof side by side, then two of the narrowed copies.
+  # GATES ON 4.0'S OWN SOURCES AND UNITS AGAINST 3.1
+  # Every unit proof side by side, then two of the narrowed copies, then each unit that differs from
+  # 3.1; the bad copy of the patch proofs runs in speed-signoff.
   step speed_gate_proofs make -j4 proof-speed-gating
   step speed_gate_proofs_bad_input make -j2 proof-speed-gating-ci-bad
+  step speed_patch_proofs make -j4 proof-speed-patches
 
   # FLOORPLAN, PINS, UTILIZATION, SPARE CELLS, CLOCKS AND GATE ENABLES
   # The spare cells are placed once the clock trees stand. The tree stage is held to 4.0's budget for
@@ -87,6 +94,9 @@ speed_flow() {
     step "speed_$check" make "speed-placed-$check"
     step "speed_${check}_bad_input" make "speed-placed-$check-bad"
   done
+
+  wait "$function_pid"
+  cat build/ci/speed_function.out
 }
 
 # EARLIER RELEASES
