@@ -119,11 +119,15 @@ speed-views: $(SPEED_NETLIST) $(SPEED_SDC_COPIES)
 
 # PATH CLASSES
 # A report: the worst setup path of each class at ss, on the placed design with ideal clocks
-# (SPEED_CLASS_STAGE=3_place), on the tree stage with propagated clocks (4_cts) or on the final
-# database with its extracted wires (6_final), counted below SPEED_CLASS_BAR.
+# (SPEED_CLASS_STAGE=3_place), on the tree stage with propagated clocks (4_cts), or on the routed
+# (5_route) or final (6_final) database with the router's extracted wires, or on the final one with
+# sign-off's (SPEED_CLASS_STAGE=6_final SPEED_CLASS_PARASITICS=signoff), counted below SPEED_CLASS_BAR.
 SPEED_CLASS_STAGE ?= 3_place
+SPEED_CLASS_PARASITICS ?= router
 SPEED_CLASS_BAR = $(if $(filter 3_place,$(SPEED_CLASS_STAGE)),0.6,$(if $(filter 4_cts,$(SPEED_CLASS_STAGE)),0.3,0.2))
-SPEED_CLASS_SPEF = $(if $(filter 6_final,$(SPEED_CLASS_STAGE)),$(abspath $(SPEED_FLOW)/6_final_ss_100C_1v60.spef))
+SPEED_CLASS_SPEF = $(if $(filter 5_route 6_final,$(SPEED_CLASS_STAGE)),$(abspath $(if $(filter signoff,$(SPEED_CLASS_PARASITICS)),\
+  $(BUILD)/signoff/$(TOP)_100/parasitics/ss_100C_1v60.spef,$(SPEED_FLOW)/$(SPEED_CLASS_STAGE)_ss_100C_1v60.spef)))
+SPEED_CLASS_NAME = $(SPEED_CLASS_STAGE)$(if $(filter signoff,$(SPEED_CLASS_PARASITICS)),_signoff)
 .PHONY: speed-classes
 speed-classes:
 	@$(call need_file,$(SPEED_FLOW)/$(SPEED_CLASS_STAGE).odb,database)
@@ -131,9 +135,9 @@ speed-classes:
 	FLOW_OUT=$(abspath $(SPEED_FLOW)) DATABASE=$(abspath $(SPEED_FLOW)/$(SPEED_CLASS_STAGE).odb) \
 	  SDC=$(abspath $(SPEED_SDC_FUNC)) SRAM_LIB=$(abspath $(SPEED_FLOW)/sky130_sram_2kbyte_1rw1r_32x512_8.lib) \
 	  CORNER=ss_100C_1v60 TREE_BUILT=$(if $(filter 3_place,$(SPEED_CLASS_STAGE)),0,1) SPEF=$(SPEED_CLASS_SPEF) \
-	  REPORT=$(abspath $(SPEED_FLOW)/checks/classes_$(SPEED_CLASS_STAGE)_ss.txt) \
-	  $(CHECK_ROUTER) -log $(SPEED_FLOW)/checks/classes_$(SPEED_CLASS_STAGE).log $(abspath scripts/path_classes.tcl) > /dev/null
-	python3 scripts/path_classes.py --below $(SPEED_CLASS_BAR) $(SPEED_FLOW)/checks/classes_$(SPEED_CLASS_STAGE)_ss.txt
+	  REPORT=$(abspath $(SPEED_FLOW)/checks/classes_$(SPEED_CLASS_NAME)_ss.txt) \
+	  $(CHECK_ROUTER) -log $(SPEED_FLOW)/checks/classes_$(SPEED_CLASS_NAME).log $(abspath scripts/path_classes.tcl) > /dev/null
+	python3 scripts/path_classes.py --below $(SPEED_CLASS_BAR) $(SPEED_FLOW)/checks/classes_$(SPEED_CLASS_NAME)_ss.txt
 
 # CLOCK TREES AT THE TREE STAGE
 # The placement estimate at ss against 4.0's tree-stage budget (insertion 2.9, 2.9 and 2.4 ns, skew
