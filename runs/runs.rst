@@ -294,6 +294,16 @@ and is an estimate.
      - 0 over the real capacity (28 edges over the adjusted)
      - 0
      - 503,781 um2
+   * - R32
+     - 498bd0e, 4fcc04c
+     - release 4.0: the 3.1 RTL placed at 10 ns at two synthesis aims, tree stage of two
+       placements, second placement routed, sign-off with its record
+     - +0.473 ns, func at ss
+     - 0
+     - +0.100 ns at ff
+     - 0 over the real capacity (21 edges over the adjusted)
+     - 0
+     - 502,215 um2
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
@@ -316,3 +326,5 @@ R28 and R29 are release 3.0: R28 is the compact layout with its clock trees, sec
 sign-off, and R29 rebuilt all six releases from clean checkouts.
 R30 and R31 are release 3.1: R30 is the layout with gated register clocks, its two placements and
 sign-off, and R31 rebuilt all seven releases from clean checkouts.
+R32 and R33 are release 4.0: R32 is the 100 MHz layout with its class reports, two placements and
+sign-off, and R33 rebuilt release 4.0 and the earlier layouts from clean checkouts.
