@@ -1371,8 +1371,9 @@ cells against 3.1's 36,051.
 On the router's own extraction the detector's class lost 0.77 ns from the tree stage to the routed
 database (+0.698 to -0.076 ns before the ECO rounds) and the lanes 0.29 ns, more than the 0.25 ns
 that 2.0 lost. The ECO rounds, which repair setup to +0.25 ns as in 3.1, close the detector at
-+0.240 ns there. Sign-off's extraction reads the final database 0.16 to 0.36 ns faster in every
-class: the peak unit is then the worst class at +0.473 ns, and the detector stands at +0.602 ns.
++0.240 ns there. Sign-off's extraction reads the final database 0.16 to 0.40 ns faster in each class
+of CK_CORE logic: the peak unit is then the worst class at +0.473 ns, and the detector stands at
++0.602 ns.
 
 Latency and throughput
 ----------------------
