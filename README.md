@@ -13,16 +13,27 @@ of the 2.1 function with a clock gate on each SRAM port, and draws 98.3 mW on th
 workload against 134.9 mW. Release 3.0 is the 2.2 function in a compact 2.5:1 outline of
 4.64 mm2 in place of the 6.06 mm2 strip, with its own floorplan, pins, grid and clock tree. Release
 3.1 drops into 3.0's place with a clock gate on each rarely loaded register group and on each input
-FIFO word, and draws 92.1 mW against 3.0's 97.75 mW.
+FIFO word, and draws 92.1 mW against 3.0's 97.75 mW. Release 4.0 is the 3.1 function at 100 MHz
+(CK_CORE 10.000 ns, CK_HOST 20.000 ns) in 3.1's place, and draws 97.6 mW.
+
+![Release 4.0 routed layout](doc/layout_4_0.png)
+
+The first picture is the final database of release 4.0 (R32), drawn by `flow/route_picture.tcl`
+(`make speed-picture`), in 3.1's outline and floorplan.
+
+![Release 4.0 register clock gates](doc/layout_4_0_gates.png)
+
+The second picture, drawn by `flow/gating_picture.tcl`, shows 4.0's placement of 3.1's 41 register
+gates and the registers behind them. 4.0 adds no pipeline register, so there are none to draw.
 
 ![Release 3.1 routed layout](doc/layout_3_1.png)
 
-The first picture is the final database of release 3.1 (R30), drawn by `flow/route_picture.tcl`
+The next picture is the final database of release 3.1 (R30), drawn by `flow/route_picture.tcl`
 (`make gating-picture`), in 3.0's outline and floorplan.
 
 ![Release 3.1 register clock gates](doc/layout_3_1_gates.png)
 
-The second picture, drawn by `flow/gating_picture.tcl`, shows 3.1's 41 new gates in the first
+The next picture, drawn by `flow/gating_picture.tcl`, shows 3.1's 41 new gates in the first
 highlight colour and the 1,080 registers behind them in the second: the FIFO words and the even bin
 in the north corridor, the slot indexes, queue slots and start registers in the band, and the hold
 and table registers of the result and register ports in the south corridor.
@@ -79,6 +90,23 @@ the 258 cells of the patch are green and the 31 repair buffers yellow, in the co
 macro groups, most of them in its northern half among the input port and detector cells.
 
 ## Releases
+
+**Release 4.0: signed off.** The function of release 3.1 at 100 MHz, with REVISION at 0x0000_0400,
+in 3.1's outline, pins, pin order, macro places and grid, as a new layout from RTL (`speed/`;
+specification, "Speed grade of 100 MHz (release 4.0)"). The 3.1 RTL placed at 10 ns with every
+class at +0.651 ns or more once synthesis aimed at 90% of the period, so 4.0 adds no stage and
+keeps every latency of 3.1 in cycles; the layout keeps 3.1's floorplan and clock rules, and both
+placements met 4.0's tree-stage budget (2.9 / 2.9 / 2.4 ns, skew 0.49 ns) before routing. Gate
+proofs on 4.0's own sources (`make proof-speed-gating`) and a proof of every unit that differs
+from 3.1 (`make proof-speed-patches`) come with bad copies that fail. Its layout figures come from
+commit 498bd0e (R32), whose `--record` run gave SIGNOFF PASS (30 passed) and whose rows are committed alone in
+4fcc04c. From a clean checkout of 4fcc04c with an empty build folder, `make speed-signoff`
+gave SIGNOFF PASS (31 passed) with every own check, the gate enables, the spare and floorplan
+checks, the equivalence check, every proof with its bad copies and the benches at 9.99 and 10.01 ns
+passing, `make release-4.0` passed with nothing open, and `make speed-handoff` built every view;
+the final DEFs of 4.0 and 3.1 are those of the working build byte for byte. In a clean checkout of
+38730c0 the final DEFs of 1.0 to 3.1 are those of R31 byte for byte, and the sign-offs of 3.1, 3.0, 2.2 and 2.1 passed there with their own checks; those of 2.0, 1.1 and 1.0 were not repeated, since their DEFs, netlists and configurations are those of R31 (R33). It draws 97.58 mW on the workload against the limit of 102 mW; a result comes every
+1,294 cycles, 12.94 us, against the 13,140 ns of the goal.
 
 **Release 3.1: signed off.** The function of release 3.0, with REVISION at 0x0000_0301, in 3.0's
 outline, pins, pin order, macro places and grid, as a new layout from RTL with a clock gate on 41
@@ -157,6 +185,7 @@ which tool runs each step are in `tools/README.rst`.
 | 2.2, 90 MHz | `make lp-gds`, a new layout from RTL with `MACRO_CLOCK_GATES=1` | `make lp-signoff`, `signoff/pampanga_rsc_90_lp.toml` | `eco/`, `grade/`, `eco/metal/` and then `power/` patches on a copy in `build/lp/source` | commit ba8523c (R26, R27) |
 | 3.0, 90 MHz | `make compact-gds`, a new layout from RTL in the 2.5:1 outline with `MACRO_GATE_TAPS=1` | `make compact-signoff`, `signoff/pampanga_rsc_compact.toml`; `make release-3.0` | `eco/`, `grade/`, `eco/metal/`, `power/` and then `compact/` patches on a copy in `build/compact/source` | commit 298148a (R28), rows c009f7b, R29 |
 | 3.1, 90 MHz | `make gating-gds`, a new layout from RTL in 3.0's outline with 3.1's clock settings | `make gating-signoff`, `signoff/pampanga_rsc_gated.toml`; `make release-3.1` | `eco/`, `grade/`, `eco/metal/`, `power/`, `compact/` and then `gating/` patches on a copy in `build/gating/source` | commit 9152a85 (R30), rows 3ba4c8b, R31 |
+| 4.0, 100 MHz | `make speed-gds`, a new layout from RTL in 3.1's outline with 3.1's clock settings and synthesis at 90% of 10 ns | `make speed-signoff`, `signoff/pampanga_rsc_100.toml`; `make release-4.0` | the patches of 3.1 and then `speed/` on a copy in `build/speed/source` | commit 498bd0e (R32), rows 4fcc04c, R33 |
 
 - The grade's sources are the patched copy of 1.1 with the grade's own patches on top, so that each
   patch of `grade/` is the whole of one difference from 1.1, named after the path report that called
@@ -188,7 +217,7 @@ which tool runs each step are in `tools/README.rst`.
   macro pin lands near the middle's mean latency (DR-P2, R26). The ECO rounds of 2.2 repair hold up
   to 0.05 ns and keep 30% of each capacitance limit. None of this runs for the other releases.
 
-Closed: every sign-off check and every target below in all seven releases; the grade at 90 MHz
+Closed: every sign-off check and every target below in all eight releases; the grade at 90 MHz
 with positive setup and hold slack in both modes at ss, tt and ff; its spare pool, placed where the
 one ECO so far needed cells. Open, and listed with their cases in the design review and the run
 records: the CK_CORE tree above its leaves is the tree builder's, and its insertion at ss is 3.46
@@ -211,8 +240,28 @@ own instead. In 3.1 the builder's tree still decides much of the margin: a netli
 second placement's tree stage from 2.67 to 2.92 ns before nets above the leaves were cut, and the
 release placement's CK_SMP sits at 2.38 ns against its 2.4 ns tree-stage budget (R30). 3.1 misses
 its aim of 92 mW by 0.09 mW; the 454 flops whose enables synthesis folded into logic (1.47 mW) are
-not gated, and the capture registers beside the outer macros are left out by rule. The survivor
-of 3.1's draw that opens a gate is equivalent, as every widened gate is.
+not gated, and the capture registers beside the outer macros are left out by rule. Survivor 20 of
+3.1's and 4.0's draws, which holds slot 0's forward centre gate and its load open, is proved
+equivalent (`make proof-mutant-20`) only under three rules of the peak unit's neighbours that the
+proof assumes and nothing proves. 3.1's hold cells split as crossing 12, macro 5, scan 429 and
+other 265; 134 of the 181 scan cells added against 3.0 stand on chain hops from registers behind
+the older gates into ungated ones, which 3.1's tree clocks up to 0.10 ns apart at ff, and only two
+between FIFO words (R30, `make speed-hold-hops`). Branch coverage in 3.1 and 4.0 is 96.1% against
+3.0's 98.5%: the eleven hold branches behind 3.1's gates are reached by no bench, since each gate
+opens only on its load or on `scan_en`, and the unit proofs cover them (R32).
+
+In 4.0 no RTL stage was added: synthesis aimed at 90% of the period placed every class at +0.651
+ns or more, and the lane class moved by 0.5 ns between two aims on the same RTL, so its margin
+rests on synthesis's adder forms. On the router's extraction the detector lost 0.77 ns from the
+tree stage to the routed database, three times what the plan assumed, and its class closes there
+only by the ECO rounds (+0.240 ns); sign-off's extraction reads it at +0.602 ns, and the peak unit
+at +0.473 ns is the worst class. CK_CORE's insertion margin at ss is 0.23 and 0.22 ns on the two
+placements (3.1: 0.36 and 0.35 ns), and the second placement's tree stage stood 0.03 ns under its
+2.9 ns budget. 55 scan hold cells stand on hops from the energy registers into the correlator's
+start registers. The bad input of the patch proofs ends in a counterexample at `slot_free`
+reached by running the credit count past twelve, not by the sequence of the design review. The
+second placement was routed and clock-checked, not signed off. The runs at 9.99 and 10.01 ns are
+the project's own, outside sign-off's bench.
 
 ## Targets
 
@@ -224,6 +273,33 @@ figures below, except where R23 gives its own: setup +0.383 and hold +0.078 ns, 
 3.46 ns and skew 0.56 ns at ss, CK_HOST insertion 3.19 ns, crossing gap 0.06 ns, clock pin slew
 132.8 ps, hold cells 0.73%, 134.9 mW and 19.2 mV, coverage 99.4% and 98.5%, mutants 30 of 30 and
 18 of 20 (locked bench 29 of 30), the model and hand-off SDC checks 132 of 132 rows each (R24).
+
+Release 4.0 meets every target of the 100 MHz grade with its own figures (R32):
+
+| Target | Limit | Release 4.0 | Release 3.1 |
+|---|---|---|---|
+| Clocks | CK_CORE 10.000 ns, CK_HOST 20.000 ns, CK_SMP 10.0 ns | as the limits | 11.111, 22.222, 10.0 ns |
+| Power on the workload at tt (goal) | <= 102 mW | 97.575 mW (macros 43.195, clock trees 16.193, registers 24.580, logic 13.608) | 92.093 mW at 90 MHz |
+| Drop-in: outline, pins, pin order | those of 3.1 | 0 changes each (frozen against 3.1's final DEF); macro places and straps as 3.1's | |
+| Setup, both modes, ss, tt and ff | slack >= 0 | +0.473 ns worst (func at ss) | +0.462 ns |
+| Hold, both modes, ss, tt and ff | slack >= 0 | +0.100 ns worst at ff | +0.097 ns |
+| Path classes at ss, gate enables their own | >= +0.2 ns final; +0.6 placed, +0.3 tree stage | +0.473 ns worst (peak unit) on sign-off's extraction; placed +0.651, tree stage +0.648 ns; register gate enables +1.162 ns | +0.272 ns |
+| CK_CORE insertion and skew at ss | 3.5 ns, 0.6 ns | 3.27 ns, 0.47 ns (tt 1.82, 0.29; ff 1.24, 0.22); second placement 3.28 ns, 0.38 ns | 3.14 ns, 0.49 ns |
+| CK_HOST and CK_SMP insertion at ss | 3.5 ns, 3.0 ns | 2.85 ns, 2.00 ns; second placement 2.87 ns, 2.14 ns | 2.70 ns, 2.55 ns |
+| Tree stage, both placements (CI budget) | 2.9 / 2.9 / 2.4 ns, 0.49 ns | CK_CORE 2.77 and 2.87 ns, CK_HOST 2.64 and 2.64 ns, CK_SMP 1.77 and 1.97 ns; skew 0.45 and 0.38 ns | 0.53 ns budget |
+| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.24 / 0.14 / 0.10 ns; second placement 0.30 ns | 0.20 ns |
+| Clock pin slew at tt, gates included | 150 ps | 110.8 ps worst (sign-off); clock gates 70 ps worst of 79, all at true polarity (own check) | 115.5 ps |
+| Hold at the macro inputs at ff | slack >= 0 | +0.178 ns worst (`make speed-macro-hold`) | +0.198 ns |
+| Segment time (goal) | <= 13,140 ns | 12,940 ns, 1,294 cycles | 14,378 ns |
+| Idle latency; at 16 lanes | overhead <= 176 cycles; 1,200 cycles | 1,368 cycles (+88), 13.68 us; 1,120 cycles | 1,368 cycles |
+| Hold cells | < 8% of cell area | 0.72% (crossing 39, macro 1, scan 321, other 241 cells) | 0.83% (12, 5, 429, 265) |
+| Static IR drop | 3% per rail | 9.6 mV (0.53%) | 8.9 mV |
+| Die, utilization | <= 4.7 mm2; 59 to 61% at the floorplan | 4.641 mm2; 60.3% (61.2% final) | 60.2% |
+| DRC, LVS, antenna, equivalence | clean | clean, equivalent | clean |
+| Coverage | 90% of lines and branches | 99.4%, 96.1% (the same eleven hold branches behind 3.1's gates as 3.1) | 99.4%, 96.1% |
+| Mutants | sign-off bars | 29 of 30, 18 of 20 in control logic; survivors 20, 95 and 103, as in 3.1 | the same |
+| Gate and patch proofs | every gated unit; every unit that differs from 3.1 | 8 of 8 against ungated copies of 4.0, 8 narrowed copies fail; the register port against 3.1, the `owed` copy fails | 8 of 8 against 3.0 |
+| Model and hand-off SDC | within 20 ps | 132 of 132 rows each | 132 of 132 |
 
 Release 3.1 meets every target of the grade with its own figures (R30):
 
@@ -241,7 +317,7 @@ Release 3.1 meets every target of the grade with its own figures (R30):
 | Clock pin slew at tt, gates included | 150 ps | 115.5 ps worst (sign-off); clock gates 127 ps worst of 79, all at true polarity (own check) | 121.6 ps |
 | Hold at the macro inputs at ff | slack >= 0 | +0.198 ns worst (`make gating-macro-hold`) | +0.190 ns |
 | Segment time (goal) | <= 14,600 ns | 14,378 ns, 1,294 cycles | the same |
-| Hold cells | < 8% of cell area | 0.83% (711 cells) | 0.63% |
+| Hold cells | < 8% of cell area | 0.83% (711 cells: crossing 12, macro 5, scan 429, other 265 by the own hold check of R31) | 0.63% (4, 7, 248, 265 by the same check) |
 | Static IR drop | 3% per rail | 8.9 mV (0.49%) | 9.5 mV |
 | Die, utilization | <= 4.7 mm2; 59 to 61% at the floorplan | 4.641 mm2; 60.2% | the same |
 | DRC, LVS, antenna, equivalence | clean | clean, equivalent | clean |
@@ -336,19 +412,41 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the synthesis and flow of release 3.1 through placement and the clock tree stage, then the
-sign-off command's lock, design, bench, coverage, mutants and placement checks on 3.1 (placement on
-the placed DEF, which measures the die; the goals, which include the power on the workload, are
-judged by the whole sign-off on the final layout), the equivalence of the placed netlist with its
-RTL, the early sign-off run on its placed DEF, the eight unit proofs of 3.1's gates side by side
-and three of their narrowed copies, 2.2's strict model bench and gate mutants, which 3.0 and 3.1
-share, the proof of mutant 98 and its bad input, 3.1's floorplan check against 3.0's macro places
-and straps, pin table, utilization and spare pool checks, the tree-stage clock budget of all three
-clocks and the gate enable check on the tree stage, the scan-shift, reset-unknowns and 16-lane
-latency checks on the placed netlist, each own check with a run on a deliberately broken input, and
-the function checks (lock, design, bench) of the 1.0 to 3.0 configurations. The layouts of 1.0 to
-3.0 are rebuilt by their sign-off targets at each release. It took 16 min 52 s on a clean clone at
-commit 50da3ad (41 passed, 0 failed), beside two sign-off runs (R31).
+It runs two parts side by side. The first is release 4.0's synthesis and flow through placement
+and the clock tree stage, with the sign-off command's lock, design, bench, coverage and mutants
+checks on 4.0 running from synthesis on beside the layout steps and its placement check on the
+placed DEF, which measures the die (the goals, which include the power on the workload, are judged
+by the whole sign-off on the final layout); then the equivalence of the placed netlist with its RTL,
+the early sign-off run on its placed DEF, the eight gate proofs on 4.0's own sources side by side
+with two of their narrowed copies, the proof of each unit that differs from 3.1, the floorplan check
+against the macro places and straps of 3.0 and 3.1, pin table, utilization and spare pool checks,
+4.0's tree-stage clock budget of all three clocks, the gate enable check on the tree stage, and the
+scan-shift, reset-unknowns and 16-lane latency checks on the placed netlist, each own check with a
+run on a deliberately broken input. The second, which reads none of 4.0's files, is the function
+checks (lock, design, bench) of the 1.0 to 3.1 configurations three at a time, 3.1's gate proofs
+against 3.0 with three narrowed copies, the proof of survivor 20 with its bad input, 2.2's strict
+model bench and gate mutants, and the proof of mutant 98 with its bad input. The layouts of 1.0 to
+3.1 are rebuilt by their sign-off targets at each release. It took 12 min 9 s on a clean clone at commit 89718ac (40 passed, 0 failed), beside two sign-off
+runs, with each step's time in R33.
+
+Release 4.0: `make speed-source` (the patched copy and 2.2's strict SRAM model), `make speed-synth`,
+`make speed-place`, `make speed-cts`, `make speed-gds`, `make speed-bench` (the locked bench at
+10.0 ns, or at `SPEED_BENCH_PERIOD`), `make speed-bench-off-period` (at 9.99 and 10.01 ns with the
+phase that each run covers) and `make speed-phase-range` with `-bad`, `make speed-equivalence`,
+`make speed-early`, `make speed-signoff` (the whole sign-off on the final layout, then every own
+check with 3.0's targets, the gate enables on the extracted wires, the spare check, the floorplan
+check, the equivalence of the final netlist, the gate proofs and patch proofs with their bad copies,
+and the benches at 9.99 and 10.01 ns), `make speed-views`, `make speed-handoff` (views in
+`build/speed/handoff`), `make speed-picture`, `make speed-classes` (path classes at ss on the stage
+that `SPEED_CLASS_STAGE` names), `make speed-clock-budget`, `make speed-floorplan-check` and
+`make speed-enable-check` with their `-bad` inputs, `make speed-utilization-check`,
+`make speed-reference-check`, `make speed-stages`, `make speed-macro-hold`, `make speed-savings`,
+`make speed-unit-area` with `-bad`, `make speed-hold-hops` and `make speed-coverage-branches`
+(reports), `make speed-second-cts` and `make speed-second-clock` (the second placement at a density
+of 0.55 through 4.0's tree-stage budget, then routed with its clock check), `make proof-speed-gating`,
+`make proof-speed-gating-bad`, `make proof-speed-gating-ci-bad`, `make proof-speed-patches` and
+`make proof-speed-patches-bad`, and `make speed-final-CHECK` or `make speed-placed-CHECK` for one
+own check. `make proof-mutant-20` and `make proof-mutant-20-bad` run the proof of 3.1's survivor 20.
 
 Release 3.1: `make gating-source` (the patched copy and 2.2's strict SRAM model), `make gating-synth`,
 `make gating-place`, `make gating-cts`, `make gating-gds`, `make gating-bench`,
@@ -378,7 +476,7 @@ of 0.55, routed, and its clock check), and `make compact-final-CHECK` or `make c
 for one own check. `make proof-mutant-98` and `make proof-mutant-98-bad` run the proof of mutant 98.
 
 Release runs: `make release-1.0`, `release-1.1`, `release-2.0`, `release-2.1`, `release-2.2`,
-`release-3.0` and `release-3.1` each make every file that the release's configuration reads and then run
+`release-3.0`, `release-3.1` and `release-4.0` each make every file that the release's configuration reads and then run
 `signoff run ... --release` into `build/signoff/NAME_release`. The record item of a release run
 compares it with rows of `runs/signoff.csv` that only a `--record` run writes, so the rows are
 committed alone and the release runs from a checkout that holds them.
@@ -441,9 +539,10 @@ are present.
 | `power/` | RTL and bench patches of release 2.2, applied after those of `eco/metal/` |
 | `compact/` | REVISION patches of release 3.0 (RTL and bench), applied after those of `power/` |
 | `gating/` | RTL and bench patches of release 3.1 (REVISION and the register clock gates), applied after those of `compact/` |
+| `speed/` | patches of release 4.0 (REVISION, the bench's REVISION and the 100 MHz clocks of `design.json`), applied after those of `gating/` |
 | `tb/` | self-checking top-level bench and its bit-exact reference model (locked) |
-| `tests/` | the extra bench of the grade's lanes (locked), the bench of 2.2's strict SRAM model, the proofs of mutants 95, 98 and 102, and the unit proofs of 3.1's gates |
-| `constraints/` | SDC for the functional and scan shift modes, the grade's functional SDC, the pin tables of the strip and of 3.0, and 3.0's macro places and straps (generated) |
+| `tests/` | the extra bench of the grade's lanes (locked), the bench of 2.2's strict SRAM model, the proofs of mutants 20, 95, 98 and 102, the unit proofs of 3.1's gates, and the gate and patch proofs of 4.0 |
+| `constraints/` | SDC for the functional and scan shift modes, the functional SDCs of the 90 and 100 MHz grades, the pin tables of the strip and of 3.0, and 3.0's macro places and straps (generated) |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages, the release 1.1 patch stages, the spare cells of release 2.0, the metal-only change of release 2.1, the macro port gates of release 2.2, the floorplan of release 3.0, the clock settings of release 3.1, and the pictures |
 | `scripts/` | own checks, the power report, the strict SRAM model of 2.2, and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
