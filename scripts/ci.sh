@@ -72,10 +72,16 @@ speed_flow() {
 
   # GATES ON 4.0'S OWN SOURCES AND UNITS AGAINST 3.1
   # Every unit proof side by side, then two of the narrowed copies, then each unit that differs from
-  # 3.1; the bad copy of the patch proofs runs in speed-signoff.
+  # 3.1; the bad copies of the patch proofs run in speed-signoff.
   step speed_gate_proofs make -j4 proof-speed-gating
   step speed_gate_proofs_bad_input make -j2 proof-speed-gating-ci-bad
   step speed_patch_proofs make -j4 proof-speed-patches
+
+  # THE MEND'S TESTS
+  # Sign-off's bench runs them at 14 lanes; here at 16, and on the sources without the mend, where
+  # each case must fail.
+  step speed_mend_bench16 make speed-mend-bench16
+  step speed_mend_bad_input make speed-mend-bad
 
   # FLOORPLAN, PINS, UTILIZATION, SPARE CELLS, CLOCKS AND GATE ENABLES
   # The spare cells are placed once the clock trees stand. The tree stage is held to 4.0's budget for

@@ -31,7 +31,8 @@ OPEN_GATE = HERE / "open_gate.sv"
 GATE_INSTANCE = re.compile(r"^(\s*)rsc_clock_gate(\s+)(\w+)(\s*\()", flags=re.MULTILINE)
 
 # PATCH CASES
-# Changes to 4.0's copy of a unit, each with the keys of an entry that it sets. The first must end
+# Changes to 4.0's copy of a unit, each with the keys of an entry that it sets. The first three
+# take a mend of 4.0 back out of its copy and must end in a counterexample. The next must end
 # in a counterexample: it names the signals that such a patch would change and leave unpaired, so
 # the counterexample has to come from the outputs and macro pins. The others check the harness: a
 # patch that gives an output a cycle later holds against 3.1's output delayed by a cycle, fails
@@ -43,6 +44,28 @@ SLOT_FREE_LATER = [
 ]
 
 PATCH_CASES = {
+    "short-marker-untagged": {
+        "unit": "rsc_input_port",
+        "edits": [["    write_marker ? short_reference : (position == 8'd1),", "    (position == 8'd1) & ~write_marker,"]],
+        "summary": "the marker of a reference of one or two beats is not tagged first, as in 3.1",
+        # a credit granted from the free read side, a reference of one beat on it, and its word
+        "depth": 12,
+    },
+    "short-marker-ignored": {
+        "unit": "rsc_segment_buffer",
+        "edits": [["bad_pair <= pair_bad | pair_short;", "bad_pair <= pair_bad;"],
+                  ["owed <= owed + 4'(freed) + 4'(pair_short) - 4'(announce);", "owed <= owed + 4'(freed) - 4'(announce);"]],
+        "summary": "a marker tagged first while no pair fills is dropped, as in 3.1",
+        "depth": 4,
+    },
+    "take-in-any-pass": {
+        "unit": "rsc_lag_correlator",
+        "edits": [["if (pair_valid && cfg_enable && table_ready && peak_ready && take_open) begin",
+                   "if (pair_valid && cfg_enable && table_ready && peak_ready) begin"]],
+        "summary": "the next pair is taken in any pass of the running pair, as in 3.1",
+        # a pair taken, preloaded and started, and the next pair valid in its first pass
+        "depth": 30,
+    },
     "owed-registered": {
         "unit": "rsc_segment_buffer",
         "edits": [["owed <= 4'(SLOTS) - occupied_next;", "owed <= 4'(SLOTS) - occupied;"]],
