@@ -97,3 +97,48 @@ speed-coverage-branches:
 	@python3 scripts/coverage_branches.py --before $(COVERAGE_BEFORE) --after $(COVERAGE_AFTER) \
 	  --before-rtl $(COVERAGE_BEFORE_RTL) > $(SPEED_BENCH_EXTRA)/coverage_branches.txt; status=$$?; \
 	  cat $(SPEED_BENCH_EXTRA)/coverage_branches.txt; exit $$status
+
+# THE MEND'S TESTS
+# The two tests of speed/06 at 16 lanes, where the write before the last pass comes 618 cycles
+# after the first pair's last beat. The bad input is a copy of 4.0's sources without the mend
+# patches, in which each test and each early write must fail with its own line, at 14 and 16 lanes.
+SPEED_MEND_PATCHES := speed/04_short_reference_credit.patch speed/05_pair_take_last_pass.patch
+SPEED_MEND_TESTS := short_references early_writes
+SPEED_UNMENDED := $(SPEED_DIR)/unmended
+SPEED_UNMENDED_SIM := $(SPEED_UNMENDED)/sim
+SPEED_UNMENDED_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SPEED_UNMENDED)/source/design.json'))['files']))")
+SPEED_UNMENDED_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SPEED_UNMENDED)/source/design.json'))['bench']['files']))")
+SPEED_MEND_RUN = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --seed $(SEED) \
+  $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SPEED_STRICT_MODEL) --top $(BENCH_TOP) +period_ns=$(SPEED_PERIOD)
+
+# mend_fails: lanes, test and options, log name, the line that the failure must show
+mend_fails = $(call expect_failure,$(SPEED_MEND_RUN) -DRSC_LANES=$(1) $(SPEED_UNMENDED_RTL) $(SPEED_UNMENDED_BENCH) \
+  +test=$(2),$(SPEED_UNMENDED_SIM)/$(3)_$(1).log,$(4))
+
+.PHONY: speed-mend-bench16 speed-mend-bad
+speed-mend-bench16: $(SPEED_SOURCE)/design.json $(SPEED_STRICT_MODEL)
+	@mkdir -p $(SPEED_SIM)/16
+	@for test in $(SPEED_MEND_TESTS); do \
+	  $(SPEED_MEND_RUN) -DRSC_LANES=16 $(SPEED_RTL) $(SPEED_BENCH) +test=$$test > $(SPEED_SIM)/16/$$test.log \
+	    2> $(SPEED_SIM)/16/$$test.err; \
+	  ! grep -q "BENCH FAIL" $(SPEED_SIM)/16/$$test.log && tail -n 1 $(SPEED_SIM)/16/$$test.log | grep -qx "BENCH PASS" \
+	    || { tail -n 20 $(SPEED_SIM)/16/$$test.log $(SPEED_SIM)/16/$$test.err; exit 1; }; \
+	  echo "bench $$test at 16 lanes: BENCH PASS"; \
+	done
+
+$(SPEED_UNMENDED)/source/design.json: $(BUILD)/stamps/speed_source.sha
+	rm -rf $(SPEED_UNMENDED)/source
+	mkdir -p $(SPEED_UNMENDED)/source
+	cp -r rtl tb design.json $(SPEED_UNMENDED)/source/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(GATING_PATCHES) \
+	  $(filter-out $(SPEED_MEND_PATCHES),$(SPEED_PATCHES)); do patch -s -p1 -d $(SPEED_UNMENDED)/source < $$patch || exit 1; done
+	python3 scripts/eco_source.py --design $@
+
+speed-mend-bad: $(SPEED_UNMENDED)/source/design.json $(SPEED_STRICT_MODEL)
+	@for lanes in 14 16; do \
+	  $(call mend_fails,$$lanes,short_references,short_references,BAD_PAIRS reads 0 after 12 references of one or two beats) || exit 1; \
+	  $(call mend_fails,$$lanes,early_writes +early_write=enable,enable,pair B gave its result with CONTROL enable 0) || exit 1; \
+	  $(call mend_fails,$$lanes,early_writes +early_write=centre,centre,pair B centred on 0 after the centre write$(comma) expected 40) || exit 1; \
+	  $(call mend_fails,$$lanes,early_writes +early_write=table,table,pair B centred on 40 after the table write$(comma) expected -20) || exit 1; \
+	done
+	@echo "the mend's tests failed on the sources without the mend, every case at 14 and 16 lanes"

@@ -44,12 +44,15 @@ $(addprefix proof-speed-gating-bad-,$(SPEED_GATE_BAD_CASES)): proof-speed-gating
 # Each unit whose file differs between 3.1 and 4.0 against 3.1's unit, one proof a unit and clock:
 # every output and macro pin, and every signal that both name alike and no patch changes, equal in
 # every cycle from reset. The list comes from the two releases' file lists, and a file that
-# differs with no entry in tests/speed/units.toml stops the target. The bad copy loads the
-# segment buffer's owed at a clear from the registered occupied, and must end in a counterexample.
+# differs with no entry in tests/speed/units.toml stops the target. Each entry of a unit that 4.0
+# mends puts the mend into 3.1's copy. The bad copies take each mend back out of 4.0's copy, and
+# load the segment buffer's owed at a clear from the registered occupied; each must end in a
+# counterexample.
 # The harness cases give slot_free a cycle later: against 3.1's a cycle later the proof holds,
 # with its invariant even at depth 1, and against 3.1's undelayed it fails.
 SPEED_PATCH_DIR := $(SPEED_PROOF_DIR)/patches
-SPEED_PATCH_BAD := rsc_segment_buffer:owed-registered
+SPEED_PATCH_BAD := rsc_segment_buffer:owed-registered rsc_input_port:short-marker-untagged \
+  rsc_segment_buffer:short-marker-ignored rsc_lag_correlator:take-in-any-pass
 SPEED_PATCH_HARNESS := rsc_segment_buffer:slot-free-later rsc_segment_buffer:slot-free-invariant
 SPEED_PATCH_HARNESS_BAD := rsc_segment_buffer:slot-free-undelayed
 SPEED_PATCH_CASES := $(SPEED_PATCH_BAD) $(SPEED_PATCH_HARNESS) $(SPEED_PATCH_HARNESS_BAD)
