@@ -203,8 +203,10 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - medium
      - The preload starts straight from the forwarded centre, so the next first
        product comes at most 64 cycles after the last product.
-     - same_index, sustained on one index, 1,308 cycles a segment against the
-       bound of 1,344 (the bench's same_index run at commit f9452a2)
+     - same_index, 1,308 cycles a segment as the run's mean, which also holds a dark pair
+       and a pair of another index, against the bound of 1,344 (the bench's same_index
+       run at commit f9452a2). Non-dark pairs of one index back to back take 1,316 to
+       1,318 cycles each in release 4.0 (R34).
    * - none
      - Normalizing each lag by the energy of its overlap before the maximum was
        proposed.

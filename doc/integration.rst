@@ -64,8 +64,8 @@ cycles is 3.1's (*Pampanga-RSC specification*, section "Speed grade of 100 MHz (
      - 39, 1, 321, 241 cells, 0.72%
      - 12, 5, 429, 265 cells, 0.83%
    * - a result under sustained load
-     - every 1,294 CK_CORE cycles, 12.94 us
-     - every 1,294 cycles, 14.38 us
+     - every 1,294 CK_CORE cycles on average on the workload, 12.94 us
+     - every 1,294 cycles on average, 14.38 us
 
 - Clocks: the chip's clock unit gives CK_CORE at 10.000 ns and CK_HOST at exactly twice that, with
   rising edges aligned at the ports, and CK_SMP at 100 MHz from its own source. CK_SMP's insertion

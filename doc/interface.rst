@@ -203,7 +203,8 @@ Credits
 -------
 
 - Each CK_SMP cycle in which ``in_credit`` is high gives the upstream one credit,
-  which it may use from the next cycle.
+  which it may use from the next cycle. A first beat sampled at the next CK_SMP edge
+  after the pulse, or later, can spend it.
 - Every first beat with ``in_type`` 0 is the first beat of a reference and spends one
   credit whenever the upstream holds one, wherever it comes: where a reference is
   expected, in the place of a measurement, and also when its pair is then dropped.
@@ -259,7 +260,10 @@ Checks on each pair
      - DROPPED_PAIRS
 
 Beats past the 256th are never written. After a bad pair, a dropped pair or a
-protocol error the port expects the first beat of a new reference. A bad pair gives
+protocol error the port expects the first beat of a new reference. DROPPED_PAIRS and
+PROTOCOL_ERRORS are counted at the beat that shows the case, which is the first beat
+of the dropped pair or of the discarded spectrum, and a pair cut by a clear is
+counted at the clear. A bad pair gives
 no result, and its slot is freed and announced, which returns its credit. Each of
 these counts also sets its bit in EVENTS.
 
@@ -317,7 +321,11 @@ number of cycles to ``reg_ack`` is not fixed, and a testbench waits for it.
 - Every register but TABLE_DATA acknowledges in the CK_HOST cycle after the edge that
   samples ``reg_req``, and a read returns the value at that edge. With ``reg_req``
   held high the port takes one access every two CK_HOST cycles.
-- A TABLE_DATA access takes about 7 CK_HOST edges while the core is running.
+- While the core is running, a TABLE_DATA write acknowledges in the 5th CK_HOST cycle
+  after the edge that samples ``reg_req``, and a read in the 6th, since it waits for
+  the macro's read data. An access that follows another TABLE_DATA access with
+  ``reg_req`` held high takes one cycle more, because the core side first ends the
+  handshake of the access before.
 - The port holds one access at a time. A TABLE_DATA access that waits blocks the port
   until the core is out of reset and its table clear has ended, or until a host reset
   abandons it.
@@ -408,9 +416,12 @@ release 2.2, 0x0000_0300 in release 3.0, 0x0000_0301 in release 3.1 and 0x0000_0
 list 0x2C, so it reads 0 there.
 The five counters wrap at 2^16. RESULTS, BAD_PAIRS and DARK_PAIRS are read as they
 stand at the sampling edge. DROPPED_PAIRS and PROTOCOL_ERRORS are counted on the
-input side and reach the register port as Gray counts, so they lag the input side
-by a few CK_CORE cycles, of which the last is a CK_CORE register in front of the
-port. STATUS bits 1 to 7 also pass through such a register and read one CK_CORE
+input side and reach the register port as Gray counts. Each count reaches the port
+by at most one step every two CK_SMP cycles, so that CK_CORE never samples two steps
+at once. An event that comes at least two CK_SMP cycles after the one before shows
+within 32 CK_CORE cycles, of which the last is a CK_CORE register in front of the
+port. Events that come faster show later, at one step every two CK_SMP cycles, and
+none is lost. EVENTS bits 1 and 2 follow the same copy. STATUS bits 1 to 7 also pass through such a register and read one CK_CORE
 cycle late, while bit 0 passes a two-flop synchronizer on CK_HOST and bits 8 to 10
 are CK_HOST state.
 
@@ -443,7 +454,8 @@ returns CONTROL itself to 0x0000_0003.
    * - 0
      - 1 while the core domain is in reset
    * - 1
-     - 1 while the CK_SMP domain is in reset, as seen by the core
+     - 1 while the CK_SMP domain is in reset, as seen by the core, and also 1 while
+       the core domain is in reset
    * - 2
      - 1 from a core reset until its table clear has ended (``table_ready`` low)
    * - 3
@@ -467,6 +479,9 @@ cycles after the reset to settle, and a change in that time sets no event.
 
 A TABLE_DATA access reads or writes the entry TABLE_INDEX through table port 0. It
 is acknowledged only once the core is out of reset and its table clear has ended.
+The one exception is an access that the core finished before ``RST_CORE_N`` fell. It
+is acknowledged in the next CK_HOST cycle, after the fall, with the entry as it was
+before the reset, and a write acknowledged so is then cleared with the table.
 
 Resets
 ======
@@ -494,7 +509,10 @@ the port takes no transfer.
    * - ``reg_ack``
      - low while CK_HOST is in reset
    * - TABLE_DATA access
-     - not acknowledged while the core is in reset or its table clear runs
+     - not acknowledged while the core is in reset or its table clear runs, except
+       an access that the core finished before ``RST_CORE_N`` fell, which is
+       acknowledged in the next CK_HOST cycle with the entry as it was before the
+       reset
 
 RST_SMP_N alone
 ---------------
@@ -548,8 +566,8 @@ RST_CORE_N alone
   CK_CORE edge.
 - RESULTS, BAD_PAIRS, DARK_PAIRS and EVENTS return to 0. DROPPED_PAIRS and
   PROTOCOL_ERRORS read 0 during the reset and show the input side's counts again a
-  few CK_CORE cycles after it, which sets EVENTS bits 1 and 2 for counts that are
-  not 0. CONTROL and TABLE_INDEX keep their values.
+  few CK_CORE cycles after it, which sets no EVENTS bit. CONTROL and TABLE_INDEX
+  keep their values.
 
 RST_HOST_N alone
 ----------------
@@ -560,6 +578,9 @@ RST_HOST_N alone
 - ``res_valid`` and ``reg_ack`` stay low. Results made meanwhile wait in the core and
   come out in order after the reset, and the correlator waits before a new pair
   rather than lose one.
+- A result whose handover is under way when ``RST_HOST_N`` falls is either lost with
+  the queue, and counted in RESULTS, or delivered after the reset, never both,
+  because the core holds its request until it has seen the acknowledge.
 - The input side, the ring, the correlator, the table and the core-domain counters
   carry on unchanged.
 - A TABLE_DATA access that was waiting is abandoned without an acknowledge. An
@@ -591,8 +612,10 @@ Requests that meet
      - The order is free. The lookup returns the old or the new value, never a
        mixture.
    * - host write and a forwarded centre
-     - A pair that follows one of the same index takes its centre from that pair
-       and does not read the table. A host write of the entry counts as after it.
+     - A pair that follows one of the same index that has not yet written back its
+       entry, or been found dark, takes its centre from that pair and does not read
+       the table. A host write of the entry counts as after it. Otherwise the pair
+       reads the table, and a host write made before the lookup is seen.
    * - segment macro ports 0 and 1
      - They never meet on one address, since the detector writes only free slots
        and the correlator reads only full ones.
@@ -683,10 +706,11 @@ gates that open only in the cycles where they load, which no port or register sh
 Release 4.0
 ===========
 
-Release 4.0 has the ports, protocols, registers and rules of release 3.1 with CK_CORE at 10.000 ns
-and CK_HOST at 20.000 ns, in 3.1's outline and pins, and REVISION reads 0x0000_0400 (major release
-4, minor release 0). Every latency that this interface states in CK_CORE or CK_HOST cycles is the
-same in cycles as in 3.1 and shorter in time by the periods: a reset pin must stay low for at least
-16 CK_CORE cycles, 160 ns, and a result follows each pair every 1,294 CK_CORE cycles under
-sustained load, 12.94 us (*Pampanga-RSC specification*, section "Speed grade of 100 MHz (release
-4.0)").
+Release 4.0 has the ports, protocols, registers and rules of release 3.1, with CK_CORE at
+10.000 ns and CK_HOST at 20.000 ns, in 3.1's outline and pins, and REVISION reads 0x0000_0400
+(major release 4, minor release 0). Every latency that this interface states in CK_CORE or CK_HOST
+cycles is the same in cycles as in 3.1 and shorter in time by the periods: a reset pin must stay
+low for at least 16 CK_CORE cycles, 160 ns. Under sustained load a result follows every 1,280
+CK_CORE cycles for pairs of distinct indices and every 1,316 to 1,318 cycles for pairs of one index,
+and every 1,294 cycles, 12.94 us, on average on the sign-off workload (*Pampanga-RSC
+specification*, section "Speed grade of 100 MHz (release 4.0)").

@@ -220,8 +220,8 @@ the lookup, a dark pair writing none. An older pair writes back within about 50
 cycles of the start of the pair ahead, and the lookup must not come before that. A
 lookup in the last pass of the pair ahead meets this at every lane count, so only
 the pair directly ahead can be missing from the table. When that pair has the same
-index, the peak unit waits for its final maximum and forwards a centre instead of
-reading the table:
+index and has not yet written back its entry or been found dark, the peak unit
+waits for its final maximum and forwards a centre instead of reading the table:
 
 - the pair ahead's own c if it was dark,
 - L if its maximum is at k = 0 or k = 63,
@@ -236,7 +236,8 @@ to 31. From the parabola above, d64 = 32 exactly when C(L+1) = C(L), and a windo
 end gives d64 = 0. A dark pair leaves the table as it was, and its own c came from
 that entry or from the same forwarding. The one exception is a change of
 ``centre_previous`` from 0 to 1 between a dark pair and the next pair of its index,
-which is then centred on 0.
+when that pair's lookup comes before the dark pair has been found dark. It is then
+centred on 0. A later lookup reads the table and gives the entry.
 
 Correlator schedule
 ===================
@@ -753,7 +754,7 @@ edge; the others lie in logic that no patch of the grade changes.
      - 516
    * - host table write against the lookup of the same index, swept by the table_race run
      - -24 to +32, with the order of 1.1
-   * - CK_SMP counts into the register port
+   * - CK_SMP counts into the register port, events two CK_SMP cycles apart or more
      - 32
    * - detector, word in to amplitude out
      - 12
@@ -783,7 +784,8 @@ the grade's sources at 11.111 ns (R21):
 
 - segment time under sustained load ``256 * PASSES + 14`` = 1,294 cycles, which is
   1,294 x 11.111 ns = 14,378 ns against the grade's 14,600 ns (1.1: 17,253 ns at 13.333 ns),
-- segment time on a repeated index ``256 * PASSES + 28`` = 1,308 cycles, as in 1.1,
+- mean segment time of the same_index run ``256 * PASSES + 28`` = 1,308 cycles, as in 1.1, a mean
+  over pairs that include a dark pair and a pair of another index,
 - idle latency ``256 * PASSES + 88`` = 1,368 cycles, 15.20 us, one cycle more than 1.1 for the
   accumulators' second half.
 
@@ -1380,13 +1382,17 @@ Latency and throughput
 
 With no new stage, every latency of 3.1 stays in cycles: the four that the bench checks edge by
 edge (``RST_CORE_N`` rising to STATUS[0] low in 7 edges and to STATUS[2] low in 516, the table
-lookup race with its transition inside -24 to +32 cycles, the CK_SMP counts in 32 cycles), and
+lookup race with its transition inside -24 to +32 cycles, the CK_SMP counts in 32 cycles for events
+two CK_SMP cycles apart or more), and
 the detector's 12 cycles, the centre lookup's 4 or 5 and the handover to ``res_valid`` in 3 or 4.
 In CK_CORE cycles at 14 lanes, with ``PASSES = 5``:
 
 - segment time under sustained load ``256 * PASSES + 14`` = 1,294 cycles, 12,940 ns at 10 ns
   against the grade's 13,140 ns (3.1: 14,378 ns at 11.111 ns),
-- segment time on a repeated index ``256 * PASSES + 28`` = 1,308 cycles,
+- segment time on a repeated index, with non-dark pairs of one index back to back, 1,316 to 1,318
+  cycles each (+36 to +38), and 1,070 to 1,072 cycles at 16 lanes, inside ``256 * PASSES + 64``
+  (R34), while the same_index run's mean is 1,308 cycles, since that run also holds a dark pair
+  and a pair of another index; pairs of distinct indices follow every 1,280 cycles,
 - idle latency ``256 * PASSES + 88`` = 1,368 cycles, 13.68 us, as sign-off's bench measures it
   (the simulator's four-state runs give 1,366 and 1,367 cycles),
 - idle latency at 16 lanes 1,120 cycles against the specification's 1,200 (``make

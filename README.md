@@ -365,7 +365,7 @@ Release 2.2 meets every target of the grade with its own figures (R26, R27):
 | Clock pin slew at tt, macro gates included | 150 ps | 121.2 ps worst (sign-off, a spare flop); clock gates 129 ps worst of 38 (own check) | 132.8 ps; gates 91 ps |
 | Hold at the macro inputs at ff | slack >= 0 | +0.12 ns worst, with the SDC's 0.2 ns at the macro clock pins | |
 | Segment time (goal) | <= 14,600 ns | 14,378 ns, 1,294 cycles | the same |
-| Idle and same-index cycles (goals) | overhead <= 176 and <= 64 | 1,367 (+87), 1,309 (+29) | 1,368, 1,308 |
+| Idle and same-index cycles (goals) | overhead <= 176 and <= 64 | 1,367 (+87), 1,309 (+29) as the same_index run's mean | 1,368, 1,308 |
 | Hold cells | < 8% of cell area | 0.73% (crossing 20, macro 0, scan 322, other 287 cells) | 0.73% |
 | Static IR drop | 3% per rail | 15.7 mV (0.87%) at 98.3 mW | 19.2 mV |
 | DRC, LVS, antenna, equivalence | clean | clean, equivalent | clean |
@@ -381,7 +381,7 @@ Release 2.2 meets every target of the grade with its own figures (R26, R27):
 | Hold buffers and delay cells | < 8% of cell area | 0.73% (crossing 10, macro 0, scan 328, other 240 cells) | 0.74% | R21 | met |
 | Segment time (goal) | <= 14,600 ns | 14,378 ns, 1,294 cycles | 17,253 ns | bench, R21 | met |
 | Segment time | 256 x PASSES + 64 | 1,294 cycles at 14 lanes (+14) | 1,294 | bench, R21 | met |
-| Same-index segment time (goal) | overhead <= 64 cycles | 1,308 cycles, +28 | 1,308 | bench, R21 | met |
+| Same-index segment time (goal) | overhead <= 64 cycles | 1,308 cycles, +28, as the same_index run's mean, which also holds a dark pair and a pair of another index | 1,308 | bench, R21 | met |
 | Idle latency at 14 lanes (goal) | overhead <= 176 cycles | 1,368 cycles, +88 | 1,367 | bench, R21 | met |
 | Idle latency at 16 lanes | 1,200 cycles | 1,121 cycles (`make latency16` on the grade's RTL) | 1,119 | own check, R21 | met |
 | Timing models against the flat block | at most 20 ps more slack | 132 of 132 rows, worst +1 ps | 132 of 132 | R21 | met |
