@@ -78,9 +78,8 @@ speed_flow() {
   step speed_patch_proofs make -j4 proof-speed-patches
 
   # THE MEND'S TESTS
-  # Sign-off's bench runs them at 14 lanes; here at 16, and on the sources without the mend, where
-  # each case must fail.
-  step speed_mend_bench16 make speed-mend-bench16
+  # At 14 and 16 lanes, and on the sources without the mend, where each case must fail.
+  step speed_mend_bench make speed-mend-bench
   step speed_mend_bad_input make speed-mend-bad
 
   # FLOORPLAN, PINS, UTILIZATION, SPARE CELLS, CLOCKS AND GATE ENABLES
