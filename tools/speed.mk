@@ -1,9 +1,9 @@
 # RELEASE 4.0: THE 100 MHz SPEED GRADE OF RELEASE 3.1
 # The sources are 3.1's copy (eco/, grade/, eco/metal/, power/, compact/, gating/) with the patches
 # of speed/ on top: REVISION, the bench's expected REVISION, the grade's clocks, the mends of the
-# input port, segment buffer and correlator, and the bench's tests of those mends. gatesyn synthesizes them with the grade's script
-# at 10 ns, and laypnr lays them out from RTL in build/speed, in 3.1's outline, pins, macro places
-# and grid.
+# input port, segment buffer and correlator, and the bench's tests of those mends. gatesyn
+# synthesizes them with the grade's script at 10 ns, and laypnr lays them out from RTL in
+# build/speed, in 3.1's outline, pins, macro places and grid.
 SPEED_DIR := $(BUILD)/speed
 SPEED_SOURCE := $(SPEED_DIR)/source
 SPEED_PATCHES := $(sort $(wildcard speed/*.patch))
@@ -211,8 +211,8 @@ speed-second-clock: speed-second
 # 4.0's own configuration on its final layout, whose frozen outline and pins come from 3.1's final
 # DEF, then the own checks, the register gate enables on the extracted wires, the spare pool's check,
 # the floorplan check, the equivalence of the final netlist, the gate proofs on 4.0's sources with
-# every bad copy, the patch proofs, the bench at 9.99 and 10.01 ns, and the mend's tests at 16 lanes
-# and on the sources without the mend.
+# every bad copy, the patch proofs, the bench at 9.99 and 10.01 ns, and the mend's tests at 14 and 16
+# lanes and on the sources without the mend.
 SPEED_SIGNOFF := signoff run signoff/$(TOP)_100.toml -j $(THREADS)
 
 .PHONY: speed-early speed-signoff speed-handoff speed-spares-check speed-macro-hold
@@ -234,7 +234,7 @@ speed-signoff: speed-gds speed-views $(SPEED_STRICT_MODEL) gating-gds
 	$(MAKE) --no-print-directory -j4 proof-speed-gating proof-speed-gating-bad proof-speed-patches \
 	  proof-speed-patches-bad || status=1; \
 	$(MAKE) --no-print-directory speed-bench-off-period || status=1; \
-	$(MAKE) --no-print-directory speed-mend-bench16 speed-mend-bad || status=1; \
+	$(MAKE) --no-print-directory speed-mend-bench speed-mend-bad || status=1; \
 	exit $$status
 
 speed-handoff: speed-gds speed-views

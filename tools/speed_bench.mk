@@ -99,9 +99,10 @@ speed-coverage-branches:
 	  cat $(SPEED_BENCH_EXTRA)/coverage_branches.txt; exit $$status
 
 # THE MEND'S TESTS
-# The two tests of speed/06 at 16 lanes, where the write before the last pass comes 618 cycles
-# after the first pair's last beat. The bad input is a copy of 4.0's sources without the mend
-# patches, in which each test and each early write must fail with its own line, at 14 and 16 lanes.
+# The two tests of speed/06 at 14 and 16 lanes. Sign-off's bench takes twelve runs at most, which
+# the locked list fills, so they run here. The bad input is a copy of 4.0's sources without the
+# mend patches, in which each test and each early write must fail with its own line, at 14 and 16
+# lanes.
 SPEED_MEND_PATCHES := speed/04_short_reference_credit.patch speed/05_pair_take_last_pass.patch
 SPEED_MEND_TESTS := short_references early_writes
 SPEED_UNMENDED := $(SPEED_DIR)/unmended
@@ -115,15 +116,17 @@ SPEED_MEND_RUN = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --seed
 mend_fails = $(call expect_failure,$(SPEED_MEND_RUN) -DRSC_LANES=$(1) $(SPEED_UNMENDED_RTL) $(SPEED_UNMENDED_BENCH) \
   +test=$(2),$(SPEED_UNMENDED_SIM)/$(3)_$(1).log,$(4))
 
-.PHONY: speed-mend-bench16 speed-mend-bad
-speed-mend-bench16: $(SPEED_SOURCE)/design.json $(SPEED_STRICT_MODEL)
-	@mkdir -p $(SPEED_SIM)/16
-	@for test in $(SPEED_MEND_TESTS); do \
-	  $(SPEED_MEND_RUN) -DRSC_LANES=16 $(SPEED_RTL) $(SPEED_BENCH) +test=$$test > $(SPEED_SIM)/16/$$test.log \
-	    2> $(SPEED_SIM)/16/$$test.err; \
-	  ! grep -q "BENCH FAIL" $(SPEED_SIM)/16/$$test.log && tail -n 1 $(SPEED_SIM)/16/$$test.log | grep -qx "BENCH PASS" \
-	    || { tail -n 20 $(SPEED_SIM)/16/$$test.log $(SPEED_SIM)/16/$$test.err; exit 1; }; \
-	  echo "bench $$test at 16 lanes: BENCH PASS"; \
+.PHONY: speed-mend-bench speed-mend-bad
+speed-mend-bench: $(SPEED_SOURCE)/design.json $(SPEED_STRICT_MODEL)
+	@for lanes in 14 16; do \
+	  mkdir -p $(SPEED_SIM)/lanes$$lanes; \
+	  for test in $(SPEED_MEND_TESTS); do \
+	    log=$(SPEED_SIM)/lanes$$lanes/$$test; \
+	    $(SPEED_MEND_RUN) -DRSC_LANES=$$lanes $(SPEED_RTL) $(SPEED_BENCH) +test=$$test > $$log.log 2> $$log.err; \
+	    ! grep -q "BENCH FAIL" $$log.log && tail -n 1 $$log.log | grep -qx "BENCH PASS" \
+	      || { tail -n 20 $$log.log $$log.err; exit 1; }; \
+	    echo "bench $$test at $$lanes lanes: BENCH PASS"; \
+	  done; \
 	done
 
 $(SPEED_UNMENDED)/source/design.json: $(BUILD)/stamps/speed_source.sha
