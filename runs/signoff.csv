@@ -23,23 +23,23 @@ pampanga_rsc_100,bench_idle_latency_cycles,1368
 pampanga_rsc_100,bench_lane_passes,5
 pampanga_rsc_100,bench_same_index_segment_cycles,1308
 pampanga_rsc_100,bench_segment_cycles,1294
-pampanga_rsc_100,cell_area_um2,502215
+pampanga_rsc_100,cell_area_um2,509794
 pampanga_rsc_100,core_area_um2,4.53934e+06
 pampanga_rsc_100,die_area_um2,4.64058e+06
-pampanga_rsc_100,excepted_endpoints,3164
+pampanga_rsc_100,excepted_endpoints,3160
 pampanga_rsc_100,exceptions,9
-pampanga_rsc_100,hold_slack_ns,0.099705
+pampanga_rsc_100,hold_slack_ns,0.106367
 pampanga_rsc_100,idle_latency_overhead_cycles,88
 pampanga_rsc_100,max_delays_ns,10
 pampanga_rsc_100,period_ns,10
-pampanga_rsc_100,power_mw,97.5751
+pampanga_rsc_100,power_mw,98.554
 pampanga_rsc_100,same_index_overhead_cycles,28
 pampanga_rsc_100,segment_overhead_cycles,14
 pampanga_rsc_100,segment_time_ns,12940
-pampanga_rsc_100,setup_slack_ns,0.472845
-pampanga_rsc_100,synth_cells,36506
-pampanga_rsc_100,timed_endpoints,52869
-pampanga_rsc_100,wire_length_um,2.07788e+06
+pampanga_rsc_100,setup_slack_ns,0.413624
+pampanga_rsc_100,synth_cells,36645
+pampanga_rsc_100,timed_endpoints,52867
+pampanga_rsc_100,wire_length_um,2.07448e+06
 pampanga_rsc_90,bench_idle_latency_cycles,1368
 pampanga_rsc_90,bench_lane_passes,5
 pampanga_rsc_90,bench_same_index_segment_cycles,1308
