@@ -232,7 +232,7 @@ speed-signoff: speed-gds speed-views $(SPEED_STRICT_MODEL) gating-gds
 	$(MAKE) --no-print-directory speed-reference-check speed-floorplan-check || status=1; \
 	$(MAKE) --no-print-directory SPEED_EQ_NETLIST=$(SPEED_FLOW)/6_final.v speed-equivalence || status=1; \
 	$(MAKE) --no-print-directory -j4 proof-speed-gating proof-speed-gating-bad proof-speed-patches \
-	  proof-speed-patches-bad || status=1; \
+	  proof-speed-patches-bad proof-speed-lag-quiet proof-speed-lag-quiet-bad || status=1; \
 	$(MAKE) --no-print-directory speed-bench-off-period || status=1; \
 	$(MAKE) --no-print-directory speed-mend-bench speed-mend-bad || status=1; \
 	exit $$status

@@ -119,3 +119,19 @@ proof-mutant-20-bad: $(GATING_SOURCE)/design.json
 	python3 tests/mutants/copies.py --source $(GATING_SOURCE)/rtl/rsc_lag_correlator.sv --out $(MUTANT20_DIR)/quiet_bad \
 	  --change short-pass
 	@$(call mutant20_fails,quiet_bad,lag_quiet,bad)
+
+# The same quiet lags on 4.0's correlator, whose take of the next pair differs from 3.1's
+.PHONY: proof-speed-lag-quiet
+proof-speed-lag-quiet: $(SPEED_SOURCE)/design.json
+	@mkdir -p $(MUTANT20_DIR)/quiet_4_0
+	@{ MAKEFLAGS= MUTANT_SOURCE=$(SPEED_SOURCE)/rtl MUTANT_COPIES=$(MUTANT20_DIR)/quiet_4_0 timeout 960 \
+	  sby -f -j 1 -d $(MUTANT20_DIR)/quiet_4_0/run tests/speed/lag_quiet.sby proof > $(MUTANT20_DIR)/quiet_4_0.log 2>&1; \
+	  status=$$?; grep -E 'summary|DONE|ERROR' $(MUTANT20_DIR)/quiet_4_0.log; \
+	  [ $$status -eq 0 ] && grep -q 'summary: successful proof by k-induction' $(MUTANT20_DIR)/quiet_4_0.log; }
+
+.PHONY: proof-speed-lag-quiet-bad
+proof-speed-lag-quiet-bad: $(SPEED_SOURCE)/design.json
+	python3 tests/mutants/copies.py --source $(SPEED_SOURCE)/rtl/rsc_lag_correlator.sv --out $(MUTANT20_DIR)/quiet_4_0_bad \
+	  --change short-pass
+	@$(call expect_failure,MAKEFLAGS= MUTANT_SOURCE=$(SPEED_SOURCE)/rtl MUTANT_COPIES=$(MUTANT20_DIR)/quiet_4_0_bad \
+	  timeout 960 sby -f -j 1 -d $(MUTANT20_DIR)/quiet_4_0_bad/run tests/speed/lag_quiet.sby bad,$(MUTANT20_DIR)/quiet_4_0_bad.log,$(SPEED_CEX))
