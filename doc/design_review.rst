@@ -16,7 +16,8 @@ DR-M1 to DR-M5 from that of release 2.1, the metal-only change that adds REVISIO
 to DR-P3 from that of release 2.2, the power recovery with gated macro port clocks, DR-C1
 to DR-C5 from that of release 3.0, the compact derivative, DR-E1 to DR-E7 from that of
 release 3.1, the register clock gates on the compact derivative, and DR-S1 to DR-S9 from that of
-release 4.0, the 100 MHz grade of 3.1.
+release 4.0, the 100 MHz grade of 3.1. DR-S10 and DR-S11 are the two defects of the RTL of
+releases 1.0 to 3.1 that release 4.0 mends.
 
 The last column names the testbench runs (workload, idle, same_index, reset_smp,
 reset_core, reset_host, errors, registers, table_race, extremes) and the flow runs
@@ -555,6 +556,8 @@ run's figures, and the sign-off checks behind them passed again in R14.
        (+0.648 ns) and on the final database (+0.473 ns on sign-off's extraction, peak unit), in
        R32. On the router's own extraction the detector lost 0.77 ns from the tree stage to the
        routed database, more than the plan allowed; the ECO rounds closed it there at +0.240 ns.
+       The mended RTL placed its lane products at +0.355 ns, the tree stage repaired them to
+       +0.719 ns, and the final database stands at +0.413 ns on sign-off's extraction (R34).
    * - DR-S2
      - A speed fix that adds no port cycle can change a unit's function where no bench case looks:
        ``owed`` loaded from the registered ``occupied`` at a clear loses the credit of a slot freed
@@ -562,8 +565,10 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - high
      - Each unit whose source differs from 3.1 proved against 3.1's unit at every output and macro
        pin from reset with free inputs, clears and resets included, with a bad copy.
-     - ``make proof-speed-patches`` (only the register port differs, by REVISION) and
-       ``make proof-speed-patches-bad``, where the ``owed`` copy ends in a counterexample (R32).
+     - ``make proof-speed-patches`` (the register port by REVISION, and the input port,
+       segment buffer and correlator by the mends of DR-S10 and DR-S11, each mend put into
+       3.1's copy) and ``make proof-speed-patches-bad``, where the ``owed`` copy and each copy
+       with a mend taken out end in counterexamples (R32, R34).
    * - DR-S3
      - 3.1's gate proofs pair every register with 3.0's and stop when a shared or boxed file
        differs, so any new register would stop the proof of gates that did not move.
@@ -578,15 +583,18 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - medium
      - At most 102 mW: 3.1's 93 mW with all but the SRAMs' 40 mW scaled (98.9 mW) and about 3 mW
        for pipeline registers.
-     - Sign-off's power goal, 97.58 mW (R32), and each gated group against 3.0 and 3.1
-       (``make speed-savings``, 4.73 mW of flop power saved against 3.0).
+     - Sign-off's power goal, 97.58 mW (R32) and 98.55 mW with the mended RTL (R34), and each
+       gated group against 3.0 and 3.1
+       (``make speed-savings``, 4.73 mW of flop power saved against 3.0 in R32).
    * - DR-S5
      - The tree-stage skew budget of 0.53 ns assumes 0.07 ns of growth, but 3.1's release
        placement grew 0.11 ns (0.38 to 0.49 ns).
      - medium
      - 0.49 ns at the tree stage on both placements, derived in the specification.
      - ``make speed-clock-budget`` on both placements (0.45 and 0.38 ns) and both routed clock
-       checks (0.47 and 0.38 ns), R32; CI's tree-stage step.
+       checks (0.47 and 0.38 ns), R32; CI's tree-stage step. With the mended netlist the release
+       placement passes (0.48 ns, routed 0.46 ns) and the second misses the budget (3.18 ns,
+       0.57 ns), which caught it before routing (R34).
    * - DR-S6
      - CI took 16 min 52 s with 3.1's flow part (R31); 3.1's function checks joining the earlier
        groups add about 185 s before 4.0's netlist, proofs and off-period benches.
@@ -615,6 +623,29 @@ run's figures, and the sign-off checks behind them passed again in R14.
      - low
      - 13,140 ns in the locked limits.
      - Sign-off's goal item: 12,940 ns (R32).
+   * - DR-S10
+     - A reference that ends at its first or second beat writes only its marker, whose first tag
+       is masked, and the segment buffer acts on a marker only while a pair fills. The pair has
+       spent its credit, but it is never counted bad and no announcement is owed for it, so after
+       twelve such references the block takes no pair until a reset.
+     - high
+     - The input port tags such a marker first (``speed/04``), and the segment buffer counts a
+       first-tagged marker that meets no filling pair as a bad pair and owes one announcement.
+     - short_references (twelve references of one and two beats, BAD_PAIRS 12, EVENTS[0], every
+       credit back, a good pair after) at 14 and 16 lanes (``make speed-mend-bench``), failing on
+       the sources without the mend (``make speed-mend-bad``), R34.
+   * - DR-S11
+     - The correlator takes the next pair, with its CONTROL bits and its centre, as soon as the
+       pair is complete and the peak unit has a free slot, up to a whole pair before the boundary.
+       A host that turns enable off, or changes the mode or the table, before the next pair lets
+       one more pair through with the old settings.
+     - high
+     - The next pair is taken only while the correlator is idle or in the last pass of the pair
+       ahead (``speed/05``), where the preload already starts; segment times stay as they were.
+     - early_writes (enable off, centre_previous on and a table write while the pair ahead is in
+       an early pass) at 14 and 16 lanes, failing on the sources without the mend, and the segment
+       times of the workload, same_index and one-index runs (R34). Sign-off's bench takes twelve
+       runs, which the locked list fills, so both tests run in the project's own targets.
 
 The CK_CORE insertion at the far west macro, about 3.6 mm of path from a south-centre
 root, was estimated at 2.7 to 3.5 ns against the limit of 3.5 ns, and the first clock
@@ -751,5 +782,6 @@ at seeds 1 to 3.
        check (the slot in use). With the centre loaded at finish step 1 the proof fails three
        cycles after reset, and the correlator's proof fails 127 cycles after reset with passes of
        16 cycles (``make proof-mutant-20-bad``). 4.0 keeps the peak unit byte for byte, and its
-       draw leaves the same survivor (R32).
+       draw leaves the same survivor (R32, R34). The quiet lags hold on 4.0's correlator, whose
+       take of the next pair differs, by the same proof (``make proof-speed-lag-quiet``, R34).
      - None can be written at the ports. It is listed as proved under the three assumed rules.

@@ -32,36 +32,37 @@ Release 4.0 has the function, ports, protocols, registers and scan chains of rel
 CK_CORE at 100 MHz (10.000 ns) and CK_HOST at 50 MHz (20.000 ns), and reads 0x0000_0400 at
 REVISION. It drops into 3.1's place: the same outline, pins, pin order, macro places and grid,
 which sign-off's frozen check holds against 3.1's final DEF and the floorplan check against the
-macro places and straps of 3.0 and 3.1. Its RTL is 3.1's but for REVISION, and every latency in
-cycles is 3.1's (*Pampanga-RSC specification*, section "Speed grade of 100 MHz (release 4.0)").
+macro places and straps of 3.0 and 3.1. Its RTL is 3.1's but for REVISION and two mends, and every
+latency in cycles is 3.1's (*Pampanga-RSC specification*, section "Speed grade of 100 MHz (release
+4.0)").
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Release 4.0 (R32)
+     - Release 4.0 (R34)
      - Release 3.1 (R30)
    * - CK_CORE, CK_HOST, CK_SMP
      - 10.000, 20.000, 10.0 ns
      - 11.111, 22.222, 10.0 ns
    * - power on the workload at tt, the specification's 5 mW per SRAM included
-     - 97.6 mW
+     - 98.6 mW
      - 92.1 mW
    * - static drop on each rail
-     - 9.6 mV (0.53%)
+     - 9.7 mV (0.54%)
      - 8.9 mV (0.49%)
    * - CK_CORE insertion and skew at ss
-     - 3.27 ns, 0.47 ns
+     - 3.19 ns, 0.46 ns
      - 3.14 ns, 0.49 ns
    * - CK_HOST and CK_SMP insertion at ss
-     - 2.85 ns, 2.00 ns
+     - 2.86 ns, 2.10 ns
      - 2.70 ns, 2.55 ns
    * - CK_CORE against CK_HOST at the crossing registers, ss
-     - 0.24 ns
+     - 0.09 ns
      - 0.20 ns
    * - hold cells (crossing, macro, scan, other)
-     - 39, 1, 321, 241 cells, 0.72%
+     - 2, 19, 377, 258 cells, 0.77%
      - 12, 5, 429, 265 cells, 0.83%
    * - a result under sustained load
      - every 1,294 CK_CORE cycles on average on the workload, 12.94 us
@@ -69,14 +70,22 @@ cycles is 3.1's (*Pampanga-RSC specification*, section "Speed grade of 100 MHz (
 
 - Clocks: the chip's clock unit gives CK_CORE at 10.000 ns and CK_HOST at exactly twice that, with
   rising edges aligned at the ports, and CK_SMP at 100 MHz from its own source. CK_SMP's insertion
-  is 2.00 ns at ss on 4.0 against 2.55 ns on 3.1, so the chip's CK_SMP tree must allow for 4.0's
-  figure, not 3.1's; CK_CORE's is 0.13 ns longer than 3.1's.
+  is 2.10 ns at ss on 4.0 against 2.55 ns on 3.1, so the chip's CK_SMP tree must allow for 4.0's
+  figure, not 3.1's; CK_CORE's is 0.05 ns longer than 3.1's.
 - Resets: each reset pin stays low for at least 16 CK_CORE cycles, 160 ns.
 - Scan: the eight chains of 3.1 by clock, ordered by 4.0's placement; shift stays at 25 MHz.
 - The hand-off views of 4.0 come from its own database (``make speed-handoff``, in
   ``build/speed/handoff``). The views, SDC and timing models of 3.1 do not apply, and the
   functional SDC is ``constraints/pampanga_rsc_100.func.sdc``.
 - A host tells 4.0 from 3.1 by REVISION alone (0x0000_0400 against 0x0000_0301).
+- Host software: a CONTROL or TABLE_DATA write applies to each pair that the correlator takes
+  after it, which behind a running pair is no earlier than the start of that pair's last pass
+  (*Pampanga-RSC interface*, section "Register map"). To change the mode or the table before the
+  next pair, write enable 0 before that pass begins, make the changes, and write enable 1. On 3.1
+  and earlier releases the next pair can be taken up to a whole pair earlier.
+- Upstream: a reference cut at its first or second beat is a bad pair on 4.0 and returns its
+  credit. On 1.0 to 3.1 it loses its credit until a reset, so an upstream that feeds those
+  releases must not send references shorter than three beats.
 
 Release 3.1
 ===========

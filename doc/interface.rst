@@ -445,6 +445,14 @@ The core sees both bits through a CK_CORE copy, one CK_CORE cycle behind CONTROL
 core reset sets the copies to 1 until they next sample CONTROL, and a host reset
 returns CONTROL itself to 0x0000_0003.
 
+While enable is 1, the correlator takes the next complete pair at once when it is
+idle, and behind a running pair from the start of that pair's last pass. Taking a pair fixes its CONTROL bits and its
+centre, and from then on the pair is under way. With the result queue empty, the
+last pass begins 302 or 303 CK_CORE cycles before ``res_valid`` rises with the result
+of the pair ahead at 14 lanes, and 310 or 311 at 16 lanes. A CONTROL or TABLE_DATA
+write applies to each pair taken after it, so one acknowledged before the last pass
+of the pair ahead begins always applies to the next pair.
+
 .. list-table:: STATUS
    :header-rows: 1
    :widths: 10 90
@@ -627,8 +635,8 @@ Requests that meet
      - A core-domain register can return its old value, zero or a mixture of the
        two.
    * - CONTROL write and a pair that starts
-     - The order is free. The new value reaches the core one CK_CORE cycle after the
-       write and takes effect from a pair boundary.
+     - The new value reaches the core one CK_CORE cycle after the write and applies
+       to each pair that the correlator takes after that, as given under CONTROL.
    * - EVENTS clear and the event in the same CK_CORE cycle
      - The event wins and the bit stays set.
    * - result offered while CK_HOST is in reset
@@ -706,11 +714,17 @@ gates that open only in the cycles where they load, which no port or register sh
 Release 4.0
 ===========
 
-Release 4.0 has the ports, protocols, registers and rules of release 3.1, with CK_CORE at
-10.000 ns and CK_HOST at 20.000 ns, in 3.1's outline and pins, and REVISION reads 0x0000_0400
-(major release 4, minor release 0). Every latency that this interface states in CK_CORE or CK_HOST
-cycles is the same in cycles as in 3.1 and shorter in time by the periods: a reset pin must stay
-low for at least 16 CK_CORE cycles, 160 ns. Under sustained load a result follows every 1,280
-CK_CORE cycles for pairs of distinct indices and every 1,316 to 1,318 cycles for pairs of one index,
-and every 1,294 cycles, 12.94 us, on average on the sign-off workload (*Pampanga-RSC
-specification*, section "Speed grade of 100 MHz (release 4.0)").
+Release 4.0 has the ports, protocols and registers of release 3.1 and follows every rule of this
+document, with CK_CORE at 10.000 ns and CK_HOST at 20.000 ns, in 3.1's outline and pins, and
+REVISION reads 0x0000_0400 (major release 4, minor release 0). Every latency that this interface
+states in CK_CORE or CK_HOST cycles is the same in cycles as in 3.1 and shorter in time by the
+periods: a reset pin must stay low for at least 16 CK_CORE cycles, 160 ns. Under sustained load a
+result follows every 1,280 CK_CORE cycles for pairs of distinct indices and every 1,316 to 1,318
+cycles for pairs of one index, and every 1,294 cycles, 12.94 us, on average on the sign-off
+workload (*Pampanga-RSC specification*, section "Speed grade of 100 MHz (release 4.0)").
+
+Releases 1.0 to 3.1 break two rules of this document. A reference that ends at its first or second
+beat is taken on its credit, but it is not counted in BAD_PAIRS and its credit never comes back, so
+after twelve such references no credit is granted until ``RST_CORE_N`` or ``RST_SMP_N``. And the
+correlator takes the next pair, with its CONTROL bits and its centre, as soon as that pair is
+complete, so a write up to a whole pair before the boundary can come too late for it.

@@ -1314,10 +1314,10 @@ placement 3.15 ns and 0.43 ns, against 3.5 ns and 0.6 ns (R30).
 Speed grade of 100 MHz (release 4.0)
 ====================================
 
-Release 4.0 has the function of release 3.1 at 14 lanes and reads 0x0000_0400 at REVISION (major
-4, minor 0). CK_CORE runs at 100 MHz (10.000 ns) and CK_HOST at 50 MHz (20.000 ns, CK_CORE divided
-by two outside the block, rising edges aligned at the ports); CK_SMP stays at 100 MHz, asynchronous
-to both, and scan shift at 25 MHz. Setup uncertainty is 3% of each period (0.3 ns, 0.6 ns and
+Release 4.0 has the function of release 3.1 at 14 lanes, with the two mends below, and reads
+0x0000_0400 at REVISION (major 4, minor 0). CK_CORE runs at 100 MHz (10.000 ns) and CK_HOST at
+50 MHz (20.000 ns, CK_CORE divided by two outside the block, rising edges aligned at the ports);
+CK_SMP stays at 100 MHz, asynchronous to both, and scan shift at 25 MHz. Setup uncertainty is 3% of each period (0.3 ns, 0.6 ns and
 0.3 ns) and hold uncertainty 50 ps. Port budgets in ns are those of the earlier releases, and the
 SRAM pins keep 0.3 ns of setup and 0.15 ns of hold beyond CK_CORE's own uncertainty. The SDC is
 ``constraints/pampanga_rsc_100.func.sdc``; shift uses the released one.
@@ -1325,6 +1325,22 @@ SRAM pins keep 0.3 ns of setup and 0.15 ns of hold beyond CK_CORE's own uncertai
 The block keeps 3.1's outline, pins and pin order, its macro origins and orientations and its met4
 and met5 straps, so it drops into 3.1's place. Placement, clock trees and routing are new, from
 RTL. Register and macro port clock gates are those of 3.1.
+
+Mends
+-----
+
+4.0 mends two faults of the RTL that releases 1.0 to 3.1 share (*Pampanga-RSC design review*,
+DR-S10 and DR-S11):
+
+- A reference that ends at its first or second beat writes no data word, only its marker. The
+  input port tags that marker first, and the segment buffer counts a first-tagged marker that meets
+  no filling pair as a bad pair and owes one announcement for it, so its credit comes back as for
+  any bad pair (``speed/04``).
+- The correlator takes the next pair only while it is idle or in the last pass of the running
+  pair (``speed/05``). The centre lookup then falls in that last pass, as "Centre of a pair that
+  follows one of the same index" requires, and CONTROL and the table as they stand when the last
+  pass begins apply to the pair. The next pair's preload already started in the last pass, so no
+  segment time or latency changes.
 
 Closure at 10 ns
 ----------------
@@ -1366,16 +1382,17 @@ classes stood under the +0.6 ns that every class needs at placement:
 Synthesis builds each adder as wide as its estimate of the path asks, and the lanes' 20-bit
 accumulate came out as a short carry chain that just fitted the 95% aim. Aimed at 90% of the
 period, the same RTL places every class at +0.651 ns or more and keeps +0.648 ns at the tree stage
-with propagated clocks, so no path report called for an RTL stage, and 4.0 adds none: its only RTL
-change is REVISION. The aim is a 4.0 setting (``SPEED_FIGURES``); the first synthesis gives 36,514
-cells against 3.1's 36,051.
+with propagated clocks, so no path report called for an RTL stage, and 4.0 adds none. The aim is a
+4.0 setting (``SPEED_FIGURES``); synthesis of the mended RTL gives 36,653 cells against 3.1's
+36,051.
 
-On the router's own extraction the detector's class lost 0.77 ns from the tree stage to the routed
-database (+0.698 to -0.076 ns before the ECO rounds) and the lanes 0.29 ns, more than the 0.25 ns
-that 2.0 lost. The ECO rounds, which repair setup to +0.25 ns as in 3.1, close the detector at
-+0.240 ns there. Sign-off's extraction reads the final database 0.16 to 0.40 ns faster in each class
-of CK_CORE logic: the peak unit is then the worst class at +0.473 ns, and the detector stands at
-+0.602 ns.
+The mended RTL keeps the lanes' cells, but its placement put the lane products at +0.355 ns, under
+the +0.6 ns bar; the tree stage repaired them to +0.719 ns, and every class stood at +0.639 ns or
+more there (R34). On the router's own extraction the detector's class fell from +0.751 ns at the
+tree stage to -0.170 ns on the routed database, and the ECO rounds, which repair setup to +0.25 ns
+as in 3.1, close it at +0.251 ns there. Sign-off's extraction reads the final database 0.12 to 0.34
+ns faster in each class of CK_CORE logic: the lane products are then the worst class at +0.413 ns,
+the detector stands at +0.458 ns and the peak unit at +0.553 ns.
 
 Latency and throughput
 ----------------------
@@ -1407,7 +1424,7 @@ Area
 ----
 
 The outline is fixed, so area is a budget: one point of utilization is about 45,400 um2 of the
-4,539,337 um2 core. 4.0's floorplan stands at 60.3% (459,413 um2 of cells) against 3.1's 60.2%
+4,539,337 um2 core. 4.0's floorplan stands at 60.3% (459,697 um2 of cells) against 3.1's 60.2%
 (457,389 um2), inside 3.0's band of 60% +- 1%, which the own utilization check holds.
 
 Clock trees
@@ -1424,7 +1441,7 @@ release placement (0.38 to 0.49 ns), more than the 0.07 ns from which 3.1's 0.53
 so 4.0 holds its tree stage to 0.6 - 0.11 = 0.49 ns on both placements (``make
 speed-clock-budget``).
 
-.. list-table:: Clock trees at ss, insertion and skew (R32)
+.. list-table:: Clock trees at ss, insertion and skew (R34)
    :header-rows: 1
    :widths: 30 23 23 24
 
@@ -1433,21 +1450,26 @@ speed-clock-budget``).
      - CK_HOST
      - CK_SMP
    * - release, tree stage (2.9 / 2.9 / 2.4, 0.49 ns)
-     - 2.77, 0.45 ns
-     - 2.64, 0.01 ns
-     - 1.77, 0.09 ns
+     - 2.81, 0.48 ns
+     - 2.65, 0.02 ns
+     - 1.89, 0.20 ns
    * - release, final database
-     - 3.27, 0.47 ns
-     - 2.85, 0.03 ns
-     - 2.00, 0.16 ns
+     - 3.19, 0.46 ns
+     - 2.86, 0.03 ns
+     - 2.10, 0.12 ns
    * - second (density 0.55), tree stage
-     - 2.87, 0.38 ns
-     - 2.64, 0.01 ns
-     - 1.97, 0.26 ns
+     - 3.18, 0.57 ns, over the budget
+     - 2.89, 0.02 ns
+     - 1.86, 0.16 ns
    * - second, routed
-     - 3.28, 0.38 ns
-     - 2.87, 0.04 ns
-     - 2.14, 0.22 ns
+     - 3.80, 0.60 ns, over 3.5 ns
+     - 3.16, 0.05 ns
+     - 2.03, 0.13 ns
+
+The second placement of the mended netlist shows that the builder's tree decides CK_CORE's margin:
+its registers' mean arrival at the tree stage is 0.26 ns later than the release placement's, where
+R32's second placement of the unmended netlist had met the budget at 2.87 ns. The budget caught it
+before routing, and only the release placement is signed off.
 
 Decisions
 =========
@@ -1491,8 +1513,11 @@ These points were settled beyond the first plan of the block.
   of each input FIFO word, with the block's own gate in the RTL and the load condition kept behind
   it, and leaves the capture registers beside the outer macros ungated (R30).
 - Release 4.0 runs 3.1's RTL at 100 MHz with no added stage: synthesis aims at 90% of the period,
-  which placed every class at +0.6 ns or more, and the layout keeps 3.1's floorplan and clock rules
-  (R32).
+  which placed every class of 3.1's RTL at +0.6 ns or more, and the layout keeps 3.1's floorplan
+  and clock rules (R32). Its RTL mends 3.1's in two places: a reference of one or two beats is a
+  bad pair whose credit comes back, and the correlator takes the next pair only while idle or in
+  the last pass of the pair ahead, so that CONTROL and the table as they stand then apply to it
+  (R34).
 
 RTL freeze
 ==========

@@ -304,6 +304,16 @@ and is an estimate.
      - 0 over the real capacity (21 edges over the adjusted)
      - 0
      - 502,215 um2
+   * - R34
+     - d2d78f2, c2f0852
+     - release 4.0 with the mended RTL: placed, tree stage of two placements, second placement
+       routed, sign-off with its record, clean checkout of d2d78f2
+     - +0.414 ns, func at ss
+     - 0
+     - +0.106 ns at ff
+     - 0 over the real capacity (14 edges over the adjusted)
+     - 0
+     - 509,794 um2
 
 Cell areas from R04 on are standard cells without the macros. R08 gives the second of its two runs.
 R11 rebuilt the layout with the trunk and leaf clusters of 40 sinks over 120 um: its clock pin
@@ -327,4 +337,6 @@ sign-off, and R29 rebuilt all six releases from clean checkouts.
 R30 and R31 are release 3.1: R30 is the layout with gated register clocks, its two placements and
 sign-off, and R31 rebuilt all seven releases from clean checkouts.
 R32 and R33 are release 4.0: R32 is the 100 MHz layout with its class reports, two placements and
-sign-off, and R33 rebuilt release 4.0 and the earlier layouts from clean checkouts.
+sign-off, and R33 rebuilt release 4.0 and the earlier layouts from clean checkouts. R34 is 4.0
+laid out again with the mends of short references and of the next pair's take, with its sign-off
+and clean checkout.

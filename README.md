@@ -14,11 +14,12 @@ workload against 134.9 mW. Release 3.0 is the 2.2 function in a compact 2.5:1 ou
 4.64 mm2 in place of the 6.06 mm2 strip, with its own floorplan, pins, grid and clock tree. Release
 3.1 drops into 3.0's place with a clock gate on each rarely loaded register group and on each input
 FIFO word, and draws 92.1 mW against 3.0's 97.75 mW. Release 4.0 is the 3.1 function at 100 MHz
-(CK_CORE 10.000 ns, CK_HOST 20.000 ns) in 3.1's place, and draws 97.6 mW.
+(CK_CORE 10.000 ns, CK_HOST 20.000 ns) in 3.1's place, with two faults of the RTL of releases 1.0
+to 3.1 mended, and draws 98.6 mW.
 
 ![Release 4.0 routed layout](doc/layout_4_0.png)
 
-The first picture is the final database of release 4.0 (R32), drawn by `flow/route_picture.tcl`
+The first picture is the final database of release 4.0 (R34), drawn by `flow/route_picture.tcl`
 (`make speed-picture`), in 3.1's outline and floorplan.
 
 ![Release 4.0 register clock gates](doc/layout_4_0_gates.png)
@@ -93,20 +94,25 @@ macro groups, most of them in its northern half among the input port and detecto
 
 **Release 4.0: signed off.** The function of release 3.1 at 100 MHz, with REVISION at 0x0000_0400,
 in 3.1's outline, pins, pin order, macro places and grid, as a new layout from RTL (`speed/`;
-specification, "Speed grade of 100 MHz (release 4.0)"). The 3.1 RTL placed at 10 ns with every
-class at +0.651 ns or more once synthesis aimed at 90% of the period, so 4.0 adds no stage and
-keeps every latency of 3.1 in cycles; the layout keeps 3.1's floorplan and clock rules, and both
-placements met 4.0's tree-stage budget (2.9 / 2.9 / 2.4 ns, skew 0.49 ns) before routing. Gate
-proofs on 4.0's own sources (`make proof-speed-gating`) and a proof of every unit that differs
-from 3.1 (`make proof-speed-patches`) come with bad copies that fail. Its layout figures come from
-commit 498bd0e (R32), whose `--record` run gave SIGNOFF PASS (30 passed) and whose rows are committed alone in
-4fcc04c. From a clean checkout of 4fcc04c with an empty build folder, `make speed-signoff`
-gave SIGNOFF PASS (31 passed) with every own check, the gate enables, the spare and floorplan
-checks, the equivalence check, every proof with its bad copies and the benches at 9.99 and 10.01 ns
-passing, `make release-4.0` passed with nothing open, and `make speed-handoff` built every view;
-the final DEFs of 4.0 and 3.1 are those of the working build byte for byte. In a clean checkout of
-38730c0 the final DEFs of 1.0 to 3.1 are those of R31 byte for byte, and the sign-offs of 3.1, 3.0, 2.2 and 2.1 passed there with their own checks; those of 2.0, 1.1 and 1.0 were not repeated, since their DEFs, netlists and configurations are those of R31 (R33). It draws 97.58 mW on the workload against the limit of 102 mW; a result comes every
-1,294 cycles, 12.94 us, against the 13,140 ns of the goal.
+specification, "Speed grade of 100 MHz (release 4.0)"). The 3.1 RTL placed at 10 ns with every class
+at +0.651 ns or more once synthesis aimed at 90% of the period, so 4.0 adds no stage and keeps every
+latency of 3.1 in cycles; the layout keeps 3.1's floorplan and clock rules. 4.0's RTL mends two
+faults that releases 1.0 to 3.1 carry and keep (design review, DR-S10 and DR-S11): a reference that
+ends at its first or second beat was taken on its credit and never counted bad, so its credit was
+lost, and the correlator took the next pair, with its CONTROL bits and its centre, as soon as that
+pair was complete, so a host write before the pair ahead's last pass came too late for it
+(`speed/04`, `speed/05`). The bench's `short_references` and `early_writes` runs (`speed/06`, `make
+speed-mend-bench`) pass at 14 and 16 lanes and fail on the sources without the mend (`make
+speed-mend-bad`); they run outside sign-off's bench, whose twelve runs the locked list fills. Gate
+proofs on 4.0's own sources (`make proof-speed-gating`) and a proof of every unit that differs from
+3.1, with each mend put into 3.1's copy (`make proof-speed-patches`), come with bad copies that
+fail. 4.0 was laid out again from RTL with the mend, so no ECO or metal change was made for it, and
+its figures come from commit d2d78f2 (R34), whose `--record` run gave SIGNOFF PASS (30 passed) and
+whose rows are committed alone in c2f0852. From a clean checkout of d2d78f2 with an empty build
+folder the final DEFs of 4.0 and 3.1 are those of the working build byte for byte, and `make
+speed-signoff` passed every check but sign-off's record item, which compared the run with the R32
+rows that that checkout held (R34). It draws 98.55 mW on the workload against the limit of 102 mW; a
+result comes every 1,294 cycles on the workload, 12.94 us, against the 13,140 ns of the goal.
 
 **Release 3.1: signed off.** The function of release 3.0, with REVISION at 0x0000_0301, in 3.0's
 outline, pins, pin order, macro places and grid, as a new layout from RTL with a clock gate on 41
@@ -185,7 +191,7 @@ which tool runs each step are in `tools/README.rst`.
 | 2.2, 90 MHz | `make lp-gds`, a new layout from RTL with `MACRO_CLOCK_GATES=1` | `make lp-signoff`, `signoff/pampanga_rsc_90_lp.toml` | `eco/`, `grade/`, `eco/metal/` and then `power/` patches on a copy in `build/lp/source` | commit ba8523c (R26, R27) |
 | 3.0, 90 MHz | `make compact-gds`, a new layout from RTL in the 2.5:1 outline with `MACRO_GATE_TAPS=1` | `make compact-signoff`, `signoff/pampanga_rsc_compact.toml`; `make release-3.0` | `eco/`, `grade/`, `eco/metal/`, `power/` and then `compact/` patches on a copy in `build/compact/source` | commit 298148a (R28), rows c009f7b, R29 |
 | 3.1, 90 MHz | `make gating-gds`, a new layout from RTL in 3.0's outline with 3.1's clock settings | `make gating-signoff`, `signoff/pampanga_rsc_gated.toml`; `make release-3.1` | `eco/`, `grade/`, `eco/metal/`, `power/`, `compact/` and then `gating/` patches on a copy in `build/gating/source` | commit 9152a85 (R30), rows 3ba4c8b, R31 |
-| 4.0, 100 MHz | `make speed-gds`, a new layout from RTL in 3.1's outline with 3.1's clock settings and synthesis at 90% of 10 ns | `make speed-signoff`, `signoff/pampanga_rsc_100.toml`; `make release-4.0` | the patches of 3.1 and then `speed/` on a copy in `build/speed/source` | commit 498bd0e (R32), rows 4fcc04c, R33 |
+| 4.0, 100 MHz | `make speed-gds`, a new layout from RTL in 3.1's outline with 3.1's clock settings and synthesis at 90% of 10 ns | `make speed-signoff`, `signoff/pampanga_rsc_100.toml`; `make release-4.0` | the patches of 3.1 and then `speed/` (REVISION, clocks, the two mends and their bench runs) on a copy in `build/speed/source` | commit d2d78f2 (R34), rows c2f0852 |
 
 - The grade's sources are the patched copy of 1.1 with the grade's own patches on top, so that each
   patch of `grade/` is the whole of one difference from 1.1, named after the path report that called
@@ -250,18 +256,23 @@ between FIFO words (R30, `make speed-hold-hops`). Branch coverage in 3.1 and 4.0
 3.0's 98.5%: the eleven hold branches behind 3.1's gates are reached by no bench, since each gate
 opens only on its load or on `scan_en`, and the unit proofs cover them (R32).
 
-In 4.0 no RTL stage was added: synthesis aimed at 90% of the period placed every class at +0.651
-ns or more, and the lane class moved by 0.5 ns between two aims on the same RTL, so its margin
-rests on synthesis's adder forms. On the router's extraction the detector lost 0.77 ns from the
-tree stage to the routed database, three times what the plan assumed, and its class closes there
-only by the ECO rounds (+0.240 ns); sign-off's extraction reads it at +0.602 ns, and the peak unit
-at +0.473 ns is the worst class. CK_CORE's insertion margin at ss is 0.23 and 0.22 ns on the two
-placements (3.1: 0.36 and 0.35 ns), and the second placement's tree stage stood 0.03 ns under its
-2.9 ns budget. 55 scan hold cells stand on hops from the energy registers into the correlator's
-start registers. The bad input of the patch proofs ends in a counterexample at `slot_free`
-reached by running the credit count past twelve, not by the sequence of the design review. The
-second placement was routed and clock-checked, not signed off. The runs at 9.99 and 10.01 ns are
-the project's own, outside sign-off's bench.
+In 4.0 no RTL stage was added: synthesis aimed at 90% of the period placed every class of the 3.1
+RTL at +0.651 ns or more, and the lane class moved by 0.5 ns between two aims on the same RTL, so
+its margin rests on synthesis's adder forms. The mended RTL keeps the lanes' cells, yet its
+placement put the lane products at +0.355 ns, under the +0.6 ns bar at placement; the tree stage
+repaired them to +0.719 ns, and they are the worst class at +0.413 ns on sign-off's extraction
+(R34). On the router's extraction the detector falls by about 0.9 ns from the tree stage to the
+routed database and closes there only by the ECO rounds (+0.251 ns; +0.458 ns on sign-off's
+extraction). CK_CORE's insertion margin at ss is 0.31 ns on the release layout, but the second
+placement of the mended netlist missed the tree-stage budget (3.18 ns, skew 0.57 ns) and, routed
+anyway, reached 3.80 ns against 3.5 ns, where R32's second placement had met it; the builder's tree
+decides that margin, and only the release placement is signed off. The detector's clock gate pin
+reaches 137 ps at tt against 150 ps (R32: 70 ps worst). 134 of the 377 scan hold cells stand on
+chain hops between the capture registers beside the segment macros. The `owed` bad copy of the patch
+proofs ends in a counterexample at `slot_free` reached by running the credit count past twelve, not
+by the sequence of the design review. The mend's two bench runs are outside sign-off's bench,
+coverage and mutants, whose twelve runs the locked list fills. The runs at 9.99 and 10.01 ns are the
+project's own, outside sign-off's bench.
 
 ## Targets
 
@@ -274,31 +285,33 @@ figures below, except where R23 gives its own: setup +0.383 and hold +0.078 ns, 
 132.8 ps, hold cells 0.73%, 134.9 mW and 19.2 mV, coverage 99.4% and 98.5%, mutants 30 of 30 and
 18 of 20 (locked bench 29 of 30), the model and hand-off SDC checks 132 of 132 rows each (R24).
 
-Release 4.0 meets every target of the 100 MHz grade with its own figures (R32):
+Release 4.0 meets every sign-off target of the 100 MHz grade with its own figures (R34); of the
+project's own stage bars it misses the +0.6 ns at placement (lane products) and, on the second
+placement, which is not signed off, the tree-stage budget:
 
 | Target | Limit | Release 4.0 | Release 3.1 |
 |---|---|---|---|
 | Clocks | CK_CORE 10.000 ns, CK_HOST 20.000 ns, CK_SMP 10.0 ns | as the limits | 11.111, 22.222, 10.0 ns |
-| Power on the workload at tt (goal) | <= 102 mW | 97.575 mW (macros 43.195, clock trees 16.193, registers 24.580, logic 13.608) | 92.093 mW at 90 MHz |
+| Power on the workload at tt (goal) | <= 102 mW | 98.554 mW (macros 43.197, clock trees 16.531, registers 24.772, logic 14.055) | 92.093 mW at 90 MHz |
 | Drop-in: outline, pins, pin order | those of 3.1 | 0 changes each (frozen against 3.1's final DEF); macro places and straps as 3.1's | |
-| Setup, both modes, ss, tt and ff | slack >= 0 | +0.473 ns worst (func at ss) | +0.462 ns |
-| Hold, both modes, ss, tt and ff | slack >= 0 | +0.100 ns worst at ff | +0.097 ns |
-| Path classes at ss, gate enables their own | >= +0.2 ns final; +0.6 placed, +0.3 tree stage | +0.473 ns worst (peak unit) on sign-off's extraction; placed +0.651, tree stage +0.648 ns; register gate enables +1.162 ns | +0.272 ns |
-| CK_CORE insertion and skew at ss | 3.5 ns, 0.6 ns | 3.27 ns, 0.47 ns (tt 1.82, 0.29; ff 1.24, 0.22); second placement 3.28 ns, 0.38 ns | 3.14 ns, 0.49 ns |
-| CK_HOST and CK_SMP insertion at ss | 3.5 ns, 3.0 ns | 2.85 ns, 2.00 ns; second placement 2.87 ns, 2.14 ns | 2.70 ns, 2.55 ns |
-| Tree stage, both placements (CI budget) | 2.9 / 2.9 / 2.4 ns, 0.49 ns | CK_CORE 2.77 and 2.87 ns, CK_HOST 2.64 and 2.64 ns, CK_SMP 1.77 and 1.97 ns; skew 0.45 and 0.38 ns | 0.53 ns budget |
-| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.24 / 0.14 / 0.10 ns; second placement 0.30 ns | 0.20 ns |
-| Clock pin slew at tt, gates included | 150 ps | 110.8 ps worst (sign-off); clock gates 70 ps worst of 79, all at true polarity (own check) | 115.5 ps |
-| Hold at the macro inputs at ff | slack >= 0 | +0.178 ns worst (`make speed-macro-hold`) | +0.198 ns |
+| Setup, both modes, ss, tt and ff | slack >= 0 | +0.414 ns worst (func at ss) | +0.462 ns |
+| Hold, both modes, ss, tt and ff | slack >= 0 | +0.106 ns worst at ff | +0.097 ns |
+| Path classes at ss, gate enables their own | >= +0.2 ns final; +0.6 placed, +0.3 tree stage | +0.413 ns worst (lane products) on sign-off's extraction; tree stage +0.639 ns; placed +0.355 ns (lane products), under the +0.6 ns bar; register gate enables +1.894 ns | +0.272 ns |
+| CK_CORE insertion and skew at ss | 3.5 ns, 0.6 ns | 3.19 ns, 0.46 ns (tt 1.76, 0.22; ff 1.17, 0.14); second placement, not signed off, 3.80 ns, 0.60 ns, over the limit | 3.14 ns, 0.49 ns |
+| CK_HOST and CK_SMP insertion at ss | 3.5 ns, 3.0 ns | 2.86 ns, 2.10 ns; second placement 3.16 ns, 2.03 ns | 2.70 ns, 2.55 ns |
+| Tree stage, both placements (CI budget) | 2.9 / 2.9 / 2.4 ns, 0.49 ns | release placement CK_CORE 2.81 ns, CK_HOST 2.65 ns, CK_SMP 1.89 ns, skew at most 0.48 ns; the second misses it at CK_CORE 3.18 ns, skew 0.57 ns | 0.53 ns budget |
+| CK_CORE against CK_HOST at the crossing registers | 0.4 ns | 0.09 / 0.04 / 0.02 ns; second placement 0.39 ns | 0.20 ns |
+| Clock pin slew at tt, gates included | 150 ps | 114.0 ps worst (sign-off); clock gates 137 ps worst of 79 (the detector's), all at true polarity (own check) | 115.5 ps |
+| Hold at the macro inputs at ff | slack >= 0 | +0.188 ns worst (`make speed-macro-hold`) | +0.198 ns |
 | Segment time (goal) | <= 13,140 ns | 12,940 ns, 1,294 cycles | 14,378 ns |
 | Idle latency; at 16 lanes | overhead <= 176 cycles; 1,200 cycles | 1,368 cycles (+88), 13.68 us; 1,120 cycles | 1,368 cycles |
-| Hold cells | < 8% of cell area | 0.72% (crossing 39, macro 1, scan 321, other 241 cells) | 0.83% (12, 5, 429, 265) |
-| Static IR drop | 3% per rail | 9.6 mV (0.53%) | 8.9 mV |
-| Die, utilization | <= 4.7 mm2; 59 to 61% at the floorplan | 4.641 mm2; 60.3% (61.2% final) | 60.2% |
+| Hold cells | < 8% of cell area | 0.77% (crossing 2, macro 19, scan 377, other 258 cells) | 0.83% (12, 5, 429, 265) |
+| Static IR drop | 3% per rail | 9.7 mV (0.54%) | 8.9 mV |
+| Die, utilization | <= 4.7 mm2; 59 to 61% at the floorplan | 4.641 mm2; 60.3% (61.4% final) | 60.2% |
 | DRC, LVS, antenna, equivalence | clean | clean, equivalent | clean |
 | Coverage | 90% of lines and branches | 99.4%, 96.1% (the same eleven hold branches behind 3.1's gates as 3.1) | 99.4%, 96.1% |
 | Mutants | sign-off bars | 29 of 30, 18 of 20 in control logic; survivors 20, 95 and 103, as in 3.1 | the same |
-| Gate and patch proofs | every gated unit; every unit that differs from 3.1 | 8 of 8 against ungated copies of 4.0, 8 narrowed copies fail; the register port against 3.1, the `owed` copy fails | 8 of 8 against 3.0 |
+| Gate and patch proofs | every gated unit; every unit that differs from 3.1 | 8 of 8 against ungated copies of 4.0, 8 narrowed copies fail; the register port, input port, segment buffer and correlator against 3.1 with 4.0's mends, the `owed` copy and each copy with a mend taken out fail | 8 of 8 against 3.0 |
 | Model and hand-off SDC | within 20 ps | 132 of 132 rows each | 132 of 132 |
 
 Release 3.1 meets every target of the grade with its own figures (R30):
@@ -418,7 +431,8 @@ checks on 4.0 running from synthesis on beside the layout steps and its placemen
 placed DEF, which measures the die (the goals, which include the power on the workload, are judged
 by the whole sign-off on the final layout); then the equivalence of the placed netlist with its RTL,
 the early sign-off run on its placed DEF, the eight gate proofs on 4.0's own sources side by side
-with two of their narrowed copies, the proof of each unit that differs from 3.1, the floorplan check
+with two of their narrowed copies, the proof of each unit that differs from 3.1, the mend's bench
+runs at 14 and 16 lanes and on the sources without the mend, the floorplan check
 against the macro places and straps of 3.0 and 3.1, pin table, utilization and spare pool checks,
 4.0's tree-stage clock budget of all three clocks, the gate enable check on the tree stage, and the
 scan-shift, reset-unknowns and 16-lane latency checks on the placed netlist, each own check with a
@@ -426,8 +440,8 @@ run on a deliberately broken input. The second, which reads none of 4.0's files,
 checks (lock, design, bench) of the 1.0 to 3.1 configurations three at a time, 3.1's gate proofs
 against 3.0 with three narrowed copies, the proof of survivor 20 with its bad input, 2.2's strict
 model bench and gate mutants, and the proof of mutant 98 with its bad input. The layouts of 1.0 to
-3.1 are rebuilt by their sign-off targets at each release. It took 12 min 9 s on a clean clone at commit 89718ac (40 passed, 0 failed), beside two sign-off
-runs, with each step's time in R33.
+3.1 are rebuilt by their sign-off targets at each release. Each step's time on a clean clone is in
+R34.
 
 Release 4.0: `make speed-source` (the patched copy and 2.2's strict SRAM model), `make speed-synth`,
 `make speed-place`, `make speed-cts`, `make speed-gds`, `make speed-bench` (the locked bench at
@@ -436,7 +450,9 @@ phase that each run covers) and `make speed-phase-range` with `-bad`, `make spee
 `make speed-early`, `make speed-signoff` (the whole sign-off on the final layout, then every own
 check with 3.0's targets, the gate enables on the extracted wires, the spare check, the floorplan
 check, the equivalence of the final netlist, the gate proofs and patch proofs with their bad copies,
-and the benches at 9.99 and 10.01 ns), `make speed-views`, `make speed-handoff` (views in
+the benches at 9.99 and 10.01 ns, and the mend's bench runs with their bad input),
+`make speed-mend-bench` (the `short_references` and `early_writes` runs at 14 and 16 lanes),
+`make speed-mend-bad` (both on the sources without `speed/04` and `speed/05`), `make speed-views`, `make speed-handoff` (views in
 `build/speed/handoff`), `make speed-picture`, `make speed-classes` (path classes at ss on the stage
 that `SPEED_CLASS_STAGE` names), `make speed-clock-budget`, `make speed-floorplan-check` and
 `make speed-enable-check` with their `-bad` inputs, `make speed-utilization-check`,
@@ -446,7 +462,8 @@ that `SPEED_CLASS_STAGE` names), `make speed-clock-budget`, `make speed-floorpla
 of 0.55 through 4.0's tree-stage budget, then routed with its clock check), `make proof-speed-gating`,
 `make proof-speed-gating-bad`, `make proof-speed-gating-ci-bad`, `make proof-speed-patches` and
 `make proof-speed-patches-bad`, and `make speed-final-CHECK` or `make speed-placed-CHECK` for one
-own check. `make proof-mutant-20` and `make proof-mutant-20-bad` run the proof of 3.1's survivor 20.
+own check. `make proof-mutant-20` and `make proof-mutant-20-bad` run the proof of 3.1's survivor 20,
+and `make proof-speed-lag-quiet` with `-bad` its quiet-lag rule on 4.0's correlator.
 
 Release 3.1: `make gating-source` (the patched copy and 2.2's strict SRAM model), `make gating-synth`,
 `make gating-place`, `make gating-cts`, `make gating-gds`, `make gating-bench`,
@@ -539,7 +556,7 @@ are present.
 | `power/` | RTL and bench patches of release 2.2, applied after those of `eco/metal/` |
 | `compact/` | REVISION patches of release 3.0 (RTL and bench), applied after those of `power/` |
 | `gating/` | RTL and bench patches of release 3.1 (REVISION and the register clock gates), applied after those of `compact/` |
-| `speed/` | patches of release 4.0 (REVISION, the bench's REVISION and the 100 MHz clocks of `design.json`), applied after those of `gating/` |
+| `speed/` | patches of release 4.0 (REVISION, the bench's REVISION, the 100 MHz clocks of `design.json`, the mends of the input port, segment buffer and correlator, and the bench runs of those mends), applied after those of `gating/` |
 | `tb/` | self-checking top-level bench and its bit-exact reference model (locked) |
 | `tests/` | the extra bench of the grade's lanes (locked), the bench of 2.2's strict SRAM model, the proofs of mutants 20, 95, 98 and 102, the unit proofs of 3.1's gates, and the gate and patch proofs of 4.0 |
 | `constraints/` | SDC for the functional and scan shift modes, the functional SDCs of the 90 and 100 MHz grades, the pin tables of the strip and of 3.0, and 3.0's macro places and straps (generated) |
