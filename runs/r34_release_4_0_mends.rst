@@ -85,7 +85,8 @@ proof-speed-lag-quiet``), and the short-pass copy of 4.0's correlator ends in a 
 
 In the patch proofs against 3.1 (``make proof-speed-patches``) the input port, segment buffer and
 correlator now differ from 3.1, and each entry puts its mend into 3.1's copy, written apart from the
-patch. All five units held by k-induction in 17 s or less. Three new bad copies take each mend back
+patch. All five proofs (four units, the register port on both clocks) held by k-induction in 17 s
+or less. Three new bad copies take each mend back
 out of 4.0's copy (``short-marker-untagged``, ``short-marker-ignored``, ``take-in-any-pass``), and
 each ends in a counterexample from reset, the correlator's within 30 steps in 80 s.
 
@@ -119,7 +120,8 @@ before A's result.
 The same scratch copy read the TABLE_DATA acknowledge, counted as for the other registers: with the
 core running a write acknowledges in the 5th CK_HOST cycle after the edge that samples ``reg_req``
 and a read in the 6th (65 writes and 15 reads of the table_race run, 11 reads and 4 writes of the
-registers run), and 400 accesses with ``reg_req`` held high, pairs running, took the 6th and 7th.
+registers run), and of 400 accesses with ``reg_req`` held high, pairs running, every one after the
+first took the 6th (writes) or the 7th (reads).
 
 Layout
 ------
@@ -289,6 +291,9 @@ and the mend's tests and their bad input. Power is 0.98 mW above R32, in the log
 clock trees (+0.34 mW) and the registers (+0.19 mW), with 1.5% more standard-cell area on the
 final database from the same floorplan area; the limit is 102 mW.
 
+With the rows committed, ``make release-4.0`` on the working build gave SIGNOFF PASS, 31 passed,
+the record item's 23 figures among them, with nothing open (35 min 37 s).
+
 Clean checkout
 --------------
 
@@ -305,6 +310,25 @@ build byte for byte (SHA-256 aa4dce52 for 4.0 and 9d3beba2 for 3.1 in their firs
 That checkout held R32's rows, which the record item compares; every figure of its run equals the
 ``--record`` run's (setup +0.41362 ns, hold +0.10637 ns, 98.554 mW). The lock item had no locked
 limits beside the clone to compare.
+
+A second clean checkout, of 695398e, which holds the rows and the quiet-lag proof, built both
+layouts in 298 s with the same DEFs byte for byte. ``make speed-signoff`` and ``make release-4.0``
+then ran side by side and gave::
+
+    SIGNOFF PASS pampanga_rsc_100: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+each, the record item's 23 figures passing and the release run with nothing open (39 min 19 s).
+``make speed-signoff`` went on with every own check, proof, bad copy and bench of the target
+passing (36 min 27 s in all), and ``make speed-handoff`` wrote every view.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of 695398e, with an empty home folder, took 10 min 19 s (618 s in
+``scripts/ci.sh``), 42 passed and 0 failed, beside a ``--release`` run on the working build. The
+two new steps took 2 s (the mend's runs at 14 and 16 lanes) and 4 s (the eight runs on the sources
+without the mend); the patch proofs with the three mended units 19 s; the function items of 4.0's
+sign-off 611 s from synthesis on, beside the rest.
 
 What was not run
 ----------------

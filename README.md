@@ -108,11 +108,13 @@ proofs on 4.0's own sources (`make proof-speed-gating`) and a proof of every uni
 3.1, with each mend put into 3.1's copy (`make proof-speed-patches`), come with bad copies that
 fail. 4.0 was laid out again from RTL with the mend, so no ECO or metal change was made for it, and
 its figures come from commit d2d78f2 (R34), whose `--record` run gave SIGNOFF PASS (30 passed) and
-whose rows are committed alone in c2f0852. From a clean checkout of d2d78f2 with an empty build
-folder the final DEFs of 4.0 and 3.1 are those of the working build byte for byte, and `make
-speed-signoff` passed every check but sign-off's record item, which compared the run with the R32
-rows that that checkout held (R34). It draws 98.55 mW on the workload against the limit of 102 mW; a
-result comes every 1,294 cycles on the workload, 12.94 us, against the 13,140 ns of the goal.
+whose rows are committed alone in c2f0852. With the rows, `make release-4.0` passed with nothing
+open. From a clean checkout of 695398e with an empty build folder the final DEFs of 4.0 and 3.1 are
+those of the working build byte for byte, `make speed-signoff` and `make release-4.0` each gave
+SIGNOFF PASS (30 passed, with no locked limits beside the checkout to compare) with every own check,
+proof and bench passing, and `make speed-handoff` built every view (R34). It draws 98.55 mW on the
+workload against the limit of 102 mW; a result comes every 1,294 cycles on the workload, 12.94 us,
+against the 13,140 ns of the goal.
 
 **Release 3.1: signed off.** The function of release 3.0, with REVISION at 0x0000_0301, in 3.0's
 outline, pins, pin order, macro places and grid, as a new layout from RTL with a clock gate on 41
